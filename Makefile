@@ -51,7 +51,7 @@ FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/tracks.tcl flow/reports.
 # stage name, script, previous result, hook script, result
 define stage
 $(STAMP_DIR)/$(1).sum: $(3) FORCE
-	$$(call content_sum,$(3) $(2) $$(FLOW_COMMON) $$(wildcard $(4)))
+	$$(call content_sum,$(3) $(2) $$(FLOW_COMMON) $(4))
 
 $(PNR_DIR)/$(5): $(STAMP_DIR)/$(1).sum
 	@mkdir -p $(LOG_DIR)

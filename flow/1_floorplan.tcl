@@ -14,8 +14,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# CORE SIZE
-# The utilization counts the scan netlist, so each flop is counted at the area of its scan twin.
+# UTILIZATION
+# The outline is fixed, so the netlist is held to it. Each flop counts at the area of its scan twin.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -31,9 +31,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * ceil($core_area / $core_width / $row_height)}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set floorplan_report [open $reports/1_floorplan.rpt w]
+puts $floorplan_report [format "cells (scan) %.0f um2\nmacros %.0f um2\ncore %.2f x %.2f um\nutilization %.1f %%, limit %.1f %%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}] [expr {100.0 * $utilization_limit}]]
+close $floorplan_report
+if {$utilization > $utilization_limit} {
+  error [format "floorplan: the netlist fills %.1f %% of the fixed core, above the limit of %.1f %%" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $utilization_limit}]]
+}
 
 # The SRAM column must fit under the north edge with a halo to spare at its foot.
 set sram [$db findMaster $sram_master]
@@ -41,13 +47,8 @@ set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
 set column_height [expr {4 * $sram_height + 2 * $sram_channel + $sram_pair_gap + $sram_halo_outer}]
 if {$core_height < $column_height} {
-  set core_height [expr {$row_height * ceil($column_height / $row_height)}]
+  error "floorplan: the SRAM column of $column_height um does not fit the core height of $core_height um"
 }
-set floorplan_report [open $reports/1_floorplan.rpt w]
-puts $floorplan_report [format "cells (scan) %.0f um2\nmacros %.0f um2\ncore %.2f x %.2f um\nutilization %.1f %%" \
-  $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-close $floorplan_report
 
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
@@ -107,9 +108,7 @@ foreach entry $column {
 }
 
 # SCAN SWAP
-if {[file exists flow/scan_swap.tcl]} {
-  source flow/scan_swap.tcl
-}
+source flow/scan_swap.tcl
 
 # PINS
 # Bits of a bus are placed in index order, so lane 0 comes first along each edge.
@@ -175,8 +174,10 @@ if {$north_end > $column_x - $sram_halo_outer || $south_end > $die_width / 2 || 
 }
 
 # POWER GRID
-# Metal1 rails feed up to TopMetal1 straps, which are the block's supply pins. Over the SRAMs,
-# Metal5 straps cross the macros' Metal4 supply pins and join the TopMetal1 straps above them.
+# Metal1 rails climb to the TopMetal1 straps, which are the block's supply pins. Metal5 straps join
+# the TopMetal1 straps of each net across the core, each centred on a rail of its own net so that
+# no via stack of the other net lies under it. Over the SRAMs, denser Metal5 straps cross the
+# macros' Metal4 supply pins.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -pin_pattern {^VDD!$} -power
@@ -189,7 +190,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset \
   -extend_to_boundary
+add_pdn_stripe -grid core -layer Metal5 -width $m5_width -pitch $m5_pitch -offset $m5_offset \
+  -spacing $m5_spacing
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $m5_sram_width -pitch $m5_sram_pitch \

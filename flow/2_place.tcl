@@ -13,10 +13,8 @@ global_placement -density $place_density -timing_driven -routability_driven
 # SCAN STITCH
 # The chains are ordered by location, so they are stitched once the cells have their places and
 # the placement is then refined around the new connections.
-if {[file exists flow/scan_stitch.tcl]} {
-  source flow/scan_stitch.tcl
-  global_placement -density $place_density -timing_driven -routability_driven -incremental
-}
+source flow/scan_stitch.tcl
+global_placement -density $place_density -timing_driven -routability_driven -incremental
 
 # PORTS AND TIES
 repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO

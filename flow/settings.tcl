@@ -33,10 +33,12 @@ set dont_use_cells {
 }
 
 # FLOORPLAN
-set utilization 0.54
-set aspect_ratio 1.3
+# The outline was fixed at RTL freeze: 54% of the frozen scan netlist at 1.3:1.
+set core_width 1674.72 ;# 3,489 sites
+set core_height 1288.98 ;# 341 rows
 set core_margin_x 9.60 ;# 20 sites
 set core_margin_y 7.56 ;# 2 rows
+set utilization_limit 0.58
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
@@ -61,6 +63,10 @@ set rail_width 0.44
 set tm1_width 2.20
 set tm1_pitch 75.60
 set tm1_offset 13.60
+set m5_width 2.00
+set m5_pitch 151.20 ;# 40 rows
+set m5_offset 32.13 ;# VSS strap midway between the rails of rows 8 and 9
+set m5_spacing 69.82 ;# VDD strap midway between the rails of rows 27 and 28
 set m5_sram_width 2.00
 set m5_sram_pitch 20.00
 set m5_sram_offset 4.00

@@ -8,8 +8,8 @@ import sys
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # TARGETS
-UTILIZATION = (0.54, 0.03)
-ASPECT = (1.3, 0.1)
+CORE = (1674.72, 1288.98)  # fixed at RTL freeze
+UTILIZATION_LIMIT = 0.58
 CHANNEL = (60.0, 6.0)  # pin side to pin side within a pair
 PAIR_GAP = (40.0, 6.0)  # between the two pairs
 HALO_OUTER = 20.0
@@ -106,6 +106,7 @@ def read_def(path):
         "blockages": [],
         "routed_layers": set(),
         "inputs": set(),
+        "stripes": [],
     }
     unit = None
     for section, text in def_statements(path):
@@ -145,6 +146,15 @@ def read_def(path):
             design["nets"][name] = terminals
             for layer in re.findall(r"(?:ROUTED|NEW) (\w+)", text):
                 design["routed_layers"].add(layer)
+        elif section == "SPECIALNETS" and words[0] == "-":
+            net = words[1]
+            for layer, width, x0, y0, x1, y1 in re.findall(
+                    r"(?:ROUTED|NEW) (\w+) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)",
+                    text):
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                design["stripes"].append((net, layer, int(width) / unit, int(x0) / unit, int(y0) / unit,
+                                          int(x1) / unit, int(y1) / unit))
         elif section == "BLOCKAGES" and "PLACEMENT" in words:
             numbers = [float(w) for w in re.findall(r"-?\d+", text.split("RECT", 1)[1])]
             design["blockages"].append([n / unit for n in numbers[:4]])
@@ -247,6 +257,15 @@ def check_design(args, failures):
     print(f"core {core_x1 - core_x0:.1f} x {core_y1 - core_y0:.1f} um, "
           f"die {die_x1 - die_x0:.1f} x {die_y1 - die_y0:.1f} um")
 
+    # OUTLINE
+    width, height = core_x1 - core_x0, core_y1 - core_y0
+    failures.check(abs(width - CORE[0]) < 0.01 and abs(height - CORE[1]) < 0.01,
+                   f"core {width:.2f} x {height:.2f} um, fixed outline {CORE[0]} x {CORE[1]} um")
+    for key, value in (("core_width", CORE[0]), ("core_height", CORE[1]),
+                       ("utilization_limit", UTILIZATION_LIMIT)):
+        setting = float(settings.get(key, "nan"))
+        failures.check(abs(setting - value) < 1e-6, f"flow setting {key} {setting}")
+
     # UTILIZATION
     cell_area = 0.0
     macro_area = 0.0
@@ -262,16 +281,9 @@ def check_design(args, failures):
         else:
             cell_area += width * height
     utilization = (cell_area + macro_area) / core_area
-    target, margin = UTILIZATION
-    failures.check(abs(utilization - target) <= margin,
+    failures.check(utilization <= UTILIZATION_LIMIT,
                    f"utilization {utilization:.1%} (cells {cell_area:.0f} um2, macros "
-                   f"{macro_area:.0f} um2), target {target:.0%} +-{margin:.0%}")
-    setting = float(settings.get("utilization", "nan"))
-    failures.check(abs(setting - target) < 1e-6, f"flow setting utilization {setting}")
-
-    aspect = (core_x1 - core_x0) / (core_y1 - core_y0)
-    target, margin = ASPECT
-    failures.check(abs(aspect - target) <= margin, f"core aspect {aspect:.2f}:1, target {target}:1")
+                   f"{macro_area:.0f} um2), limit {UTILIZATION_LIMIT:.0%}")
 
     # SRAM COLUMN
     macros = []
@@ -335,6 +347,25 @@ def check_design(args, failures):
                         ("sram_halo_outer", HALO_OUTER), ("sram_halo_pin", HALO_PIN)):
         value = float(settings.get(key, "nan"))
         failures.check(abs(value - target) <= 0.5, f"flow setting {key} {value}, target {target}")
+
+    # POWER GRID
+    # Core straps on Metal5 are the ones west of the SRAM column. Each lies midway between two rails,
+    # and the straps of a net repeat at the strap pitch over the whole core height.
+    strap_width = float(settings.get("m5_width", "nan"))
+    strap_pitch = float(settings.get("m5_pitch", "nan"))
+    column_x = min((macro[1] for macro in macros), default=core_x1)
+    for net in ("VDD", "VSS"):
+        centres = sorted({round(y0, 3) for stripe_net, layer, width, x0, y0, x1, y1 in design["stripes"]
+                          if stripe_net == net and layer == "Metal5" and abs(width - strap_width) < 1e-3
+                          and y0 == y1 and min(x0, x1) < column_x - HALO_OUTER})
+        expected = int((core_y1 - core_y0) // strap_pitch)
+        failures.check(len(centres) >= expected,
+                       f"{net}: {len(centres)} Metal5 core straps of {strap_width} um, at least {expected} expected")
+        misplaced = [y for y in centres
+                     if abs((y - core_y0) % row_height - row_height / 2) > 0.01]
+        failures.check(not misplaced, f"{net}: Metal5 core straps midway between rails, off: {misplaced or 'none'}")
+        gaps = {round(b - a, 2) for a, b in zip(centres, centres[1:])}
+        failures.check(gaps <= {round(strap_pitch, 2)}, f"{net}: Metal5 core strap pitch {sorted(gaps)} um, setting {strap_pitch}")
 
     # PINS
     misplaced = []
