@@ -19,3 +19,8 @@ set_input_delay {*}$dsp_mean -max 2.0 $test_inputs
 set_input_delay {*}$dsp_mean -min 0.0 $test_inputs
 set_input_delay {*}$apb_mean -max 2.0 -add_delay $test_inputs
 set_input_delay {*}$apb_mean -min 0.0 -add_delay $test_inputs
+
+# CLOCK SLEW
+# Address hold into the SRAMs grows with the slew at A_CLK, so the layout holds every clock pin to
+# 0.15 ns.
+set_max_transition -clock_path 0.15 [all_clocks]

@@ -10,14 +10,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PARASITICS
 # The sign-off run's extraction of each corner, so that the repairs see the figures that sign-off
-# judged. Without it the routed layout is extracted here.
+# judged. The ECO repairs what a sign-off run left, so it stops when that run's parasitics are missing.
 set spef_dir $::env(ECO_SPEF_DIR)
-if {[file exists $spef_dir/slow_1p08V_125C.spef]} {
-  read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
-  read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
-} else {
-  extract_parasitics -ext_model_file $rcx_rules
-}
+read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
+read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
 
 # VIOLATIONS BEFORE
 set eco_report [open $reports/eco.rpt w]

@@ -202,12 +202,7 @@ dict for {chain entry} $scan_chains {
 }
 
 # REPORT
-if {[info exists ::env(PNR_DIR)]} {
-  set scan_report $::env(PNR_DIR)/scan_chains.txt
-} else {
-  set scan_report build/pnr/scan_chains.txt
-}
-file mkdir [file dirname $scan_report]
+set scan_report $results/scan_chains.txt
 set stream [open $scan_report w]
 puts $stream "chain\tposition\tinstance\tclock"
 dict for {chain entry} $scan_chains {

@@ -79,8 +79,8 @@ set tie_separation 5.0
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_args [list -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60]
-if {[info exists ::env(PNR_CTS_ARGS)]} { lappend cts_args {*}$::env(PNR_CTS_ARGS) }
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  {*}$::env(PNR_CTS_ARGS)]
 
 # REPAIR
 set setup_margin 0.0
