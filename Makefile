@@ -105,10 +105,13 @@ picture: $(PNR_DIR)/6_final.gds
 	PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$(PNR_DIR)/6_final.png PICTURE_WIDTH=1200 \
 	  $(VIEWER_RUN) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || (tail -10 $(LOG_DIR)/picture.log; exit 1)
 
-# The README's picture is made the same way, small enough to keep in the repository.
-doc/layout.png: $(PNR_DIR)/6_final.gds
-	PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=560 \
-	  $(VIEWER_RUN) flow/picture.tcl > $(LOG_DIR)/picture_doc.log 2>&1 || (tail -10 $(LOG_DIR)/picture_doc.log; exit 1)
+# The README's picture shows the floorplan without routing: the SRAM column, each unit's cells in
+# its own colour, the pins by group and the clock root, drawn from the final DEF.
+doc/layout.png: $(PNR_DIR)/6_final.def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(PNR_DIR)/6_final.def --lef $(GDS_LEFS) --out $@
+
+$(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.gds
+	@test -f $@
 
 # STORED CASES
 # The replay run of the testbench reads these. cases-check regenerates them under build/ and fails
