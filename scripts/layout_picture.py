@@ -245,8 +245,10 @@ def read_statement(layout, section, text):
             xs, ys = numbers[0::2], numbers[1::2]
             layout["die"] = (min(xs), min(ys), max(xs), max(ys))
         elif words[0] == "ROW":
-            layout["rows"].append((words[2], float(words[3]), float(words[4]), int(words[7]),
-                                   int(words[9]), float(words[11]), float(words[12])))
+            repeat = re.search(r"DO\s+(\d+)\s+BY\s+(\d+)(?:\s+STEP\s+(\S+)\s+(\S+))?", text)
+            count_x, count_y, step_x, step_y = repeat.groups() if repeat else (1, 1, 0, 0)
+            layout["rows"].append((words[2], float(words[3]), float(words[4]), int(count_x),
+                                   int(count_y), float(step_x or 0), float(step_y or 0)))
     elif section == "COMPONENTS" and words[0] == "-":
         placement = PLACEMENT.search(text)
         source = SOURCE.search(text)
