@@ -59,6 +59,16 @@ trial synthesis sets it nearest the planned 31,000 cells. The first synthesis,
 at 24 taps, gave 43,527 cells, of which the echo canceller took about 17,600
 (about 700 a tap), so we set the lower end of the range.
 
+The requirements estimate about 31,000 cells. At 16 taps, the end of the span
+nearest that estimate, the frozen netlist has 36,700, so the planned size is
+corrected to about 37,000 cells. The sign-off size check is a different bound.
+It holds the synthesized netlist to 1.5 times a planned-size figure of 62,000
+cells, which was set at twice the estimate on purpose, because synthesis
+settings alone move a count by about half. The check therefore catches a
+runaway netlist (above 93,000 cells) and does not restate the estimate. The
+floorplan's utilization bound (section Floorplan) is the tighter limit on
+growth.
+
 Datapath
 --------
 
@@ -497,11 +507,34 @@ asserted.
 Floorplan
 ---------
 
-The starting utilization counts the standard cells of the scan netlist and the
-four macros over the core. The planned 30,000 cells (about 480,000 um2 with
-2,400 scan flops) and four SRAMs of 784.48 x 191.34 um (150,100 um2 each) give,
-at 54%, a core of about 2.0 mm2, or 1,610 x 1,240 um at 1.3:1. The first
-synthesis resets these numbers.
+The outline was fixed at RTL freeze from the frozen scan netlist. Its 36,700
+cells fill 564,311 um2 when every flop is counted at the area of its scan twin,
+and the four SRAMs of 784.48 x 191.34 um add 600,410 um2. At a starting
+utilization of 54% and 1.3:1 this gives the core and die below, which the
+floorplan settings hold as numbers. A new netlist therefore no longer moves
+the die, the pins or the hand-off LEF.
+
+============================ ==================================================
+item                         size
+============================ ==================================================
+core                         1,674.72 x 1,288.98 um (3,489 sites by 341 rows)
+core to die margin           9.60 um east and west (20 sites), 7.56 um north
+                             and south (2 rows)
+die                          1,693.92 x 1,304.10 um, 2,209,040 um2
+============================ ==================================================
+
+The floorplan script reports the utilization that the netlist gives in this
+outline and stops with an error above 58%. The floorplan check in CI holds the
+placed design, with its port buffers, ties and electrical repairs, to the same
+bound. The frozen netlist gives 54.0% at the floorplan, 55.5% placed and 57.2%
+routed. To see that the bound leaves a layout that still closes, the same
+netlist was laid out once in a core shrunk to 1,616.16 x 1,243.62 um, which
+gives 57.9% at the floorplan: it reached 61.7% after the repairs at global
+route, with no overflow, +0.37 ns of setup and +0.10 ns of hold slack there,
+and the detailed router left no violation. The bound thus admits about 7%
+more cells than the frozen netlist, which is what a change of synthesis
+settings alone can add, and a netlist that grows beyond it needs a new
+outline and a new review of the floorplan.
 
 ================= ===========================================================
 region            contents
@@ -519,6 +552,13 @@ west, northwest   ``u_echo``, under the ``tx_copy`` pins
 north centre      ``u_regs``, under the APB and scan pins
 ================= ===========================================================
 
+The units are not fenced, and the placer departs from this table where the
+data flow pulls harder than the pins. In the final layout (README picture)
+``u_echo`` covers the west and southwest, ``u_ffe`` the centre, ``u_dfe`` the
+south centre to southeast and ``u_timing`` lies beside the SRAM column. The
+AFE pins still meet ``u_adc_front`` and ``u_echo`` at the southwest, and no
+path between units has failed timing, so the departure was kept.
+
 Macros keep a halo of 20 um on their outer sides and about 2 um on the pin
 side, so each channel holds about 12 rows. The column is about 805 x 925 um:
 four macros of 191.34 um, two channels of 60 um and 40 um between the pairs.
@@ -527,15 +567,58 @@ The channels were left without soft blockages: the placer filled them with
 569 and 662 cells of the capture block and only 23 others, so nothing had to be
 kept out.
 
-The first synthesis with 16 echo taps gave 37,642 cells, 3,914 of them flops.
-With the scan flops, 54% gives a core of 1,678.6 x 1,292.8 um (53.9% at the
-floorplan), and the clock tree and repairs bring it to 57%.
+Signals route on Metal1 to Metal5, and TopMetal2 is left to the chip.
 
-The power grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1
-vertical straps, which are also the block's supply pins. Metal5 straps cross
-the SRAMs' Metal4 supply pins. Signals route on Metal1 to Metal5, and TopMetal2
-is left to the chip. Static IR drop must stay within 3% per rail, which the
-block takes whole since it is a single level.
+Power grid
+----------
+
+The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
+straps. The TopMetal1 straps are also the block's supply pins.
+
+=================== ============ ============ ====================================
+layer               width        pitch        connection
+=================== ============ ============ ====================================
+Metal1 rails        0.44 um      3.78 um      to every TopMetal1 strap of the net
+                                              by a stack of Via1 to TopVia1
+Metal5, core        2.00 um      151.2 um     to every TopMetal1 strap of the net
+                                 a net
+Metal5, over SRAMs  2.00 um      20 um a net  the macros' Metal4 pins below and
+                                              the TopMetal1 straps above
+TopMetal1           2.20 um      75.6 um a    the block's supply pins
+                                 net
+=================== ============ ============ ====================================
+
+VDD and VSS alternate, so a TopMetal1 strap of the other net lies every
+37.8 um, and there are 22 straps of each net. In the core the first Metal5
+strap is VSS, 32.13 um above the core edge, with VDD 71.82 um above it. Each
+lies midway between two rails, so that no rail's via stack of either net
+passes under it. West of the SRAM column the core straps end at the column's
+halo.
+
+We size the grid for 50 mA a net. The sign-off run's workload takes 42.5 mW
+at the typical corner, and the router's estimate with every net toggling 0.2
+times a cycle gives 53.9 mW at the slow corner, which is 50 mA at 1.08 V.
+
+* Via stacks. Each net has 2,722 stacks from its rails to TopMetal1, so a
+  stack carries about 18 uA. A stack has five Via1 cuts at the kit's DC limit
+  of 0.4 mA each and two TopVia1 cuts at 1.4 mA each, so it runs below 1% of
+  its limit, and the rails need no intermediate strap to share the current.
+* Metal5 core straps. They tie the TopMetal1 straps of a net together across
+  the core, so that the grid stays a mesh where the chip joins its TopMetal2
+  to only some of the block's straps. If every other TopMetal1 strap of a net
+  were left unfed, each unfed strap's 2.3 mA (50 mA over 22) would cross to
+  its two neighbours over the 8 Metal5 straps of the net, 0.14 mA each way.
+  At 2 mA per um of width, electromigration asks for 0.07 um. The 2.0 um
+  width is set by resistance instead: a 75.6 um run at 0.103 ohm a square is
+  3.9 ohm, which drops 0.55 mV (0.05% of the supply) at that current.
+* Metal5 tracks. With its spacing a 2.0 um strap covers six tracks of
+  0.42 um, so the pair in each 151.2 um (360 tracks) takes 3.3% of Metal5.
+  Global routing already holds back 15% of that layer for wires it cannot
+  foresee.
+
+Static IR drop must stay within 3% per rail, measured with ideal supplies at
+the block's TopMetal1 pins. At the chip the drop of the chip's own grid down to
+those pins adds to it, so the chip's budget must leave the block its 3%.
 
 Clock tree
 ----------
