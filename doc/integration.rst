@@ -24,16 +24,58 @@ view                         contents
 ``rxdsp_shift.sdc``
 ============================ =================================================
 
-Placement at the top
---------------------
+Outline and pins
+----------------
 
-* The AFE lies to the southwest, so the block's southwest corner should face it.
-  ``clk_dsp`` enters at that corner.
-* The PCS lies north and east. ``tx_copy``, APB and scan pins are in the west
-  half of the north edge, and the RS output at the south end of the east edge.
-* The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply
-  straps and pins. TopMetal2 is free for the chip's grid, which should join the
-  block's TopMetal1 straps from above.
+The die is 1,693.92 x 1,304.10 um (2,209,040 um2) and was fixed at RTL freeze,
+so a later netlist keeps the same outline and pins. The AFE lies to the
+southwest, so the block's southwest corner should face it, and the PCS lies
+north and east. Signal pins are 0.30 x 1.00 um on Metal2 on the north and south
+edges and 1.00 x 0.30 um on Metal3 on the east edge. Positions are along the
+edge from the die's southwest corner, and each bus runs from bit 0 upwards.
+
+================== ======= ======= ===================== ========================
+pins               edge    layer   position (um)         pitch
+================== ======= ======= ===================== ========================
+``clk_dsp``        south   Metal2  19.20                 n/a
+``afe_adc_data``   south   Metal2  57.60 to 283.20       4.80
+``afe_phase_code`` south   Metal2  307.20 to 336.00      4.80
+``tx_copy``        north   Metal2  11.52 to 64.32        4.80
+APB                north   Metal2  83.52 to 467.52       4.80
+``pclk``,          north   Metal2  486.72 to 496.32      4.80
+``presetn``,
+``rst_dsp_n``
+scan               north   Metal2  515.52 to 597.12      4.80
+``rs_symbol``,     east    Metal3  49.56 to 95.76        4.20
+``rs_valid``,
+``rs_frame_start``
+``VDD``, ``VSS``   over    TopMet- 22 vertical straps a  75.6 a net
+                   the die al1     net, 2.2 um wide
+================== ======= ======= ===================== ========================
+
+The LEF abstract gives the exact shapes. The pin positions above come from the
+routed layout of the release run, and the order within each row is fixed by the
+floorplan script.
+
+Supply, IR drop and keep-outs
+-----------------------------
+
+* The block's grid ends on TopMetal1, whose vertical straps are its supply
+  pins. The chip's grid must run horizontal TopMetal2 straps across the block
+  and join each TopMetal1 strap where it crosses, with TopVia2 arrays. The
+  block's Metal5 straps keep its grid a mesh even if only every other strap
+  of a net is joined (specification, Power grid).
+* The static IR-drop limit of 3% per rail is the block's own, measured with
+  ideal supplies at its TopMetal1 pins. The drop of the chip's grid down to
+  those pins adds to it, so the chip's budget must leave the block its 3% and
+  take its own share from what remains of the chip's total. The block's
+  figure is in the README.
+* The block uses Metal1 to Metal5 for signals and TopMetal1 for its grid.
+  Nothing of the chip may be placed or routed over the block's outline on
+  those layers. TopMetal2 over the block carries the chip's grid and may also
+  carry the chip's signals.
+* The block keeps 9.60 um east and west and 7.56 um north and south between
+  its die edge and its rows, so the chip's cells may abut the outline.
 
 Clocks and resets
 -----------------
@@ -78,11 +120,3 @@ AFE
   block's 8 cycles of timing-recovery latency. The loop was checked with a
   delay of 2 cycles (the code presented in cycle n sets the samples
   presented in cycle n+2), so a longer delay must be checked again.
-
-Power
------
-
-The static IR drop limit of 3% per rail is the specification's for this block.
-At the chip top the drop of the chip's own grid adds to the block's, so the top
-must budget its share from what remains of the chip's total. The block's own
-figure is in the README.
