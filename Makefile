@@ -174,19 +174,26 @@ decision-loop: $(FINAL_DB)
 	  grep -h '^decision loop' $(CHECK_DIR)/decision_loop.log | tail -n 5; exit $$status
 
 # HAND-OFF VIEWS
-# One session a corner, so that each Liberty view carries its own corner's delays.
+# One session a corner, so that each Liberty view carries its own corner's delays. The constraints
+# of each mode and corner follow, with the port budgets resolved against that corner's clock tree.
 VIEW_DIR     ?= build/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES   := func shift
 
 views: $(PNR_DIR)/6_final.gds
 	@mkdir -p $(VIEW_DIR)
 	cp $(PNR_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
 	cp $(PNR_DIR)/6_final.v $(VIEW_DIR)/$(TOP).v
-	cp constraints/func.sdc $(VIEW_DIR)/$(TOP)_func.sdc
-	cp constraints/shift.sdc $(VIEW_DIR)/$(TOP)_shift.sdc
 	@for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
 	    $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
+	  for mode in $(VIEW_MODES); do \
+	    log=$(VIEW_DIR)/$${mode}_$$corner.log; \
+	    HANDOFF_LAYOUT=$(FINAL_DB) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	      HANDOFF_SPEF=$(VIEW_DIR)/$(TOP)_$$corner.spef HANDOFF_SDC=$(VIEW_DIR)/$(TOP)_$${mode}_$$corner.sdc \
+	      $(PNR_RUN) scripts/handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep -h '^handoff sdc:' $$log; \
+	  done; \
 	done
 	@ls $(VIEW_DIR)
 

@@ -2,13 +2,7 @@ source flow/settings.tcl
 
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
-set view_libs [dict create \
-  slow_1p08V_125C [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib] \
-  typ_1p20V_25C   [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                        $kit/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib] \
-  fast_1p32V_m40C [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]]
+source flow/view_corners.tcl
 
 # LAYOUT AND ONE CORNER
 read_db $results/6_final.odb
