@@ -197,6 +197,66 @@ views: $(PNR_DIR)/6_final.gds
 	done
 	@ls $(VIEW_DIR)
 
+# HAND-OFF CHECKS
+# sdc-check times the final layout with the project's constraints and with the hand-off ones, each
+# in a fresh session, at every corner and in both modes. Without CRPR the worst slack of every port
+# group must agree to rounding. With CRPR the hand-off constraints may only be tighter, because an
+# output counted from a register inside the block earns credit for the clock path it shares with
+# the launching register. view-check puts each corner's timing model under a top of one instance
+# and compares it with the flat layout under the same constraints, then checks the abstract's pins.
+# The tolerances are derived in the integration notes.
+HANDOFF_CHECK_DIR   := $(CHECK_DIR)/handoff
+SDC_TOLERANCE       := 0.0005
+VIEW_TOLERANCE      := 0.025
+VIEW_LATENCY_SHARE  := 0.05
+VIEW_CHECK_MODE     := func
+TIMING_RUN           = $(PNR_RUN) scripts/interface_timing.tcl
+
+# table and log name without suffix, corner, constraints, further variables
+define interface_timing
+rm -f $(1).txt; env TIMING_TABLE=$(1).txt TIMING_CORNER=$(2) TIMING_SDC=$(3) $(4) \
+  $(TIMING_RUN) > $(1).log 2>&1 || tail -5 $(1).log
+endef
+
+sdc-check:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do for crpr in 0 1; do \
+	  flat="TIMING_LAYOUT=$(FINAL_DB) TIMING_SPEF=$(VIEW_DIR)/$(TOP)_$$corner.spef TIMING_CRPR=$$crpr"; \
+	  project=$(HANDOFF_CHECK_DIR)/project_$${mode}_$${corner}_crpr$$crpr; \
+	  handoff=$(HANDOFF_CHECK_DIR)/handoff_$${mode}_$${corner}_crpr$$crpr; \
+	  $(call interface_timing,$$project,$$corner,constraints/$$mode.sdc,$$flat); \
+	  $(call interface_timing,$$handoff,$$corner,$(VIEW_DIR)/$(TOP)_$${mode}_$$corner.sdc,$$flat); \
+	  if [ $$crpr = 0 ]; then rule=""; else rule=--not-above; fi; \
+	  python3 scripts/compare_timing.py $$project.txt $$handoff.txt $$rule --tolerance $(SDC_TOLERANCE) \
+	    --empty resets:hold --label "sdc check $$mode $$corner crpr $$crpr" \
+	    > $(HANDOFF_CHECK_DIR)/sdc_$${mode}_$${corner}_crpr$$crpr.txt || status=1; \
+	  grep -h -E '^sdc check|FAIL' $(HANDOFF_CHECK_DIR)/sdc_$${mode}_$${corner}_crpr$$crpr.txt | grep -v ' against '; \
+	done; done; done; exit $$status
+
+view-check:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  sdc=$(VIEW_DIR)/$(TOP)_$(VIEW_CHECK_MODE)_$$corner.sdc; \
+	  flat=$(HANDOFF_CHECK_DIR)/flat_$$corner; \
+	  model=$(HANDOFF_CHECK_DIR)/model_$$corner; \
+	  $(call interface_timing,$$flat,$$corner,$$sdc,TIMING_LAYOUT=$(FINAL_DB) TIMING_SPEF=$(VIEW_DIR)/$(TOP)_$$corner.spef); \
+	  $(call interface_timing,$$model,$$corner,$$sdc,TIMING_MODEL=$(VIEW_DIR)/$(TOP)_$$corner.lib); \
+	  python3 scripts/compare_timing.py $$flat.txt $$model.txt --tolerance $(VIEW_TOLERANCE) \
+	    --latency-share $(VIEW_LATENCY_SHARE) --skip resets --label "view check $$corner" \
+	    > $(HANDOFF_CHECK_DIR)/view_$$corner.txt || status=1; \
+	  grep -h -E '^view check|FAIL' $(HANDOFF_CHECK_DIR)/view_$$corner.txt | grep -v ' against '; \
+	done; \
+	python3 scripts/check_lef.py $(VIEW_DIR)/$(TOP).lef || status=1; \
+	exit $$status
+
+handoff-check:
+	@passed=0; failed=0; for step in sdc-check view-check; do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "check: $$step passed"; \
+	  else failed=$$((failed+1)); echo "check: $$step FAILED"; fi; \
+	done; echo "hand-off checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+.PHONY: sdc-check view-check handoff-check
+
 # SIGN-OFF
 # The sign-off command judges the whole level. The project's own checks cover what it leaves out:
 # scan shift through every chain, unknown control outputs after reset, clock insertion and skew
@@ -208,6 +268,7 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory handoff-check
 
 own-checks:
 	@passed=0; failed=0; for step in scan-shift control-x clock-report decision-loop; do \
