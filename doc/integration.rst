@@ -86,3 +86,182 @@ The static IR drop limit of 3% per rail is the specification's for this block.
 At the chip top the drop of the chip's own grid adds to the block's, so the top
 must budget its share from what remains of the chip's total. The block's own
 figure is in the README.
+
+Hand-off constraints
+--------------------
+
+``make views`` writes one SDC for each mode and corner,
+``rxdsp_<mode>_<corner>.sdc``, from the final layout with that corner's
+parasitics. Each file stands alone. It holds the clocks, uncertainties,
+derates, fanout limit, drivers and loads, case analysis, port delays and every
+exception with its written reason, in the order of the block's own
+constraints.
+
+The block's constraints count the PCS, APB and scan budgets from the mean clock
+arrival at the block's registers, which only the block's layout knows. The
+hand-off files hold these budgets as plain delays against the block's clock
+pins. The register whose arrival is nearest the mean (the reference register)
+stands for the mean, exactly as in the block's own timing:
+
+==================== ==================================================
+delay                value in the hand-off SDC
+==================== ==================================================
+input ``-max``       budget plus the reference register's late arrival
+input ``-min``       budget plus its early arrival
+output ``-max``      budget minus its early arrival
+output ``-min``      budget minus its late arrival
+==================== ==================================================
+
+The arrivals carry the 5% derates and the driver that the SDC puts on the clock
+pin. In the functional mode the AFE ports are timed against the clock pin, so
+their delays (3.2 ns and 0 ns) hold no arrival. In scan shift they count from
+the mean like the other ports. Each generated file lists its own arrivals in
+its first lines.
+
+These are the figures that depend on the block's clock tree. They come from the
+current final layout with the router's own extraction, since no sign-off
+parasitics exist yet, and they change with every new tree:
+
+========= ================= ========= ========== ==========
+clock     corner            mean (ns) early (ns) late (ns)
+========= ================= ========= ========== ==========
+clk_dsp   slow_1p08V_125C   1.439     1.352      1.526
+clk_dsp   typ_1p20V_25C     0.924     0.867      0.980
+clk_dsp   fast_1p32V_m40C   0.626     0.583      0.669
+pclk      slow_1p08V_125C   0.981     0.915      1.048
+pclk      typ_1p20V_25C     0.626     0.583      0.670
+pclk      fast_1p32V_m40C   0.420     0.388      0.451
+========= ================= ========= ========== ==========
+
+Because the arrivals differ by corner, each corner's SDC must go with the same
+corner's Liberty model. The fast corner's file read at the slow corner moved the
+PCS and scan slack by up to 0.86 ns.
+
+The plain form gives up one credit. An output timed from a register inside the
+block shares part of its clock path with the reference register, and the
+block's own timing removes the pessimism of that common path (CRPR). A plain
+delay cannot carry it, so the hand-off SDC is tighter on outputs by up to 49 ps
+at the slow corner, 67 ps at the typical and 32 ps at the fast corner. It is
+never looser.
+
+Clock pins at the top
+---------------------
+
+``clk_dsp`` and ``pclk`` are each the root of a clock tree of the block's own,
+with its root buffer at the pin. The top treats them as follows:
+
+* The top's tree ends at the block's clock pin. The top must not buffer or
+  balance anything inside the block.
+* The latency inside the block is in the Liberty model. The setup, hold and
+  clock-to-output arcs already contain it, so the top must not add it again,
+  with ``set_clock_latency`` on the pin or otherwise.
+* The model also gives that latency as the pin's minimum and maximum clock tree
+  path, which grow with the slew at the pin. The top's tree builder takes them
+  as the insertion delay of the pin, so that the neighbours' flops are balanced
+  against the block's registers. The PCS, APB and scan budgets then hold as the
+  specification states them.
+* The AFE ports are timed against the clock pin in the functional mode. The AFE
+  must launch and capture on the ``clk_dsp`` edge as it reaches the block's pin,
+  and any skew between the AFE's clock and that pin is taken from their 3.2 ns
+  budgets.
+* The block's figures assume an ``sg13g2_buf_4`` at each clock pin, the driving
+  cell of the hand-off SDC. A weaker driver gives a slower slew and a longer
+  latency inside the block, which the model's tables follow.
+
+Checks of the views
+-------------------
+
+``make handoff-check`` runs two checks, and ``make signoff`` runs it after the
+views:
+
+* ``make sdc-check`` times the final layout with the project's constraints and
+  with the hand-off ones, each in a session of its own, at every corner and in
+  both modes, and compares the worst setup and hold slack of each port group.
+* ``make view-check`` puts each corner's Liberty model under a top of one
+  instance, applies that corner's functional SDC, and compares the worst slack
+  of each port group and the earliest and latest clock arrival of each clock
+  with the flat layout under the same SDC and parasitics. It then checks the
+  abstract: its outline, that every pin lies on the edge that the specification
+  gives it, on Metal1 to Metal5, the supply pins on TopMetal1 alone, and nothing
+  on TopMetal2.
+
+A missing file, an unread line or a missing figure fails either check. The
+tolerances follow from what each comparison abstracts:
+
+=================== ============================ ================================
+comparison          tolerance                    reason
+=================== ============================ ================================
+sdc-check, no CRPR  0.5 ps                       both forms must give the same
+                                                 slack; the delays are written to
+                                                 0.1 ps
+sdc-check, CRPR     hand-off slack at most       the hand-off form loses CRPR
+                    0.5 ps above                 credit on outputs
+view-check, slack   25 ps                        see below
+view-check, latency 25 ps plus 5% of the flat    the model's clock tree paths
+                    figure                       carry no OCV derate
+=================== ============================ ================================
+
+The model replaces the routed net behind each pin with its lumped capacitance,
+so the driver at the top sees another load than in the flat layout. At the
+clock pin this moves every arc the same way, by 5 to 6 ps at the slow corner,
+where the pin's driver takes about 85 ps into 0.07 pF. The data pins and the
+interpolation in the model's slew and load tables add a few picoseconds more.
+We saw 3 to 11 ps on every group at every corner, and 25 ps is about twice that
+and a tenth of the ``clk_dsp`` setup uncertainty.
+
+The figures of the current layout, as flat slack and the model's difference
+from it:
+
+=============== ========= ========= ========= ========= ========= =========
+group           setup (ns, flat)              model minus flat (ps)
+--------------- ----------------------------- -----------------------------
+\               slow      typ       fast      slow      typ       fast
+=============== ========= ========= ========= ========= ========= =========
+afe_adc_data    2.408     3.249     3.697     +7        +7        +6
+afe_phase_code  0.974     2.291     3.072     -9        -9        -8
+tx_copy         1.847     2.587     2.996     +7        +7        +6
+rs              2.643     3.057     3.294     -10       -9        -8
+apb_in          5.389     7.273     8.345     +4        +4        +3
+apb_out         9.225     9.662     9.917     -6        -5        -4
+scan_in         4.050     4.699     5.064     +7        +7        +7
+scan_out        2.897     3.977     4.596     -11       -10       -9
+=============== ========= ========= ========= ========= ========= =========
+
+=============== ========= ========= ========= ========= ========= =========
+group           hold (ns, flat)               model minus flat (ps)
+--------------- ----------------------------- -----------------------------
+\               slow      typ       fast      slow      typ       fast
+=============== ========= ========= ========= ========= ========= =========
+afe_adc_data    0.871     0.507     0.320     -9        -8        -8
+afe_phase_code  2.615     1.620     1.062     +7        +6        +6
+tx_copy         0.395     0.210     0.102     -9        -8        -8
+rs              0.371     0.203     0.111     +7        +6        +7
+apb_in          0.336     0.193     0.104     -5        -5        -4
+apb_out         0.348     0.192     0.104     +5        +4        +3
+scan_in         0.381     0.210     0.115     -9        -8        -8
+scan_out        0.494     0.280     0.163     +5        +4        +3
+=============== ========= ========= ========= ========= ========= =========
+
+=============== ========= ========= ========= ========= ========= =========
+clock latency   flat (ns)                     model minus flat (ps)
+--------------- ----------------------------- -----------------------------
+\               slow      typ       fast      slow      typ       fast
+=============== ========= ========= ========= ========= ========= =========
+clk_dsp early   1.137     0.725     0.493     +63       +42       +31
+clk_dsp late    1.629     1.060     0.728     -65       -40       -25
+pclk early      0.888     0.565     0.377     +48       +32       +22
+pclk late       1.077     0.688     0.461     -43       -26       -16
+=============== ========= ========= ========= ========= ========= =========
+
+Note the following limits of these checks:
+
+* The reset inputs are left out of the view check. Their bound is a
+  ``set_max_delay -ignore_clock_latency``, which the model cannot keep, since
+  its check arcs include the clock latency. The model showed 0.84 ns more slack
+  than the flat layout at the slow corner. The block's own sign-off covers the
+  bound, and the top's reset wiring adds to it.
+* The model is checked in the functional mode only, since the views are written
+  from the functional constraints.
+* The parasitics are the router's own extraction, the same at every corner. The
+  views take the sign-off run's parasitics of each corner once they exist, and
+  the figures above must then be taken again.
