@@ -189,7 +189,7 @@ views: $(PNR_DIR)/6_final.gds
 	    $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
 	  for mode in $(VIEW_MODES); do \
 	    log=$(VIEW_DIR)/$${mode}_$$corner.log; \
-	    HANDOFF_LAYOUT=$(FINAL_DB) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    HANDOFF_LAYOUT=$(PNR_DIR)/6_final.odb HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	      HANDOFF_SPEF=$(VIEW_DIR)/$(TOP)_$$corner.spef HANDOFF_SDC=$(VIEW_DIR)/$(TOP)_$${mode}_$$corner.sdc \
 	      $(PNR_RUN) scripts/handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    grep -h '^handoff sdc:' $$log; \
