@@ -125,23 +125,23 @@ parasitics exist yet, and they change with every new tree:
 ========= ================= ========= ========== ==========
 clock     corner            mean (ns) early (ns) late (ns)
 ========= ================= ========= ========== ==========
-clk_dsp   slow_1p08V_125C   1.439     1.352      1.526
-clk_dsp   typ_1p20V_25C     0.924     0.867      0.980
-clk_dsp   fast_1p32V_m40C   0.626     0.583      0.669
-pclk      slow_1p08V_125C   0.981     0.915      1.048
-pclk      typ_1p20V_25C     0.626     0.583      0.670
-pclk      fast_1p32V_m40C   0.420     0.388      0.451
+clk_dsp   slow_1p08V_125C   1.597     1.503      1.691
+clk_dsp   typ_1p20V_25C     1.020     0.950      1.089
+clk_dsp   fast_1p32V_m40C   0.688     0.642      0.734
+pclk      slow_1p08V_125C   1.009     0.940      1.079
+pclk      typ_1p20V_25C     0.647     0.599      0.695
+pclk      fast_1p32V_m40C   0.434     0.403      0.466
 ========= ================= ========= ========== ==========
 
 Because the arrivals differ by corner, each corner's SDC must go with the same
 corner's Liberty model. The fast corner's file read at the slow corner moved the
-PCS and scan slack by up to 0.86 ns.
+PCS and scan slack by up to 0.96 ns.
 
 The plain form gives up one credit. An output timed from a register inside the
 block shares part of its clock path with the reference register, and the
 block's own timing removes the pessimism of that common path (CRPR). A plain
-delay cannot carry it, so the hand-off SDC is tighter on outputs by up to 49 ps
-at the slow corner, 67 ps at the typical and 32 ps at the fast corner. It is
+delay cannot carry it, so the hand-off SDC is tighter on outputs by up to 93 ps
+at the slow corner, 61 ps at the typical and 42 ps at the fast corner. It is
 never looser.
 
 Clock pins at the top
@@ -157,9 +157,9 @@ with its root buffer at the pin. The top treats them as follows:
   with ``set_clock_latency`` on the pin or otherwise.
 * The model also gives that latency as the pin's minimum and maximum clock tree
   path, which grow with the slew at the pin. The top's tree builder takes them
-  as the insertion delay of the pin, so that the neighbours' flops are balanced
-  against the block's registers. The PCS, APB and scan budgets then hold as the
-  specification states them.
+  as the insertion delay of the pin. The PCS, APB and scan budgets hold as the
+  specification states them when the neighbours' flops see their clock with the
+  block's registers, at the pin's arrival plus the mean in the table above.
 * The AFE ports are timed against the clock pin in the functional mode. The AFE
   must launch and capture on the ``clk_dsp`` edge as it reaches the block's pin,
   and any skew between the AFE's clock and that pin is taken from their 3.2 ns
@@ -203,11 +203,12 @@ view-check, latency 25 ps plus 5% of the flat    the model's clock tree paths
 
 The model replaces the routed net behind each pin with its lumped capacitance,
 so the driver at the top sees another load than in the flat layout. At the
-clock pin this moves every arc the same way, by 5 to 6 ps at the slow corner,
-where the pin's driver takes about 85 ps into 0.07 pF. The data pins and the
+clock pin this moves every arc of the clock the same way, inputs one way and
+outputs the other, since the pin's driver takes 80 to 90 ps at the slow corner
+and a lumped load misjudges it by a few percent. The data pins and the
 interpolation in the model's slew and load tables add a few picoseconds more.
-We saw 3 to 11 ps on every group at every corner, and 25 ps is about twice that
-and a tenth of the ``clk_dsp`` setup uncertainty.
+We have seen at most 11 ps on any group and corner, and 25 ps is about twice
+that and a tenth of the ``clk_dsp`` setup uncertainty.
 
 The figures of the current layout, as flat slack and the model's difference
 from it:
@@ -217,14 +218,14 @@ group           setup (ns, flat)              model minus flat (ps)
 --------------- ----------------------------- -----------------------------
 \               slow      typ       fast      slow      typ       fast
 =============== ========= ========= ========= ========= ========= =========
-afe_adc_data    2.408     3.249     3.697     +7        +7        +6
-afe_phase_code  0.974     2.291     3.072     -9        -9        -8
-tx_copy         1.847     2.587     2.996     +7        +7        +6
-rs              2.643     3.057     3.294     -10       -9        -8
-apb_in          5.389     7.273     8.345     +4        +4        +3
-apb_out         9.225     9.662     9.917     -6        -5        -4
-scan_in         4.050     4.699     5.064     +7        +7        +7
-scan_out        2.897     3.977     4.596     -11       -10       -9
+afe_adc_data    2.541     3.330     3.750     +1        +1        +1
+afe_phase_code  1.579     2.667     3.296     -2        -1        -1
+tx_copy         1.860     2.590     3.004     +1        +1        +1
+rs              2.766     3.123     3.334     -2        -1        -1
+apb_in          5.863     7.553     8.527     +1        0         +1
+apb_out         9.220     9.655     9.915     -8        -7        -6
+scan_in         4.117     4.723     5.090     +1        +1        +1
+scan_out        3.007     4.009     4.620     -2        -2        -1
 =============== ========= ========= ========= ========= ========= =========
 
 =============== ========= ========= ========= ========= ========= =========
@@ -232,14 +233,14 @@ group           hold (ns, flat)               model minus flat (ps)
 --------------- ----------------------------- -----------------------------
 \               slow      typ       fast      slow      typ       fast
 =============== ========= ========= ========= ========= ========= =========
-afe_adc_data    0.871     0.507     0.320     -9        -8        -8
-afe_phase_code  2.615     1.620     1.062     +7        +6        +6
-tx_copy         0.395     0.210     0.102     -9        -8        -8
-rs              0.371     0.203     0.111     +7        +6        +7
-apb_in          0.336     0.193     0.104     -5        -5        -4
-apb_out         0.348     0.192     0.104     +5        +4        +3
-scan_in         0.381     0.210     0.115     -9        -8        -8
-scan_out        0.494     0.280     0.163     +5        +4        +3
+afe_adc_data    0.855     0.502     0.324     -2        -1        -1
+afe_phase_code  2.382     1.482     0.977     +1        +1        0
+tx_copy         0.377     0.201     0.109     -2        -1        -1
+rs              0.360     0.194     0.113     +1        +1        +1
+apb_in          0.264     0.145     0.075     -4        -4        -4
+apb_out         0.349     0.191     0.106     +6        +5        +5
+scan_in         0.296     0.153     0.083     -2        -1        -1
+scan_out        0.451     0.253     0.145     +6        +2        +1
 =============== ========= ========= ========= ========= ========= =========
 
 =============== ========= ========= ========= ========= ========= =========
@@ -247,17 +248,17 @@ clock latency   flat (ns)                     model minus flat (ps)
 --------------- ----------------------------- -----------------------------
 \               slow      typ       fast      slow      typ       fast
 =============== ========= ========= ========= ========= ========= =========
-clk_dsp early   1.137     0.725     0.493     +63       +42       +31
-clk_dsp late    1.629     1.060     0.728     -65       -40       -25
-pclk early      0.888     0.565     0.377     +48       +32       +22
-pclk late       1.077     0.688     0.461     -43       -26       -16
+clk_dsp early   1.181     0.757     0.513     +62       +40       +27
+clk_dsp late    1.776     1.142     0.777     -81       -52       -35
+pclk early      0.909     0.576     0.385     +50       +33       +24
+pclk late       1.108     0.712     0.477     -42       -25       -15
 =============== ========= ========= ========= ========= ========= =========
 
 Note the following limits of these checks:
 
 * The reset inputs are left out of the view check. Their bound is a
   ``set_max_delay -ignore_clock_latency``, which the model cannot keep, since
-  its check arcs include the clock latency. The model showed 0.84 ns more slack
+  its check arcs include the clock latency. The model showed 0.85 ns more slack
   than the flat layout at the slow corner. The block's own sign-off covers the
   bound, and the top's reset wiring adds to it.
 * The model is checked in the functional mode only, since the views are written
