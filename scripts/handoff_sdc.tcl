@@ -302,7 +302,7 @@ if {[dict size $references]} {
 
 # CHECK AND WRITE
 set text [join [concat $header $body] "\n"]
-set forbidden {(^|\W)source\s|\.sdc\M|\.tcl\M|/opt/|at_mean_arrival|mean_clock_arrival|clock_tree_built|timing_view|-reference_pin|_p_[A-Z]\w+}
+set forbidden {^\s*source\s|\.sdc\M|\.tcl\M|/opt/|at_mean_arrival|mean_clock_arrival|clock_tree_built|timing_view|-reference_pin|_p_[A-Z]\w+}
 set checked [join [lrange [concat $header $body] 1 end] "\n"]
 if {[regexp -line -- $forbidden $checked found]} {
   error "handoff: the written constraints still name '$found'"
