@@ -10,19 +10,21 @@ Views
 ``make views`` builds the hand-off views from the routed database under
 ``build/views/``:
 
-============================ =================================================
-view                         contents
-============================ =================================================
-``rxdsp.gds``                layout with the kit's cells and SRAMs merged
-``rxdsp.lef``                abstract: size, pins, obstructions on Metal1 to
-                             Metal5, supply pins on TopMetal1
-``rxdsp_<corner>.lib``       timing model at the slow, typical and fast corner,
-                             each written in a session of its own
-``rxdsp.v``                  final netlist with scan stitched
-``rxdsp_<corner>.spef``      parasitics extracted from the final layout
-``rxdsp_func.sdc``,          constraints of the two modes
-``rxdsp_shift.sdc``
-============================ =================================================
+=============================== ==================================================
+view                            contents
+=============================== ==================================================
+``rxdsp.gds``                   layout with the kit's cells and SRAMs merged
+``rxdsp.lef``                   abstract: size, pins, obstructions over the whole
+                                outline on Metal1 to TopMetal1, supply pins on
+                                TopMetal1
+``rxdsp_<corner>.lib``          timing model at the slow, typical and fast corner,
+                                each written in a session of its own
+``rxdsp.v``                     final netlist with scan stitched
+``rxdsp_<corner>.spef``         parasitics of the sign-off run's extraction
+``rxdsp_<mode>_<corner>.sdc``   stand-alone constraints of each mode (``func``,
+                                ``shift``) at each corner (section Hand-off
+                                constraints)
+=============================== ==================================================
 
 Outline and pins
 ----------------
@@ -120,3 +122,183 @@ AFE
   block's 8 cycles of timing-recovery latency. The loop was checked with a
   delay of 2 cycles (the code presented in cycle n sets the samples
   presented in cycle n+2), so a longer delay must be checked again.
+
+Hand-off constraints
+--------------------
+
+``make views`` writes one SDC for each mode and corner,
+``rxdsp_<mode>_<corner>.sdc``, from the final layout with that corner's
+parasitics. Each file stands alone. It holds the clocks, uncertainties,
+derates, fanout limit, drivers and loads, case analysis, port delays and every
+exception with its written reason, in the order of the block's own
+constraints.
+
+The block's constraints count the PCS, APB and scan budgets from the mean clock
+arrival at the block's registers, which only the block's layout knows. The
+hand-off files hold these budgets as plain delays against the block's clock
+pins. The register whose arrival is nearest the mean (the reference register)
+stands for the mean, exactly as in the block's own timing:
+
+==================== ==================================================
+delay                value in the hand-off SDC
+==================== ==================================================
+input ``-max``       budget plus the reference register's late arrival
+input ``-min``       budget plus its early arrival
+output ``-max``      budget minus its early arrival
+output ``-min``      budget minus its late arrival
+==================== ==================================================
+
+The arrivals carry the 5% derates and the driver that the SDC puts on the clock
+pin. In the functional mode the AFE ports are timed against the clock pin, so
+their delays (3.2 ns and 0 ns) hold no arrival. In scan shift they count from
+the mean like the other ports. Each generated file lists its own arrivals in
+its first lines.
+
+These are the figures that depend on the block's clock tree. They come from the
+current final layout with the router's own extraction, since no sign-off
+parasitics exist yet, and they change with every new tree:
+
+========= ================= ========= ========== ==========
+clock     corner            mean (ns) early (ns) late (ns)
+========= ================= ========= ========== ==========
+clk_dsp   slow_1p08V_125C   1.597     1.503      1.691
+clk_dsp   typ_1p20V_25C     1.020     0.950      1.089
+clk_dsp   fast_1p32V_m40C   0.688     0.642      0.734
+pclk      slow_1p08V_125C   1.009     0.940      1.079
+pclk      typ_1p20V_25C     0.647     0.599      0.695
+pclk      fast_1p32V_m40C   0.434     0.403      0.466
+========= ================= ========= ========== ==========
+
+Because the arrivals differ by corner, each corner's SDC must go with the same
+corner's Liberty model. The fast corner's file read at the slow corner moved the
+PCS and scan slack by up to 0.96 ns.
+
+The plain form gives up one credit. An output timed from a register inside the
+block shares part of its clock path with the reference register, and the
+block's own timing removes the pessimism of that common path (CRPR). A plain
+delay cannot carry it, so the hand-off SDC is tighter on outputs by up to 93 ps
+at the slow corner, 61 ps at the typical and 42 ps at the fast corner. It is
+never looser.
+
+Clock pins at the top
+---------------------
+
+``clk_dsp`` and ``pclk`` are each the root of a clock tree of the block's own,
+with its root buffer at the pin. The top treats them as follows:
+
+* The top's tree ends at the block's clock pin. The top must not buffer or
+  balance anything inside the block.
+* The latency inside the block is in the Liberty model. The setup, hold and
+  clock-to-output arcs already contain it, so the top must not add it again,
+  with ``set_clock_latency`` on the pin or otherwise.
+* The model also gives that latency as the pin's minimum and maximum clock tree
+  path, which grow with the slew at the pin. The top's tree builder takes them
+  as the insertion delay of the pin. The PCS, APB and scan budgets hold as the
+  specification states them when the neighbours' flops see their clock with the
+  block's registers, at the pin's arrival plus the mean in the table above.
+* The AFE ports are timed against the clock pin in the functional mode. The AFE
+  must launch and capture on the ``clk_dsp`` edge as it reaches the block's pin,
+  and any skew between the AFE's clock and that pin is taken from their 3.2 ns
+  budgets.
+* The block's figures assume an ``sg13g2_buf_4`` at each clock pin, the driving
+  cell of the hand-off SDC. A weaker driver gives a slower slew and a longer
+  latency inside the block, which the model's tables follow.
+
+Checks of the views
+-------------------
+
+``make handoff-check`` runs two checks, and ``make signoff`` runs it after the
+views:
+
+* ``make sdc-check`` times the final layout with the project's constraints and
+  with the hand-off ones, each in a session of its own, at every corner and in
+  both modes, and compares the worst setup and hold slack of each port group.
+* ``make view-check`` puts each corner's Liberty model under a top of one
+  instance, applies that corner's functional SDC, and compares the worst slack
+  of each port group and the earliest and latest clock arrival of each clock
+  with the flat layout under the same SDC and parasitics. It then checks the
+  abstract: its outline, that every pin lies on the edge that the specification
+  gives it, on Metal1 to Metal5, the supply pins on TopMetal1 alone, and nothing
+  on TopMetal2.
+
+A missing file, an unread line or a missing figure fails either check. The
+tolerances follow from what each comparison abstracts:
+
+=================== ============================ ================================
+comparison          tolerance                    reason
+=================== ============================ ================================
+sdc-check, no CRPR  0.5 ps                       both forms must give the same
+                                                 slack; the delays are written to
+                                                 0.1 ps
+sdc-check, CRPR     hand-off slack at most       the hand-off form loses CRPR
+                    0.5 ps above                 credit on outputs
+view-check, slack   25 ps                        see below
+view-check, latency 25 ps plus 5% of the flat    the model's clock tree paths
+                    figure                       carry no OCV derate
+=================== ============================ ================================
+
+The model replaces the routed net behind each pin with its lumped capacitance,
+so the driver at the top sees another load than in the flat layout. At the
+clock pin this moves every arc of the clock the same way, inputs one way and
+outputs the other, since the pin's driver takes 80 to 90 ps at the slow corner
+and a lumped load misjudges it by a few percent. The data pins and the
+interpolation in the model's slew and load tables add a few picoseconds more.
+We have seen at most 11 ps on any group and corner, and 25 ps is about twice
+that and a tenth of the ``clk_dsp`` setup uncertainty.
+
+The figures of the current layout, as flat slack and the model's difference
+from it:
+
+=============== ========= ========= ========= ========= ========= =========
+group           setup (ns, flat)              model minus flat (ps)
+--------------- ----------------------------- -----------------------------
+\               slow      typ       fast      slow      typ       fast
+=============== ========= ========= ========= ========= ========= =========
+afe_adc_data    2.541     3.330     3.750     +1        +1        +1
+afe_phase_code  1.579     2.667     3.296     -2        -1        -1
+tx_copy         1.860     2.590     3.004     +1        +1        +1
+rs              2.766     3.123     3.334     -2        -1        -1
+apb_in          5.863     7.553     8.527     +1        0         +1
+apb_out         9.220     9.655     9.915     -8        -7        -6
+scan_in         4.117     4.723     5.090     +1        +1        +1
+scan_out        3.007     4.009     4.620     -2        -2        -1
+=============== ========= ========= ========= ========= ========= =========
+
+=============== ========= ========= ========= ========= ========= =========
+group           hold (ns, flat)               model minus flat (ps)
+--------------- ----------------------------- -----------------------------
+\               slow      typ       fast      slow      typ       fast
+=============== ========= ========= ========= ========= ========= =========
+afe_adc_data    0.855     0.502     0.324     -2        -1        -1
+afe_phase_code  2.382     1.482     0.977     +1        +1        0
+tx_copy         0.377     0.201     0.109     -2        -1        -1
+rs              0.360     0.194     0.113     +1        +1        +1
+apb_in          0.264     0.145     0.075     -4        -4        -4
+apb_out         0.349     0.191     0.106     +6        +5        +5
+scan_in         0.296     0.153     0.083     -2        -1        -1
+scan_out        0.451     0.253     0.145     +6        +2        +1
+=============== ========= ========= ========= ========= ========= =========
+
+=============== ========= ========= ========= ========= ========= =========
+clock latency   flat (ns)                     model minus flat (ps)
+--------------- ----------------------------- -----------------------------
+\               slow      typ       fast      slow      typ       fast
+=============== ========= ========= ========= ========= ========= =========
+clk_dsp early   1.181     0.757     0.513     +62       +40       +27
+clk_dsp late    1.776     1.142     0.777     -81       -52       -35
+pclk early      0.909     0.576     0.385     +50       +33       +24
+pclk late       1.108     0.712     0.477     -42       -25       -15
+=============== ========= ========= ========= ========= ========= =========
+
+Note the following limits of these checks:
+
+* The reset inputs are left out of the view check. Their bound is a
+  ``set_max_delay -ignore_clock_latency``, which the model cannot keep, since
+  its check arcs include the clock latency. The model showed 0.85 ns more slack
+  than the flat layout at the slow corner. The block's own sign-off covers the
+  bound, and the top's reset wiring adds to it.
+* The model is checked in the functional mode only, since the views are written
+  from the functional constraints.
+* The parasitics are the router's own extraction, the same at every corner. The
+  views take the sign-off run's parasitics of each corner once they exist, and
+  the figures above must then be taken again.
