@@ -16,15 +16,9 @@ set timing_view 1
 read_sdc constraints/func.sdc
 
 # PARASITICS
-# The sign-off run's extraction of this corner, else the layout's own.
+# The views carry the sign-off run's extraction of this corner, so they stop when it is missing.
 set view_spef $view_dir/${top}_$corner.spef
-if {[file exists $::env(VIEW_SPEF)]} {
-  file copy -force $::env(VIEW_SPEF) $view_spef
-} else {
-  source $rc_script
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $view_spef
-}
+file copy -force $::env(VIEW_SPEF) $view_spef
 read_spef $view_spef
 
 # VIEWS
