@@ -264,11 +264,14 @@ handoff-check:
 # The sign-off command judges the whole level. The project's own checks cover what it leaves out:
 # scan shift through every chain, unknown control outputs after reset, clock insertion and skew
 # against the specification's limits, and the decision-loop report.
+# A release run leaves nothing open and holds the figures to runs/signoff.csv. After a change that
+# moves them, SIGNOFF_ARGS=--record renews that file.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS   ?= 8
+SIGNOFF_ARGS   ?= --release
 
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory handoff-check
