@@ -11,6 +11,7 @@ from registers import (CONFIG, ECHO_TAPS, A_ID, A_CTRL, A_GAIN, A_LOAD, A_FRAME,
                        A_CAP_STATUS, A_CAP_ADDR, A_CAP_LO, A_CAP_HI)
 from rxdsp import Rxdsp, simulate
 from afe import Afe, AFE_DELAY, CODES_PER_UI
+from datapath import transmit_symbol
 
 # 3B2T pairs for three bits, as the demapper reads them back
 PAIRS = [(-1, -1), (-1, 0), (-1, 1), (0, -1), (0, 1), (1, -1), (1, 0), (1, 1)]
@@ -391,7 +392,7 @@ class DspResetCase(Case):
         yield from self.write(A_GAIN, gain_value(0, 0, 0, 0, 5, 11))
         yield from self.write(A_FRAME, 1001)
         yield from self.write(A_LOAD, 0x1F)
-        # offset and FFE held, since they random-walk with the DFE taps
+        # offset and FFE held, since both walk far at their smallest step
         yield from self.write(A_CTRL, ctrl_value(0x05, 1, 1, 0))
         yield from self.wait_dsp(500)
         yield from self.status_reads()
@@ -773,6 +774,266 @@ class DriftCase(LockCase):
         return failures
 
 
+class Spread:
+    """Smallest, largest and mean of a value over the steady stretch."""
+
+    def __init__(self):
+        self.low = None
+        self.high = None
+        self.total = 0
+        self.count = 0
+
+    def add(self, value):
+        self.low = value if self.low is None else min(self.low, value)
+        self.high = value if self.high is None else max(self.high, value)
+        self.total += value
+        self.count += 1
+
+    def text(self):
+        return "%d to %d (mean %.1f)" % (self.low, self.high, self.total / self.count)
+
+
+class SteadyCase(DriftCase):
+    """Start-up as the integration notes give it, then the operating
+    configuration for a long stretch, with the far end 150 ppm fast so that
+    the timing loop keeps tracking. The offset and echo seeds come from the
+    capture buffer, read over APB, and are then refined by the loops and
+    averaged from the status registers. The FFE and DFE seeds are the
+    channel's trained values in closed form."""
+
+    ppm = 150
+    capture_words = 256
+    train_freeze = 0x04         # FFE held: with cursor 1 its free taps repeat H1 and H2
+    steady_freeze = 0x07        # offset, echo and FFE held; DFE and timing run
+    settle_cycles = 2000
+    train_cycles = 1500
+    sweeps = 12
+    loop_cycles = 200000
+    report_cycles = 25000
+
+    def __init__(self, name, seed):
+        super().__init__(name, seed)
+        self.steady = None
+        self.spreads = {}
+        self.margins = [CODES_PER_UI, CODES_PER_UI]     # smallest, and smallest without clipping
+
+    def dsp_sink(self, cycle, outputs):
+        super().dsp_sink(cycle, outputs)
+        if self.steady is None or cycle < self.steady:
+            return
+        path = self.model.dsp.path
+        coef = path.coef
+        values = {"OFF": coef.offset, "L": coef.level, "H1": coef.h1, "H2": coef.h2,
+                  "F2": coef.ffe[2], "F3": coef.ffe[3], "I": coef.integrator}
+        for tap in range(ECHO_TAPS):
+            trained = 8 * ECHO_CHANNEL[tap] if tap < len(ECHO_CHANNEL) else 0
+            values["W%d" % tap] = coef.echo[tap] - trained
+        for key, value in values.items():
+            self.spreads.setdefault(key, Spread()).add(value)
+
+        # The slicer margin is the half level less the error towards the nearest other decision.
+        # ERR holds the errors of the samples presented six cycles before.
+        half = coef.level >> 1
+        for lane in range(6):
+            decision = path.d[1][lane]
+            error = path.err[0][lane]
+            inward = abs(error) if decision == 0 else -decision * error
+            margin = half - inward
+            self.margins[0] = min(self.margins[0], margin)
+            if not self.clipped(6 * (cycle - 6) + lane):
+                self.margins[1] = min(self.margins[1], margin)
+
+    # FIRMWARE
+    def capture_seeds(self):
+        """Offset and echo seeds from the capture buffer: the offset from the
+        mean of the samples, and echo tap j from the correlation of each sample
+        with the transmit symbol 12 + j symbols before it."""
+        yield from self.write(A_CAP_CTRL, 1)
+        while True:
+            status, _ = yield from self.read(A_CAP_STATUS)
+            if status == 2:
+                break
+            yield from self.idle(40)
+        yield from self.write(A_CAP_ADDR, 0)
+        samples = []
+        symbols = []
+        for _ in range(self.capture_words):
+            low, _ = yield from self.read(A_CAP_LO, gap=0)
+            high, _ = yield from self.read(A_CAP_HI, gap=0)
+            word = (high << 32) | low
+            for lane in range(6):
+                sample = (word >> (8 * lane)) & 0xFF
+                samples.append(sample - 256 if sample & 0x80 else sample)
+                symbols.append(transmit_symbol(word >> (48 + 2 * lane)))
+
+        count = len(samples)
+        total = sum(samples)
+        offset = (4 * total + count) // (2 * count)
+        echo = []
+        for tap in range(ECHO_TAPS):
+            lag = 12 + tap
+            correlation = 0
+            power = 0
+            for index in range(lag, count):
+                symbol = symbols[index - lag]
+                correlation += symbol * (count * samples[index] - total)
+                power += symbol * symbol
+            echo.append((16 * correlation + count * power) // (2 * count * power))
+        return offset, echo
+
+    def averaged_seeds(self):
+        """Means of OFF and of every echo tap over the status reads of a few
+        sweeps, taken while the loops run."""
+        offset_total = offset_count = 0
+        echo_totals = [0] * ECHO_TAPS
+        for _ in range(self.sweeps):
+            for tap in range(ECHO_TAPS):
+                yield from self.write(A_ECHO_SEL, tap)
+                # two status transfers, so that STAT_ECHO shows the new tap
+                yield from self.idle(12)
+                value, _ = yield from self.read(A_STAT_ECHO)
+                echo_totals[tap] += value - 4096 if value & 0x800 else value
+                value, _ = yield from self.read(A_STAT_OFFSET)
+                offset_total += value - 1024 if value & 0x200 else value
+                offset_count += 1
+        offset = (2 * offset_total + offset_count) // (2 * offset_count)
+        echo = [(2 * total + self.sweeps) // (2 * self.sweeps) for total in echo_totals]
+        return offset, echo
+
+    def script(self):
+        afe = self.channel.afe
+        self.best = afe.best_code(self.ffe)
+        level, h1, h2 = afe.trained(self.best, self.ffe)
+        yield from self.start_up()
+        yield from self.write(A_CTRL, ctrl_value(0x1F, 1, 1, 0))
+
+        # TRAINING FROM THE CAPTURE
+        offset, echo = yield from self.capture_seeds()
+        self.capture_offset, self.capture_echo = offset, echo
+
+        # SEEDS AND TRAINING LOOPS
+        yield from self.write(A_OFFSET_SEED, offset & 0x3FF)
+        yield from self.write(A_H1_SEED, h1 & 0x3FF)
+        yield from self.write(A_H2_SEED, h2 & 0x3FF)
+        yield from self.write(A_LEVEL_SEED, level & 0x3FF)
+        yield from self.write(A_PHASE_SEED, self.best << 13)
+        yield from self.write(A_INTEG_SEED, 0)
+        for tap in range(4):
+            yield from self.write(A_FFE_SEED + 4 * tap, self.ffe[tap] & 0x1FF)
+        for tap in range(ECHO_TAPS):
+            yield from self.write(A_ECHO_SEED + 4 * tap, echo[tap] & 0xFFF)
+        yield from self.write(A_GAIN, gain_value(0, 0, 0, 0, self.kp, self.ki))
+        yield from self.write(A_FRAME, 300)
+        yield from self.write(A_LOAD, 0x1F)
+        self.channel.origin = 6 * (self.dsp_cycle + 1)
+        yield from self.write(A_CTRL, ctrl_value(self.train_freeze, 1, 1, 0))
+        self.start = self.dsp_cycle
+        yield from self.wait_dsp(self.train_cycles)
+        offset, echo = yield from self.averaged_seeds()
+        self.averaged_offset, self.averaged_echo = offset, echo
+        yield from self.status_reads()
+
+        # PAIR PHASE
+        # With the wrong phase about one pair in 16 reads (0, 0), so the counter grows by about 90
+        # in 500 cycles.
+        pair_phase = 1
+        before, _ = yield from self.read(A_STAT_DEMAP)
+        yield from self.wait_dsp(500)
+        after, _ = yield from self.read(A_STAT_DEMAP)
+        if after - before > 10:
+            pair_phase = 0
+        self.pair_phase = pair_phase
+
+        # OPERATING CONFIGURATION
+        # The loops stop before the averages are loaded, so that no step lands on them.
+        yield from self.write(A_CTRL, ctrl_value(self.steady_freeze, 1, pair_phase, 0))
+        yield from self.write(A_OFFSET_SEED, offset & 0x3FF)
+        for tap in range(ECHO_TAPS):
+            yield from self.write(A_ECHO_SEED + 4 * tap, echo[tap] & 0xFFF)
+        yield from self.write(A_LOAD, 0x03)
+        yield from self.wait_dsp(8)
+        self.steady = self.dsp_cycle
+        self.invalid_pairs, _ = yield from self.read(A_STAT_DEMAP)
+        while self.dsp_cycle < self.steady + self.loop_cycles:
+            yield from self.wait_dsp(min(self.report_cycles, self.steady + self.loop_cycles - self.dsp_cycle))
+            yield from self.status_reads()
+        self.end = self.dsp_cycle
+        count, _ = yield from self.read(A_STAT_DEMAP)
+        self.invalid_pairs = count - self.invalid_pairs
+        yield from self.idle(8)
+
+    def at_rail(self, sample):
+        return (self.dsp_in[sample // 6][2] >> (8 * (sample % 6))) & 0xFF in (0x7F, 0x80)
+
+    def clipped(self, sample):
+        """Whether the ADC sat at either end of its range in a sample that
+        reaches the decision on this one: the FFE's two taps and the two
+        decisions fed back."""
+        return any(self.at_rail(index) for index in range(sample - 3, sample + 1))
+
+    def check(self):
+        offsets = [self.nearest(6 * cycle)[1] / 256 for cycle in range(self.start, self.end)]
+        failures = []
+
+        outside = [index for index, offset in enumerate(offsets) if abs(offset) > self.band]
+        after = outside[-1] + 1 if outside else 0
+        settle = next((index for index in range(after, len(offsets))
+                       if abs(offsets[index]) <= self.window), len(offsets))
+        if settle > self.settle_cycles:
+            failures.append("phase not within %d codes of the best phase, and within %d from then on, "
+                            "by %d cycles after the start" % (self.window, self.band, self.settle_cycles))
+
+        first, last = 6 * (self.start + settle), 6 * self.end
+        repeats = [index for index in range(first - 6, last)
+                   if self.nearest(index)[0] != self.nearest(index - 1)[0] + 1]
+        if repeats:
+            failures.append("%d far-end symbols sampled twice or skipped" % len(repeats))
+
+        # Errors in training are counted but allowed, since the link carries no data until then.
+        training_errors = 0
+        errors = 0
+        clipped_errors = 0
+        for cycle in range(self.start + settle, self.end):
+            for lane in range(6):
+                if self.decisions[cycle][lane] == self.far_for_decision(cycle, lane):
+                    continue
+                if cycle < self.steady:
+                    training_errors += 1
+                    continue
+                errors += 1
+                if self.clipped(6 * (cycle - 5) + lane):
+                    clipped_errors += 1
+        if errors > clipped_errors:
+            failures.append("%d decision errors in the operating configuration on samples that the ADC "
+                            "did not clip" % (errors - clipped_errors))
+        clipped_samples = sum(1 for sample in range(6 * self.steady, 6 * self.end) if self.at_rail(sample))
+
+        held = self.integrators[self.steady:self.end]
+        mean = sum(held) / len(held)
+        needed = self.needed_integrator()
+        if abs(mean - needed) > self.integrator_tolerance:
+            failures.append("integrator %.0f in the operating configuration, not within %d of %.0f" % (
+                mean, self.integrator_tolerance, needed))
+
+        steady = offsets[self.steady - self.start:]
+        running = ", ".join("%s %s" % (key, spread.text()) for key, spread in self.spreads.items()
+                            if spread.low != spread.high)
+        self.summary = (
+            "best code %d, settled %d cycles after the start, %d decision errors in training; "
+            "operating configuration for %d cycles: %d decisions with %d errors, %d of them on a "
+            "clipped sample, %d clipped samples, smallest slicer margin %d (%d without clipping), "
+            "phase %+.1f to %+.1f codes, %d symbols sampled twice or skipped, integrator mean %.0f "
+            "against %.0f, pair phase %d with %d (0, 0) pairs counted; OFF seed %d from the capture, "
+            "%d averaged; W seeds from the capture %s, averaged %s; running: %s" % (
+                self.best, settle, training_errors, self.end - self.steady, 6 * (self.end - self.steady),
+                errors, clipped_errors, clipped_samples, self.margins[0], self.margins[1], min(steady),
+                max(steady), len(repeats), mean, needed, self.pair_phase, self.invalid_pairs,
+                self.capture_offset, self.averaged_offset,
+                " ".join("%d" % value for value in self.capture_echo),
+                " ".join("%d" % value for value in self.averaged_echo), running))
+        return failures
+
+
 CASES = {
     "link": (LinkCase, 11, 1400),
     "dsp_reset": (DspResetCase, 12, 1400),
@@ -781,6 +1042,7 @@ CASES = {
     "lock": (LockCase, 15, 2500),
     "relock": (RelockCase, 16, 2500),
     "drift": (DriftCase, 17, 2500),
+    "steady": (SteadyCase, 18, 48000),
 }
 
 
