@@ -79,6 +79,109 @@ AFE
   delay of 2 cycles (the code presented in cycle n sets the samples
   presented in cycle n+2), so a longer delay must be checked again.
 
+Operating configuration
+-----------------------
+
+Once trained, the block runs with the DFE and timing loops adapting and the
+offset, echo and FFE loops held. Every step gain stays at 0, which moves a
+coefficient by one LSB, and the timing loop keeps its reset gains:
+
+================= ============== ==============================================
+register          value          meaning
+================= ============== ==============================================
+``CTRL[4:0]``     0x07           ``FRZ_OFFSET``, ``FRZ_ECHO`` and ``FRZ_FFE``
+                                 set, ``FRZ_DFE`` and ``FRZ_TIMING`` clear
+``CTRL[9:8]``     1              cursor on FFE tap 1
+``GAIN``          0x0003_0000    ``G_OFF``, ``G_ECHO``, ``G_FFE`` and ``G_DFE``
+                                 0, ``KP`` 3, ``KI`` 0 (the reset value)
+================= ============== ==============================================
+
+``PAIR_PHASE``, ``ECHO_DELAY`` and ``FRAME_OFFSET`` belong to the link and the
+AFE, not to this choice.
+
+The reasons are in the verification notes (section Operating configuration).
+In short:
+
+* A step of 0 is already the smallest a sign-sign loop can take, so a loop
+  whose vote says little about its own error walks over many LSB, and only
+  holding it stops that.
+* At cursor 1 the FFE taps after the cursor repeat ``H1`` and ``H2``. Left
+  running, they drift along with the DFE taps and take the level from 66 down
+  to about 53, so the FFE loop stays held from the seed load on.
+* The offset loop learns only from the zero-level samples near zero. It walks
+  about 30 half-LSB either way and then causes several hundred errors in a
+  million decisions, so it runs in training only.
+* The echo taps walk about two ADC LSB each at step 1. Held at their averaged
+  values they leave the slicers about 4 more of margin (in ``y`` units).
+* The DFE must follow the level and the post-cursors, and the timing loop the
+  frequency offset, so both keep running.
+
+Start-up
+~~~~~~~~
+
+Firmware brings the link up in this order:
+
+===== ========================================= ==================================================
+step  registers                                 purpose
+===== ========================================= ==================================================
+1     release ``presetn`` and ``rst_dsp_n``,    the walker carries the defaults, ``RUN`` rises and
+      poll ``STATUS`` until ``RUN`` is 1 and    every loop is frozen
+      ``WALKER_ACTIVE`` and ``DSP_IN_RESET``
+      are 0
+2     ``CAP_CTRL.ARM`` = 1, poll ``CAP_STATUS`` 2,048 cycles of ADC samples and transmit symbols
+      until ``DONE``, then ``CAP_ADDR`` = 0 and
+      ``CAP_DATA_LO``, ``CAP_DATA_HI`` for each
+      word
+3     ``OFFSET_SEED``, ``ECHO_SEEDj``,          seeds trained by firmware: ``OFF`` from twice the
+      ``FFE_SEEDk``, ``DFE_SEED_H1``,           mean of the samples, each echo tap from the
+      ``DFE_SEED_H2``, ``DFE_SEED_LEVEL``,      correlation of the samples with the transmit
+      ``TIMING_SEED_PHASE``,                    symbols, the FFE, DFE and phase from the far
+      ``TIMING_SEED_INTEG`` = 0                 end's pulse as firmware estimates it
+4     ``GAIN`` = 0x0003_0000, ``FRAME``,        every loop takes its seed
+      ``LOAD`` = 0x1F
+5     ``CTRL[4:0]`` = 0x04                      training: offset, echo, DFE and timing loops run
+6     ``ECHO_SEL`` = j, then ``STAT_ECHO`` and  averages of ``OFF`` and of every echo tap over
+      ``STAT_OFFSET``, for every tap, a dozen   the walk
+      times
+7     ``STAT_DEMAP_INVALID`` twice, 500 cycles  the pair phase whose count does not grow
+      apart, and ``PAIR_PHASE`` toggled if it
+      grew
+8     ``CTRL[4:0]`` = 0x07, then                the operating configuration
+      ``OFFSET_SEED`` and ``ECHO_SEEDj`` = the
+      averages, then ``LOAD`` = 0x03
+===== ========================================= ==================================================
+
+In step 6, ``STAT_ECHO`` must be read at least two status transfers (about
+200 ns) after the ``ECHO_SEL`` write, or it may still show the previous tap.
+In step 8 the loops are held before their averages are loaded, because writes
+and load commands reach clk_dsp in the order written. A load after the
+freeze therefore puts the averages in place with no step on top of them.
+
+The link carries no data before step 8. The stored case ``steady`` follows
+these steps (verification notes, section Operating configuration).
+
+Refresh
+~~~~~~~
+
+The ADC offset and the echo path change slowly with temperature, and held
+loops do not follow them. Firmware refreshes them while the link runs:
+
+* ``OFF`` from a new capture, which does not disturb the link. Firmware writes
+  twice the mean of the samples to ``OFFSET_SEED`` and loads it with
+  ``LOAD`` = 0x01. The offset loop is not run while the link carries data.
+* The echo taps by clearing ``FRZ_ECHO`` (``CTRL[4:0]`` = 0x05), averaging as
+  in step 6, setting ``FRZ_ECHO`` again and loading the averages with
+  ``LOAD`` = 0x02. While the echo loop runs the slicers lose some margin,
+  which the link can afford for the length of a refresh.
+
+We have not measured how fast the offset or the echo drift, so the refresh
+interval is left to the system.
+
+After ``presetn`` alone the freeze bits return to 1 and every loop stops with
+its coefficients kept, so firmware writes ``CTRL`` again. After ``rst_dsp_n``
+alone the coefficients return to the seeds that the walker carries and the
+phase seed is stale, so firmware starts again from step 2.
+
 Power
 -----
 
