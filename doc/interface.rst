@@ -133,9 +133,13 @@ address   register               kind reset        fields
 ========= ====================== ==== ============ ===========================================
 
 ``FFE_SEED1`` resets to 0x080 (1.0) and the other FFE seeds to 0. ``GAIN``
-resets with every step gain 0, ``KP`` = 3 and ``KI`` = 0. ``ECHO_SEEDj`` for
-``j`` >= N reads 0 and ignores writes. The clk_dsp coefficient registers reset
-to the same values as their seeds.
+resets with every step gain 0, ``KP`` = 3 and ``KI`` = 0. A step gain of 0
+moves a coefficient by one LSB, the smallest step, and the reset value of
+``GAIN`` is also the operating value. In operation ``CTRL[4:0]`` is 0x07,
+with ``FRZ_OFFSET``, ``FRZ_ECHO`` and ``FRZ_FFE`` at 1 and ``FRZ_DFE`` and
+``FRZ_TIMING`` at 0 (integration notes, section Operating configuration).
+``ECHO_SEEDj`` for ``j`` >= N reads 0 and ignores writes. The clk_dsp
+coefficient registers reset to the same values as their seeds.
 
 ``STATUS.DSP_RESET_SEEN`` is set in every pclk cycle in which ``DSP_RST_P`` is
 1, so it reads 1 after presetn too. Status registers 0x104 to 0x134 and
