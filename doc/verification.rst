@@ -141,21 +141,22 @@ Results
 On the RTL (``rtl/*.sv`` with the clock gate and SRAM models of the PDK), every run
 passes in Verilator, in Verilator from a random initial state
 (``--x-initial unique``, ``+verilator+rand+reset+2``) and in the four-state
-simulator. Times are Verilator's, without the build.
+simulator. Times are Verilator's, without the build, from one sign-off bench
+check on a shared machine.
 
 ==================== ========= ======== ========
 run                  cycles    seconds  result
 ==================== ========= ======== ========
-workload             10,841    0.9      pass
-echo                 15,586    1.2      pass
-config               16,651    0.8      pass
-preset               19,588    1.2      pass
-dsp_reset            36,653    2.8      pass
-capture              21,568    1.4      pass
-framing              20,531    1.5      pass
-sweep, seed 1        29,844    2.3      pass
-sweep, seed 2        29,164    2.3      pass
-cases                48,405    5.2      pass
+workload             10,466    0.8      pass
+echo                 15,586    1.3      pass
+config               16,651    1.1      pass
+preset               19,588    1.5      pass
+dsp_reset            36,653    2.9      pass
+capture              21,568    1.5      pass
+framing              20,531    1.8      pass
+sweep, seed 1        29,844    2.4      pass
+sweep, seed 2        29,164    2.5      pass
+cases                266,840   10.9     pass
 ==================== ========= ======== ========
 
 ================================ ============
@@ -320,6 +321,10 @@ relock      5,695    the same AFE and loops, locked from the start, then the AFE
                      own phase 3/16 UI earlier and the loop locking again
 drift       7,520    the same AFE and loops with the far end's symbol clock 200 ppm
                      slow, the code wrapping six times
+steady      222,785  the same AFE with the far end 150 ppm fast, start-up from 256
+                     capture words, training, averaged seeds and the pair phase
+                     from the (0, 0) counter, then 200,172 cycles in the operating
+                     configuration (see Operating configuration)
 =========== ======== =============================================================
 
 The run ``+test=cases`` reads each case in turn, starts it on a multiple of
@@ -351,7 +356,10 @@ the old RTL against a copy of the SystemVerilog model with the old loop filter
 and reset value. Every one passed except ``config``, which failed on the
 ``GAIN`` reset check alone. With the RTL changed, every run and all seven
 cases pass with no mismatch against either model (sign-off run 9, ten runs in
-29.9 s together).
+29.9 s together). The case ``steady`` takes the replay run to 266,840 cycles.
+It passes with no mismatch in Verilator (10.9 s for the run, of which about
+7.5 s are ``steady``, and 26.8 s for all ten runs in the sign-off bench check),
+from a random initial state, and in the four-state simulator (9.1 s).
 
 Two checks were seen to fail on bad input. With one ``apb_prdata`` value in
 ``link/apb_out.hex`` and one ``rs_symbol`` value in ``sweep/dsp_out.hex`` edited in a copy of the cases,
@@ -584,13 +592,158 @@ with a copy whose FFE loop also adapts tap 0, ahead of the cursor. With the
 specified rule ``F0`` stays at -35 and the phase settles as before (145
 cycles, best -5 to +4, no error in 23,130 decisions). Run for 10,000 cycles it
 shows one decision error in 59,130, from the random walk of ``F2`` against
-``H1`` (see Not checked). With tap 0 adapting, ``F0`` moved from -35 to -1 by
-the end, the detector lost its restoring output and the phase ran through the
-whole UI. The check printed::
+``H1`` (see Operating configuration). With tap 0 adapting, ``F0`` moved from
+-35 to -1 by the end, the detector lost its restoring output and the phase ran
+through the whole UI. The check printed::
 
     lock: best code 65, codes 0 to 127, not settled; code minus best every 500 cycles: +31 -8 -29 -49 +60 +38 +16 -48
     lock: FAIL phase code reached 0 to 127, within 16 of the wrap
     lock: FAIL phase code not within 4 of the best code 65, and within 6 from then on, by 600 cycles after the start
+
+Operating configuration
+-----------------------
+
+Each sign-sign loop moves a coefficient by ``2^G`` in every cycle in which
+its vote is not 0, and ``G`` = 0, one LSB, is the smallest step. How far a
+loop walks at that step depends on how hard its vote pulls back, and for
+three of the five loops the pull is weak. Running a loop only in bursts
+would change how fast it walks but not how far, since its steps and its pull
+shrink together. We ran the case ``steady`` (below) with each choice of held loops,
+from a copy of the generator under ``build/`` with the operating freeze bits
+changed. Every run has the same channel, seeds and start-up, and differs only
+in ``CTRL[4:0]`` over the last 200,172 cycles (1,201,032 decisions). The slicer
+margin is the half level less the error towards the nearest other decision,
+in ``y`` units, where the half level is 33.
+
+=================== ======= =========== ============ ==============================
+held loops          errors  of them on  smallest     walk of the running
+(``CTRL[4:0]``)             a clipped   margin       coefficients (trained value)
+                            sample      (unclipped)
+=================== ======= =========== ============ ==============================
+none (0x00, also    544     99          -7 (-7)      ``OFF`` -27 to 32 (4), ``F2``
+in training)                                         -136 to -23 (0), ``H1`` -35 to
+                                                     30 (45), ``L`` 38 to 67 (66)
+FFE (0x04)          637     7           -8 (-8)      ``OFF`` -22 to 34
+offset, FFE (0x05)  6       6           -2 (2)       ``W`` -20 to +17 about the
+                                                     trained taps
+offset, echo, FFE   4       4           -6 (6)       ``L`` 59 to 74, ``H1`` 38 to
+(0x07), the case                                     52 (45), ``H2`` 10 to 24 (17)
+also DFE (0x0F)     0       0           0 (10)       timing loop only
+=================== ======= =========== ============ ==============================
+
+The causes, loop by loop:
+
+* FFE taps after the cursor. At cursor 1, ``y[s]`` takes ``F2 x[s-2]``. The
+  sample ``x[s-2]`` holds the symbol that ``d[s-1]`` decides at its pulse peak
+  (40 LSB) and the cursor symbol one UI ahead of its peak (10.9 LSB), so a
+  step of ``F2`` adds 0.625 ``F2`` to the first postcursor and 0.17 ``F2`` to
+  the cursor. ``H1`` takes the first back within a few cycles, so the error
+  hardly changes along ``F2`` and ``H1`` together and nothing holds them. With
+  every loop running, the means over the run were ``F2`` -79.7, ``F3`` 15.7,
+  ``H1`` -2.1, ``H2`` -4.2 and ``L`` 52.7. From the pulse, those FFE taps
+  predict ``H1`` = 45 + 0.625 ``F2`` + 0.17 ``F3`` = -2.1, ``H2`` = 17 + 0.39
+  ``F2`` + 0.625 ``F3`` = -4.4 and ``L`` = 66 + 0.17 ``F2`` = 52.4. The DFE
+  has followed the FFE closely, and the eye has shrunk with the level. At
+  cursor 1 the FFE loop has no tap that the DFE lacks, so it is held from
+  the seed load on.
+* Offset. The vote is the sign of the sum of the signs of the six ``x``. Three
+  symbols in four are +1 or -1, and their samples keep their sign whatever the
+  offset, so they only add noise. Only zero-level samples that the residual
+  ISI leaves near zero pull back. With the DFE and FFE held (``CTRL[4:0]`` =
+  0x0C), the mean vote was -0.0087 per half LSB of offset error (+0.092 at
+  -10, -0.088 at +10), and the vote was not 0 in 79% of cycles. A walk of unit
+  steps with that pull has a standard deviation of about
+  ``sqrt(0.79 / (2 x 0.0087))`` = 6.7, and ``OFF`` went from -24 to 33. With
+  the DFE running it went from -22 to 34, so the walk is the loop's own and
+  does not come from the DFE. The offset from a capture does not walk, and
+  the loop runs in training only.
+* Echo. Every tap walks about 18 ``W`` units (two ADC LSB) either way, and
+  holding the echo canceller at its averaged taps raised the smallest margin
+  on unclipped samples from 2 to 6.
+* DFE. Its votes use every symbol, so it pulls back harder than the offset,
+  and yet ``L``, ``H1`` and ``H2`` each walk about 7 either way. Holding it as
+  well raised the smallest margin from 6 to 10. The DFE must follow the level
+  and the postcursors, so it keeps running, and no smaller step exists.
+
+The operating configuration therefore holds the offset, echo and FFE loops
+(``CTRL[4:0]`` = 0x07) with every step gain 0 and the reset gains of the
+timing loop (integration notes, section Operating configuration).
+
+The case ``steady`` uses the AFE channel of ``drift`` with the far end's symbol
+clock 150 ppm fast, so the code falls and wraps from 0 to 127 about every
+1,100 cycles. Its script follows the start-up of the integration notes: a
+capture of 2,048 cycles, 256 words read over APB for the offset and echo
+seeds, the FFE, DFE and phase seeds in closed form as in ``lock``, training
+with the offset, echo, DFE and timing loops, twelve sweeps of ``STAT_ECHO``
+and ``STAT_OFFSET`` whose means become the seeds, the pair phase from
+``STAT_DEMAP_INVALID``, then the operating configuration for 200,172 cycles
+with a status read-out every 25,000 cycles. The generator fails without
+writing the case unless all of these hold:
+
+================================ ===============================================
+limit                            value
+================================ ===============================================
+settling cycle                   as in ``drift``, at most 2,000 cycles after the
+                                 seed load
+far-end symbols                  none sampled twice or skipped
+decision errors in the operating none, except where the ADC sat at either end
+configuration                    of its range in one of the four samples that
+                                 reach the decision
+integrator                       mean over the operating configuration within
+                                 400 of the -15,090 that 150 ppm needs
+================================ ===============================================
+
+================================ ===============================================
+result                           value
+================================ ===============================================
+generator seed                   18
+settling cycle                   407 cycles after the seed load
+decision errors in training      15 (allowed, no data flows)
+operating configuration          200,172 cycles, 1,201,032 decisions
+decision errors                  4, all four on clipped samples
+samples at the ADC's limits      1,296
+smallest slicer margin           -6, and 6 on unclipped samples
+phase from the best phase        -3.9 to +1.8 codes
+integrator                       mean -15,090 against -15,090
+(0, 0) pairs counted             0, at pair phase 0
+``OFF`` seed                     7 from the capture, 5 averaged (4 trained)
+echo seeds                       up to 20 from the trained taps from the
+                                 capture (tap 3, -52 against -32), within 2
+                                 averaged
+running coefficients             ``L`` 59 to 74, ``H1`` 38 to 52, ``H2`` 10
+                                 to 24, ``I`` -15,734 to -14,493
+================================ ===============================================
+
+The four errors come from the channel and not from the loops. The far end
+reaches 88.7 LSB for a run of equal symbols and the echo 55 LSB, so with the
+offset of 2 LSB the ADC input can reach about 147 LSB against a range that
+ends at 127. About one sample in 900 is clipped, and an error follows when a
+clip meets a narrow margin. With every loop held but the timing loop, no clip
+led to an error. Setting the gain ahead of the ADC is the AFE's part, and the
+case keeps the channel of the other closed-loop cases.
+
+The checks were seen to fail on bad input:
+
+* In a copy of the model under ``build/`` whose operating configuration
+  leaves the offset loop running (``CTRL[4:0]`` = 0x04), the generator ended
+  with exit status 1, wrote no ``steady`` folder and printed::
+
+      steady: FAIL 630 decision errors in the operating configuration on samples that the ADC did not clip
+      cases failed their checks, nothing written for them: steady
+
+* With one ``rs_symbol`` in ``steady/dsp_out.hex`` and one ``apb_prdata`` in
+  ``steady/apb_out.hex`` edited in a copy of the cases, the replay gave::
+
+      CASE MISMATCH steady, clk_dsp cycle 150000: rs_symbol expected 0000025a, got 0000025b
+      CASE MISMATCH steady, pclk cycle 89066: apb_prdata expected 00000046, got 00000045
+      case steady: 222785 clk_dsp cycles, 89114 pclk cycles, 2 mismatches
+      BENCH FAIL cases: 2 errors
+
+* With one character of ``steady/dsp_in.hex`` edited in the checkout,
+  ``make cases-check`` ended with::
+
+      Files tests/cases/steady/dsp_in.hex and build/cases-check/steady/dsp_in.hex differ
+      cases: committed cases differ from the generator (make cases rewrites them)
 
 Not checked
 -----------
@@ -601,9 +754,10 @@ Not checked
 * ``apb_prdata`` and ``apb_pslverr`` outside the completing cycle, and
   ``apb_pready`` outside an access phase, which the interface specification
   leaves open.
-* The timing loop's lock is checked in three stored cases, a pull-in, a
-  phase step and a 200 ppm frequency offset, in the Python model's closed
-  loop, and the replay holds the RTL to the same phase code. The testbench's
+* The timing loop's lock is checked in four stored cases, a pull-in, a
+  phase step, a far end 200 ppm slow and, over a long stretch, one 150 ppm
+  fast, in the Python model's closed loop, and the replay holds the RTL to
+  the same phase code. The testbench's
   own channel still ignores the phase code. Not checked are AFE delays other
   than 2 cycles, other pulses than the cases use, and gains other than the
   reset gains in closed loop (section Timing-loop lock lists those we tried
@@ -611,12 +765,16 @@ Not checked
 * An AFE that repeats or skips a sample at the code's wrap. The block has no
   input that marks one, so the integration notes (section AFE) exclude such
   an AFE, and no case models it.
-* Long-term adaptation: with every loop running at step 1, the offset and the
-  FFE post-cursor taps, which share a direction with the DFE taps, random-walk
-  over thousands of cycles. The offset moved between -9 and 16 (against 4)
-  within 1,000 cycles of a reset and left an occasional bit error. The reset
-  run therefore freezes the FFE and the offset loop while it checks the link
-  after every reset.
+* The operating configuration in a changing channel. The case ``steady``
+  holds the channel fixed apart from its frequency offset, so it shows the
+  walk of the running loops over 1.2 million decisions, but not how the DFE
+  follows a change of level or postcursors. The refresh of the held offset
+  and echo (integration notes, section Operating configuration) is in no
+  case. Error rates below about one in a million decisions, cursors other
+  than 1 (at cursor 0 the FFE's tap 3 lies beyond the DFE's reach), other
+  pulses, and the testbench's own channel in this configuration are not
+  checked either. The case's remaining errors come from ADC clipping, which
+  the AFE's gain must settle.
 * The refused capture read in the cycle after the last capture write. The
   specification refuses it, since the last word is still on its way to its
   SRAM, and so does the RTL. The model refuses only at edges at which the
