@@ -158,7 +158,9 @@ and load commands reach clk_dsp in the order written. A load after the
 freeze therefore puts the averages in place with no step on top of them.
 
 The link carries no data before step 8. The stored case ``steady`` follows
-these steps (verification notes, section Operating configuration).
+these steps, reading 256 of the captured words and taking the FFE, DFE and
+phase seeds from its channel model (verification notes, section Operating
+configuration).
 
 Refresh
 ~~~~~~~
@@ -171,8 +173,9 @@ loops do not follow them. Firmware refreshes them while the link runs:
   ``LOAD`` = 0x01. The offset loop is not run while the link carries data.
 * The echo taps by clearing ``FRZ_ECHO`` (``CTRL[4:0]`` = 0x05), averaging as
   in step 6, setting ``FRZ_ECHO`` again and loading the averages with
-  ``LOAD`` = 0x02. While the echo loop runs the slicers lose some margin,
-  which the link can afford for the length of a refresh.
+  ``LOAD`` = 0x02. With the echo loop running, the case's smallest margin
+  on unclipped samples fell from 6 to 2, and no error came from anything
+  but ADC clipping.
 
 We have not measured how fast the offset or the echo drift, so the refresh
 interval is left to the system.
