@@ -605,15 +605,17 @@ Operating configuration
 
 Each sign-sign loop moves a coefficient by ``2^G`` in every cycle in which
 its vote is not 0, and ``G`` = 0, one LSB, is the smallest step. How far a
-loop walks at that step depends on how hard its vote pulls back, and for
-three of the five loops the pull is weak. Running a loop only in bursts
-would change how fast it walks but not how far, since its steps and its pull
-shrink together. We ran the case ``steady`` (below) with each choice of held loops,
-from a copy of the generator under ``build/`` with the operating freeze bits
-changed. Every run has the same channel, seeds and start-up, and differs only
-in ``CTRL[4:0]`` over the last 200,172 cycles (1,201,032 decisions). The slicer
-margin is the half level less the error towards the nearest other decision,
-in ``y`` units, where the half level is 33.
+loop walks at that step depends on how hard its vote pulls it back. Running
+a loop only in bursts would change how fast it walks but not how far, since
+its steps and its pull shrink together.
+
+We ran the case ``steady`` (below) with each choice of held loops, from a
+copy of the generator under ``build/`` with the freeze bits changed. Every
+run has the same channel, seeds and start-up and differs only in
+``CTRL[4:0]`` over the last 200,172 cycles (1,201,032 decisions), and in the
+first row also in training. The slicer margin is the half level less the
+error towards the nearest other decision, in ``y`` units, where the half
+level is 33.
 
 =================== ======= =========== ============ ==============================
 held loops          errors  of them on  smallest     walk of the running
@@ -684,7 +686,7 @@ writing the case unless all of these hold:
 limit                            value
 ================================ ===============================================
 settling cycle                   as in ``drift``, at most 2,000 cycles after the
-                                 seed load
+                                 training loops start
 far-end symbols                  none sampled twice or skipped
 decision errors in the operating none, except where the ADC sat at either end
 configuration                    of its range in one of the four samples that
@@ -697,7 +699,7 @@ integrator                       mean over the operating configuration within
 result                           value
 ================================ ===============================================
 generator seed                   18
-settling cycle                   407 cycles after the seed load
+settling cycle                   407 cycles after the training loops start
 decision errors in training      15 (allowed, no data flows)
 operating configuration          200,172 cycles, 1,201,032 decisions
 decision errors                  4, all four on clipped samples
@@ -707,8 +709,8 @@ phase from the best phase        -3.9 to +1.8 codes
 integrator                       mean -15,090 against -15,090
 (0, 0) pairs counted             0, at pair phase 0
 ``OFF`` seed                     7 from the capture, 5 averaged (4 trained)
-echo seeds                       up to 20 from the trained taps from the
-                                 capture (tap 3, -52 against -32), within 2
+echo seeds                       up to 25 from the trained taps from the
+                                 capture (tap 10, 25 against 0), within 2
                                  averaged
 running coefficients             ``L`` 59 to 74, ``H1`` 38 to 52, ``H2`` 10
                                  to 24, ``I`` -15,734 to -14,493
