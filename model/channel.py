@@ -815,7 +815,7 @@ class SteadyCase(DriftCase):
         super().__init__(name, seed)
         self.steady = None
         self.spreads = {}
-        self.margins = [CODES_PER_UI, CODES_PER_UI]     # smallest, and smallest without clipping
+        self.margins = [512, 512]       # smallest, and smallest without clipping
 
     def dsp_sink(self, cycle, outputs):
         super().dsp_sink(cycle, outputs)
