@@ -359,7 +359,9 @@ cases pass with no mismatch against either model (sign-off run 9, ten runs in
 29.9 s together). The case ``steady`` takes the replay run to 266,840 cycles.
 It passes with no mismatch in Verilator (10.9 s for the run, of which about
 7.5 s are ``steady``, and 26.8 s for all ten runs in the sign-off bench check),
-from a random initial state, and in the four-state simulator (9.1 s).
+from a random initial state, and in the four-state simulator (9.1 s). With
+it, sign-off's coverage (983 of 987 lines, 346 of 350 branches) and mutants
+(28 of 30, 20 of 20 control) are unchanged.
 
 Two checks were seen to fail on bad input. With one ``apb_prdata`` value in
 ``link/apb_out.hex`` and one ``rs_symbol`` value in ``sweep/dsp_out.hex`` edited in a copy of the cases,
