@@ -419,9 +419,9 @@ Not checked
 * The LEF obstructs the whole outline on Metal1 to TopMetal1, over the supply
   pins too. A chip router that will not land on a pin under an obstruction
   cannot reach them, so the chip's grid tool must join them.
-* The abstract carries no antenna figures for the pins. Nets of the chip that
-  end on the block's inputs, or are driven by its outputs, are not judged for
-  antennas by the block's checks, so the chip must protect them.
+* The abstract gives each pin's antenna figures (gate and diffusion area, and
+  the partial metal inside the block), which the chip's antenna repair reads.
+  They come from the router and were not compared with the GDS.
 * The IR drop is the block's own, with ideal supplies along its TopMetal1
   straps. The drop with the chip's real TopMetal2 landings was not analysed.
 * Flat timing of the chip with the block's netlist and parasitics was not run
