@@ -610,7 +610,14 @@ times a cycle gives 53.9 mW at the slow corner, which is 50 mA at 1.08 V.
   its two neighbours over the 8 Metal5 straps of the net, 0.14 mA each way.
   At 2 mA per um of width, electromigration asks for 0.07 um. The 2.0 um
   width is set by resistance instead: a 75.6 um run at 0.103 ohm a square is
-  3.9 ohm, which drops 0.55 mV (0.05% of the supply) at that current.
+  3.9 ohm, which drops 0.55 mV (0.05% of the supply) at that current. The
+  rails share that path, since they join every TopMetal1 strap of their net.
+  Fed at 187 points a net (every other TopMetal1 strap, at a 75.6 um pitch of
+  the chip's straps), sign-off gave 0.100% on VDD and 0.113% on VSS with the
+  Metal5 core straps, against 0.103% and 0.113% without them, so their part
+  in the static drop is small. We keep them as the plan's second path between
+  the supply pins: their cost in routing and timing was nil (run 10 of the
+  run records).
 * Metal5 tracks. With its spacing a 2.0 um strap covers six tracks of
   0.42 um, so the pair in each 151.2 um (360 tracks) takes 3.3% of Metal5.
   Global routing already holds back 15% of that layer for wires it cannot

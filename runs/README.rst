@@ -20,11 +20,14 @@ run commit     stage reached          setup WNS TNS    hold      GR        DRC  
 7   fb511ce    whole sign-off: PASS   +0.630    0      +0.092    0         0        56.9%, 632,282 ``07_signoff.rst``
                                                                                     um2 of cells
 8   c1789d2    whole sign-off: FAIL   +0.630    0      +0.092    0         0        56.9%          ``08_signoff.rst``
-               (RTL check, under load)
+               (RTL check under load)
 9   5ea8899    whole sign-off: PASS   +0.609    0      +0.071    0         0        57.2%, 633,605 ``09_signoff.rst``
                                                                                     um2 of cells
+10  c0f84b0    whole sign-off: PASS   +0.700    0      +0.061    0         0        57.1%, 632,084 ``10_closure.rst``
+               (fixed outline, Metal5                                               um2 of cells
+               core straps)
 === ========== ====================== ========= ====== ========= ========= ======== ============== ============================
 
-``signoff.csv`` holds the figures of run 9, written by ``make signoff``
+``signoff.csv`` holds the figures of run 10, written by ``make signoff``
 (``--record``). ``excerpts/`` holds short excerpts of that run's reports, copied
 from ``build/signoff/rxdsp/`` and ``build/checks/``.
