@@ -599,6 +599,15 @@ We size the grid for 50 mA a net. The sign-off run's workload takes 42.5 mW
 at the typical corner, and the router's estimate with every net toggling 0.2
 times a cycle gives 53.9 mW at the slow corner, which is 50 mA at 1.08 V.
 
+* TopMetal1 straps. Each of the 22 straps of a net carries about 2.3 mA, and
+  TopMetal1 allows 15 mA per um, so electromigration asks for 0.15 um. The
+  width of 2.2 um is set by the vias instead: it holds the two TopVia1 cuts of
+  each rail's stack and leaves room for the chip's TopVia2 cuts of 0.9 um. At
+  a pitch of 75.6 um (20 rows) a rail between two stacks of its net drops
+  0.04 mV at the middle, and the stacks take 2.2 um in 37.8 um, or 6%, of the
+  Metal2 and Metal4 tracks. A wider pitch would return some of those tracks,
+  which global routing does not need, so we keep the pitch that also lets a
+  chip grid at 75.6 um join every strap.
 * Via stacks. Each net has 2,722 stacks from its rails to TopMetal1, so a
   stack carries about 18 uA. A stack has five Via1 cuts at the kit's DC limit
   of 0.4 mA each and two TopVia1 cuts at 1.4 mA each, so it runs below 1% of
