@@ -261,30 +261,31 @@ the mean like the other ports. Each generated file lists its own arrivals in
 its first lines.
 
 These are the figures that depend on the block's clock tree. They come from the
-current final layout with the router's own extraction, since no sign-off
-parasitics exist yet, and they change with every new tree:
+views of sign-off run 10 (commit c0f84b0), with that run's extraction, and
+they change with every new tree:
 
 ========= ================= ========= ========== ==========
 clock     corner            mean (ns) early (ns) late (ns)
 ========= ================= ========= ========== ==========
-clk_dsp   slow_1p08V_125C   1.597     1.503      1.691
-clk_dsp   typ_1p20V_25C     1.020     0.950      1.089
-clk_dsp   fast_1p32V_m40C   0.688     0.642      0.734
-pclk      slow_1p08V_125C   1.009     0.940      1.079
-pclk      typ_1p20V_25C     0.647     0.599      0.695
-pclk      fast_1p32V_m40C   0.434     0.403      0.466
+clk_dsp   slow_1p08V_125C   1.698     1.596      1.800
+clk_dsp   typ_1p20V_25C     1.072     1.006      1.137
+clk_dsp   fast_1p32V_m40C   0.719     0.669      0.768
+pclk      slow_1p08V_125C   1.057     0.986      1.127
+pclk      typ_1p20V_25C     0.672     0.623      0.722
+pclk      fast_1p32V_m40C   0.450     0.416      0.484
 ========= ================= ========= ========== ==========
 
 Because the arrivals differ by corner, each corner's SDC must go with the same
-corner's Liberty model. The fast corner's file read at the slow corner moved the
+corner's Liberty model. On the layout before run 10, the fast corner's file read at
+the slow corner moved the
 PCS and scan slack by up to 0.96 ns.
 
 The plain form gives up one credit. An output timed from a register inside the
 block shares part of its clock path with the reference register, and the
 block's own timing removes the pessimism of that common path (CRPR). A plain
-delay cannot carry it, so the hand-off SDC is tighter on outputs by up to 93 ps
-at the slow corner, 61 ps at the typical and 42 ps at the fast corner. It is
-never looser.
+delay cannot carry it, so the hand-off SDC is tighter on outputs by up to
+136 ps at the slow corner, 89 ps at the typical and 44 ps at the fast corner
+(run 10). It is never looser.
 
 Clock pins at the top
 ---------------------
@@ -349,10 +350,11 @@ clock pin this moves every arc of the clock the same way, inputs one way and
 outputs the other, since the pin's driver takes 80 to 90 ps at the slow corner
 and a lumped load misjudges it by a few percent. The data pins and the
 interpolation in the model's slew and load tables add a few picoseconds more.
-We have seen at most 11 ps on any group and corner, and 25 ps is about twice
-that and a tenth of the ``clk_dsp`` setup uncertainty.
+We have seen at most 16 ps on any group and corner (run 10), and 25 ps is
+about one and a half times that and a tenth of the ``clk_dsp`` setup
+uncertainty.
 
-The figures of the current layout, as flat slack and the model's difference
+The figures of sign-off run 10, as flat slack and the model's difference
 from it:
 
 =============== ========= ========= ========= ========= ========= =========
@@ -360,14 +362,14 @@ group           setup (ns, flat)              model minus flat (ps)
 --------------- ----------------------------- -----------------------------
 \               slow      typ       fast      slow      typ       fast
 =============== ========= ========= ========= ========= ========= =========
-afe_adc_data    2.541     3.330     3.750     +1        +1        +1
-afe_phase_code  1.579     2.667     3.296     -2        -1        -1
-tx_copy         1.860     2.590     3.004     +1        +1        +1
-rs              2.766     3.123     3.334     -2        -1        -1
-apb_in          5.863     7.553     8.527     +1        0         +1
-apb_out         9.220     9.655     9.915     -8        -7        -6
-scan_in         4.117     4.723     5.090     +1        +1        +1
-scan_out        3.007     4.009     4.620     -2        -2        -1
+afe_adc_data    2.588     3.380     3.799     +2        +2        +1
+afe_phase_code  1.397     2.601     3.283     -2        -2        -1
+tx_copy         1.757     2.596     3.036     +2        +2        +1
+rs              2.698     3.100     3.320     -3        -2        -2
+apb_in          5.732     7.556     8.577     +8        +5        +6
+apb_out         9.150     9.649     9.934     -16       -12       -11
+scan_in         3.959     4.689     5.097     +2        +2        +1
+scan_out        2.663     3.929     4.637     -3        -2        -2
 =============== ========= ========= ========= ========= ========= =========
 
 =============== ========= ========= ========= ========= ========= =========
@@ -375,14 +377,14 @@ group           hold (ns, flat)               model minus flat (ps)
 --------------- ----------------------------- -----------------------------
 \               slow      typ       fast      slow      typ       fast
 =============== ========= ========= ========= ========= ========= =========
-afe_adc_data    0.855     0.502     0.324     -2        -1        -1
-afe_phase_code  2.382     1.482     0.977     +1        +1        0
-tx_copy         0.377     0.201     0.109     -2        -1        -1
-rs              0.360     0.194     0.113     +1        +1        +1
-apb_in          0.264     0.145     0.075     -4        -4        -4
-apb_out         0.349     0.191     0.106     +6        +5        +5
-scan_in         0.296     0.153     0.083     -2        -1        -1
-scan_out        0.451     0.253     0.145     +6        +2        +1
+afe_adc_data    0.767     0.437     0.271     -2        -2        -1
+afe_phase_code  2.502     1.524     0.984     +2        +2        +1
+tx_copy         0.395     0.215     0.103     -2        -2        -1
+rs              0.382     0.212     0.115     +2        +1        +1
+apb_in          0.280     0.150     0.074     -11       -10       -10
+apb_out         0.350     0.183     0.092     +13       +10       +10
+scan_in         0.326     0.165     0.073     -2        -2        -1
+scan_out        0.466     0.243     0.119     +11       +1        +1
 =============== ========= ========= ========= ========= ========= =========
 
 =============== ========= ========= ========= ========= ========= =========
@@ -390,10 +392,10 @@ clock latency   flat (ns)                     model minus flat (ps)
 --------------- ----------------------------- -----------------------------
 \               slow      typ       fast      slow      typ       fast
 =============== ========= ========= ========= ========= ========= =========
-clk_dsp early   1.181     0.757     0.513     +62       +40       +27
-clk_dsp late    1.776     1.142     0.777     -81       -52       -35
-pclk early      0.909     0.576     0.385     +50       +33       +24
-pclk late       1.108     0.712     0.477     -42       -25       -15
+clk_dsp early   1.272     0.801     0.538     +68       +43       +29
+clk_dsp late    1.895     1.212     0.823     -86       -55       -37
+pclk early      0.956     0.597     0.396     +60       +40       +29
+pclk late       1.159     0.739     0.499     -37       -21       -11
 =============== ========= ========= ========= ========= ========= =========
 
 Note the following limits of these checks:
