@@ -276,9 +276,8 @@ pclk      fast_1p32V_m40C   0.450     0.416      0.484
 ========= ================= ========= ========== ==========
 
 Because the arrivals differ by corner, each corner's SDC must go with the same
-corner's Liberty model. On the layout before run 10, the fast corner's file read at
-the slow corner moved the
-PCS and scan slack by up to 0.96 ns.
+corner's Liberty model. On the layout before run 10, the fast corner's file
+read at the slow corner moved the PCS and scan slack by up to 0.96 ns.
 
 The plain form gives up one credit. An output timed from a register inside the
 block shares part of its clock path with the reference register, and the
