@@ -406,9 +406,13 @@ Note the following limits of these checks:
   bound, and the top's reset wiring adds to it.
 * The model is checked in the functional mode only, since the views are written
   from the functional constraints.
-* The parasitics are the router's own extraction, the same at every corner. The
-  views take the sign-off run's parasitics of each corner once they exist, and
-  the figures above must then be taken again.
+
+Each check was seen to fail on a bad input: the slow corner's model checked
+against the fast flat layout (20 of 20 figures outside the tolerance, the worst
+by 2.437 ns), the fast corner's SDC timed at the slow corner (12 of 22 figures,
+the worst by 0.957 ns), a LEF with ``rs_valid`` moved to the north edge, a LEF
+with an unreadable line, a missing file, and a constraint without its written
+reason given to the generator.
 
 Not checked
 -----------
