@@ -26,8 +26,12 @@ run commit     stage reached          setup WNS TNS    hold      GR        DRC  
 10  c0f84b0    whole sign-off: PASS   +0.700    0      +0.061    0         0        57.1%, 632,084 ``10_closure.rst``
                (fixed outline, Metal5                                               um2 of cells
                core straps)
+11  5a02cb3    release 1.0: PASS      +0.700    0      +0.061    0         0        57.1%, 632,084 ``11_release.rst``
+               (``--release``, clean                                                um2 of cells
+               checkout)
 === ========== ====================== ========= ====== ========= ========= ======== ============== ============================
 
-``signoff.csv`` holds the figures of run 10, written by ``make signoff``
-(``--record``). ``excerpts/`` holds short excerpts of that run's reports, copied
-from ``build/signoff/rxdsp/`` and ``build/checks/``.
+``signoff.csv`` holds the figures of run 10, written by ``make signoff
+SIGNOFF_ARGS=--record``. The release run 11 compared its figures with them and
+found every one equal. ``excerpts/`` holds short excerpts of run 11's reports,
+copied from ``build/signoff/rxdsp/`` and ``build/checks/``.
