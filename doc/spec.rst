@@ -60,7 +60,8 @@ at 24 taps, gave 43,527 cells, of which the echo canceller took about 17,600
 (about 700 a tap), so we set the lower end of the range.
 
 The requirements estimate about 31,000 cells. At 16 taps, the end of the span
-nearest that estimate, the frozen netlist has 36,700, so the planned size is
+nearest that estimate, the frozen netlist has 36,690 cells by the sign-off
+size check, so the planned size is
 corrected to about 37,000 cells. The sign-off size check is a different bound.
 It holds the synthesized netlist to 1.5 times a planned-size figure of 62,000
 cells, which was set at twice the estimate on purpose, because synthesis
@@ -507,7 +508,7 @@ asserted.
 Floorplan
 ---------
 
-The outline was fixed at RTL freeze from the frozen scan netlist. Its 36,700
+The outline was fixed at RTL freeze from the frozen scan netlist. Its 36,690
 cells fill 564,311 um2 when every flop is counted at the area of its scan twin,
 and the four SRAMs of 784.48 x 191.34 um add 600,410 um2. At a starting
 utilization of 54% and 1.3:1 this gives the core and die below, which the
@@ -526,8 +527,8 @@ die                          1,693.92 x 1,304.10 um, 2,209,040 um2
 The floorplan script reports the utilization that the netlist gives in this
 outline and stops with an error above 58%. The floorplan check in CI holds the
 placed design, with its port buffers, ties and electrical repairs, to the same
-bound. The frozen netlist gives 54.0% at the floorplan, 55.5% placed and 57.2%
-routed. To see that the bound leaves a layout that still closes, the same
+bound. The frozen netlist gives 54.0% at the floorplan, 55.5% placed and 57.1%
+routed (sign-off runs 10 and 11). To see that the bound leaves a layout that still closes, the same
 netlist was laid out once in a core shrunk to 1,616.16 x 1,243.62 um, which
 gives 57.9% at the floorplan: it reached 61.7% after the repairs at global
 route, with no overflow, +0.37 ns of setup and +0.10 ns of hold slack there,
