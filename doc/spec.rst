@@ -61,9 +61,9 @@ at 24 taps, gave 43,527 cells, of which the echo canceller took about 17,600
 
 The requirements estimate about 31,000 cells. At 16 taps, the end of the span
 nearest that estimate, the frozen netlist has 36,690 cells by the sign-off
-size check, so the planned size is corrected to about 37,000 cells. The sign-
-off size check is a different bound. It holds the synthesized netlist to 1.5
-times a planned-size figure of 62,000 cells, which was set at twice the
+size check, so the planned size is corrected to about 37,000 cells. The
+sign-off size check is a different bound. It holds the synthesized netlist to
+1.5 times a planned-size figure of 62,000 cells, which was set at twice the
 estimate on purpose, because synthesis settings alone move a count by about
 half. The check therefore catches a runaway netlist (above 93,000 cells) and
 does not restate the estimate. The floorplan's utilization bound (section
