@@ -376,6 +376,120 @@ address 0. Firmware reads the buffer once the capture is done (see the interface
 specification). The write, read and hold paths sit in the channel beside the
 SRAM pins.
 
+Slicer-error monitor
+--------------------
+
+Release 1.0 runs with the offset, echo and FFE loops held after training, so
+firmware needs a measure of the slicer error in operation to decide when to
+refresh them and to report link quality. ECO 1 adds it: the unit ``u_mse``
+(``rxdsp_mse``) averages the squared slicer error over a window and returns
+the mean with the status transfer, where ``STAT_MSE`` shows it. The window is
+``N = 2^(12+W)`` cycles, with ``W`` in ``CTRL.MSE_WINDOW`` (0 to 7, so 4,096 to
+524,288 cycles or 33 us to 4.2 ms).
+
+Let ``r`` be the first cycle after clk_dsp reset in which ``RUN`` is 1. In
+every cycle ``k >= r`` the monitor takes one lane of ``ERR@k``, lane
+``(k - r) mod 6``, so one squarer serves the six lanes. Over a window the
+lanes differ by at most one sample. The sample is the error's magnitude clipped
+to 63::
+
+    s[k] = min(|e|, 63)
+
+The clip bounds the square to 12 bits and limits the weight of outward
+impulses at the outer levels. It does not catch wrong decisions. A wrong
+decision has its error folded back inside half a level (with ``L`` = 66, a 0
+sent with noise +40 is decided +1 with ``e`` = -26), so the monitor is
+decision-directed and reads low at poor SNR (section Signal-to-noise ratio).
+
+Windows follow each other with no gap. The first holds the samples of cycles
+``r`` to ``r+N-1``, and each later one the ``N`` cycles after its predecessor.
+A window whose first cycle is ``c`` takes its ``W`` from the clk_dsp copy of
+``CTRL.MSE_WINDOW`` in cycle ``c+1``, and keeps it to its end. With ``S`` the
+sum of ``s[k]^2`` over its ``N`` cycles, the window's result is::
+
+    MEAN    = floor(S / 2^(8+W))        = floor(16 S / N)
+    WINDOWS = WINDOWS + 1, from 255 to 1
+
+``MEAN`` is the mean of the clipped square in 1/16 of a ``y`` unit squared
+(at most 63,504), and ``WINDOWS`` counts completed windows 1 to 255 and wraps
+from 255 to 1, so that 0 only means that no window has completed since clk_dsp
+reset. Both change together at edge ``c+N+2`` and are 0 until the first window
+ends.
+
+Rules:
+
+* While ``RUN`` is 0 no window runs, and ``MEAN`` and ``WINDOWS`` keep their
+  reset values. ``RUN`` falls only with clk_dsp reset, which also clears them,
+  and the first window starts again in the first cycle in which ``RUN`` is 1.
+* The freeze bits have no effect on the monitor. With the timing loop frozen
+  the errors are still those of the decisions taken, and they are measured.
+* A ``CTRL`` write taken in mid-window does not change the running window.
+  The new ``W`` applies from the first window whose cycle ``c+1`` follows the
+  edge that takes the write.
+* clk_dsp reset alone abandons the running window and clears ``MEAN``,
+  ``WINDOWS`` and the clk_dsp copy of ``W``. The walker replays ``CTRL`` before
+  ``CONFIG_DONE``, so ``W`` is back before the first window starts. The pclk
+  side keeps the last transferred ``STAT_MSE`` until the next status transfer,
+  which carries the cleared values.
+* presetn alone returns ``CTRL.MSE_WINDOW`` to 0, and ``STAT_MSE`` reads 0
+  until the next status transfer. The clk_dsp side runs on. The walker's
+  ``CTRL`` item sets the clk_dsp ``W`` to 0, which applies from the next
+  window like any ``CTRL`` write.
+* The status holding register loads at edge ``k+1`` the values of cycle ``k``,
+  as for every status field. A load at the edge at which a window ends
+  therefore carries the previous window's pair, and the next transfer the new
+  one. ``MEAN`` and ``WINDOWS`` always travel as a pair of the same window.
+
+Signal-to-noise ratio
+~~~~~~~~~~~~~~~~~~~~~
+
+The 3B2T table never sends the pair (0,0). With scrambled data every other pair
+is equally likely, so a symbol is 0 with probability 1/4 and ±1 with 3/8 each,
+and the signal power at the slicer is ``3 L^2 / 4`` (about 3,270 ``y^2`` at the
+trained level ``L`` of about 66). This assumes scrambled data. The SNR that a
+register value stands for is::
+
+    SNR = 10 log10( (3 L^2 / 4) / (MEAN / 16) ) = 10 log10( 12 L^2 / MEAN ) dB
+
+At ``L`` = 66 one register unit is about 0.09 dB at 30 dB, so 1 dB is resolved
+over the whole range. The interface specification gives the table for
+firmware. At 12 dB about 1.35% of decisions are wrong and the mean reads about
+0.2 dB low, which firmware must allow for near the lower end.
+
+Implementation
+~~~~~~~~~~~~~~
+
+``u_mse`` sits beside the ``ERR`` registers of ``u_dfe``, off the decision loop
+and the timing-recovery path. Each ``ERR`` net gains one load. A lane
+multiplexer, the clip and a registered magnitude form the first stage, the
+square the second, and a 31-bit accumulator the third. The last cycle of a
+window is decided a cycle ahead. ``MEAN`` is taken from the accumulator's sum
+through a shift by ``8+W``. Only the 24-bit result travels to ``u_regs``,
+through a new slice of the status holding register, so the holding-register
+load is the only new path that crosses the block in one cycle.
+
+=========================== ===== =========================================
+register group              flops clock gate and enable
+=========================== ===== =========================================
+lane, start, count, last,      28 ``u_mse.u_count_gate``, ``RUN``
+latched ``W``
+magnitude, square, sum         49 ``u_mse.u_sum_gate``, ``RUN``
+``MEAN``, ``WINDOWS``          24 ``u_mse.u_result_gate``, window end
+status holding slice           24 ``u_regs.u_dsp.u_mse_hold_gate``, status load
+pclk ``STAT_MSE``              24 ``u_regs.u_status_mse_gate``, status take
+``CTRL.MSE_WINDOW``, pclk       3 existing ``u_regs.u_ctrl_gate``
+``CTRL.MSE_WINDOW``, clk_dsp    3 existing ``u_regs.u_dsp.u_ctrl_gate``
+=========================== ===== =========================================
+
+The counter and accumulator gates share an enable and stay two cells, so that
+no gate drives more than 64 flops. The 128 new clk_dsp flops go into chains 0
+to 6 and the 27 pclk flops into chain 7, so no chain mixes clocks and no
+lock-up latch is needed. ``scan_in`` and ``scan_out`` keep their pins and the
+chain count stays eight.
+
+The change is made on the routed database of release 1.0 (section ECO 1
+layout), not by a new layout.
+
 Clocks, resets and crossings
 ----------------------------
 
@@ -443,7 +557,8 @@ Status handshake
 
 Status returns the same way in the other direction. Whenever its handshake is
 idle, the clk_dsp side loads a status holding register (coefficients, phase
-code, integrator, the selected echo tap, counters, capture state and ``RUN``)
+code, integrator, the selected echo tap, counters, capture state, ``RUN``, and
+the monitor's ``MEAN`` and ``WINDOWS``)
 and raises its request. The pclk side copies it into the status registers when
 it takes the transfer. A full round takes about 100 ns, so a status read is at
 most about 200 ns old.
@@ -684,3 +799,40 @@ spent out of their budgets. The other ports count from the mean arrival at their
 registers. Minimum input and output delays are 0 ns, so the ADC inputs need
 about 1.7 ns of hold padding at the fast corner, which still leaves about 2 ns
 of setup slack.
+
+ECO 1 layout
+------------
+
+ECO 1 is made on the routed database of release 1.0, which ``make`` still
+rebuilds byte for byte, because the release's RTL, testbench, scripts and
+constraints are left as they are. The RTL and test changes are patches in
+``eco/eco1/``, applied to a copy under ``build/``. The copy is synthesized with
+the release's synthesis script. Every register of the release keeps its name,
+and the netlist change is derived against the routed release netlist by the
+router's own netlist comparison. The scripted ECO stage (``flow/eco1/``) then
+takes these steps and saves a database after each:
+
+#. Netlist. The resynthesized netlist first gets the release's scan flops and
+   chains, so that it differs from the release only in function. The routed
+   database takes it on: registers, macros and ports get the signals of the
+   new netlist, cells that still serve stay, and new cells come in.
+#. Placement. Fill cells are taken out and every release cell is locked. New
+   cells start at the centre of the pins they connect to, which puts the
+   monitor beside the ``ERR`` registers, and are legalized into free sites.
+#. Clock. Each new gate drives one strong buffer and leaf buffers of at most
+   eight flops, as the release's gates do. It hangs on a release branch with
+   a spare load, chosen so that the branch's arrival plus the gate's own
+   delay meets the median arrival at the release's flops of that clock.
+#. Scan. Each clock's new flops are cut into one run for each of its chains
+   in a serpentine walk over their places. Each run goes into the link of its
+   chain where it adds the least wire, and takes over that link's driver.
+#. Repair. Slew, capacitance, fanout, setup and hold are repaired on new cells
+   and on nets whose pins changed. Every other release cell and net is held
+   with dont_touch.
+#. Route. Every net whose pins changed loses its old wires and is routed again
+   within the incremental global route, then in detail. Fill cells are placed
+   again, and the final stage writes the DEF, netlist and GDS.
+
+The free area east of ``u_dfe`` is about 140,000 um2, and the ECO adds under
+1,500 cells (about 26,000 um2 at most). The netlist-basis utilization goes
+from 54.0% to about 55.1%.
