@@ -96,7 +96,8 @@ address   register               kind reset        fields
 0x000     ``ID``                 RO   0x52584401   block identifier
 0x004     ``CTRL``               RW   0x0000_011F  [0] FRZ_OFFSET, [1] FRZ_ECHO, [2] FRZ_FFE,
                                                    [3] FRZ_DFE, [4] FRZ_TIMING, [9:8] CURSOR,
-                                                   [12] PAIR_PHASE, [20:16] ECHO_DELAY
+                                                   [12] PAIR_PHASE, [20:16] ECHO_DELAY,
+                                                   [23:21] MSE_WINDOW (ECO 1)
 0x008     ``GAIN``               RW   0x0003_0000  [2:0] G_OFF, [6:4] G_ECHO, [10:8] G_FFE,
                                                    [14:12] G_DFE, [19:16] KP, [23:20] KI
 0x00C     ``LOAD``               WO   0            [0] offset, [1] echo, [2] FFE, [3] DFE,
@@ -125,6 +126,7 @@ address   register               kind reset        fields
 0x120+4k  ``STAT_FFEk``          RO   0            [8:0] ``F_k``
 0x130     ``STAT_TX_INVALID``    RO   0            [15:0] transmit symbols coded 10, saturating
 0x134     ``STAT_DEMAP_INVALID`` RO   0            [15:0] (0,0) pairs, saturating
+0x138     ``STAT_MSE``           RO   0            [15:0] MEAN, [23:16] WINDOWS (ECO 1)
 0x200     ``CAP_CTRL``           WO   0            [0] ARM; reads 0
 0x204     ``CAP_STATUS``         RO   0            [0] BUSY, [1] DONE
 0x208     ``CAP_ADDR``           RW   0            [10:0] word address
@@ -142,9 +144,44 @@ with ``FRZ_OFFSET``, ``FRZ_ECHO`` and ``FRZ_FFE`` at 1 and ``FRZ_DFE`` and
 coefficient registers reset to the same values as their seeds.
 
 ``STATUS.DSP_RESET_SEEN`` is set in every pclk cycle in which ``DSP_RST_P`` is
-1, so it reads 1 after presetn too. Status registers 0x104 to 0x134 and
+1, so it reads 1 after presetn too. Status registers 0x104 to 0x138 and
 ``STATUS.RUN`` show the last status transfer. They are 0 after presetn until the first one arrives. The counters
 are cleared by clk_dsp reset only.
+
+Slicer-error monitor
+--------------------
+
+``CTRL.MSE_WINDOW`` (``W``) sets the window to 2^(12+W) clk_dsp cycles, from
+4,096 (33 us) at 0 to 524,288 (4.2 ms) at 7. It travels to clk_dsp with the
+rest of ``CTRL`` and applies from the next window. ``STAT_MSE.MEAN`` is the
+mean of the squared slicer error, clipped at 63, over the last completed
+window, in 1/16 of a ``y`` unit squared. ``STAT_MSE.WINDOWS`` counts completed
+windows from 1 to 255 and wraps from 255 to 1. It is 0 only until the first
+window after clk_dsp reset ends, and a change of it tells firmware that
+``MEAN`` is new. The specification (section Slicer-error monitor) defines the
+samples and the window edges exactly.
+
+Firmware converts ``MEAN`` to the SNR at the slicer with the trained level
+``L`` (``STAT_LEVEL``), as ``SNR = 10 log10(12 L^2 / MEAN)`` dB. This assumes
+scrambled data, whose signal power is ``3 L^2 / 4``. At ``L`` = 66:
+
+====== ======= ====== ======= ====== =======
+SNR dB MEAN    SNR dB MEAN    SNR dB MEAN
+====== ======= ====== ======= ====== =======
+10     5,227   18     828     26     131
+11     4,152   19     658     27     104
+12     3,298   20     523     28     83
+13     2,620   21     415     29     66
+14     2,081   22     330     30     52
+15     1,653   23     262     32     33
+16     1,313   24     208     34     21
+17     1,043   25     165     36     13
+====== ======= ====== ======= ====== =======
+
+For another level, scale ``MEAN`` by ``(L / 66)^2``. The mean is
+decision-directed and reads about 0.2 dB low at 12 dB, and less at higher SNR.
+Above about 38 dB (``MEAN`` of 8 or less) one step of the register exceeds
+0.5 dB.
 
 Capture
 -------
@@ -194,6 +231,20 @@ capture read while a capture writes, after presetn  refused by clk_dsp: ``apb_ps
 ``rst_dsp_n`` during a status transfer              the pclk side keeps the last complete status
                                                     or takes the held one, never reset values
 ``STATUS.DSP_RESET_SEEN`` set and cleared together  the set wins
+``RUN`` is 0                                        no window runs; ``STAT_MSE`` stays 0
+timing loop or any other loop frozen                the monitor measures as usual
+``CTRL`` write taken in mid-window                  the running window keeps its ``W``; the
+                                                    new ``W`` applies from the next window
+``rst_dsp_n`` alone in mid-window                   the window is dropped and ``MEAN``,
+                                                    ``WINDOWS`` and the clk_dsp ``W`` clear;
+                                                    ``STAT_MSE`` keeps the last transfer until
+                                                    the next one, which carries 0
+``presetn`` alone in mid-window                     ``MSE_WINDOW`` and ``STAT_MSE`` read 0 until
+                                                    the next transfer; the window runs on, and
+                                                    the walker's ``W`` = 0 applies from the
+                                                    next window
+status transfer loaded at the edge a window ends    it carries the previous window's ``MEAN``
+                                                    and ``WINDOWS``; the next one the new pair
 =================================================== ==========================================
 
 Timing details
