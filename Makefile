@@ -113,6 +113,83 @@ doc/layout.png: $(PNR_DIR)/6_final.def scripts/layout_picture.py
 $(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.gds
 	@test -f $@
 
+# ECO 1
+# The release's RTL, testbench, scripts and constraints stay as they are, so the targets above
+# still rebuild release 1.0. The ECO's RTL and test changes are patches, applied to a copy under
+# build/. The copy is synthesized with the release's synthesis script, given the release's scan
+# flops and chains, and the release's routed database takes on that netlist in a scripted ECO.
+ECO1_DIR      := build/eco1
+ECO1_SRC      := $(ECO1_DIR)/src
+ECO1_PNR      := $(ECO1_DIR)/pnr
+ECO1_PATCHES  := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_DESIGN   := eco/eco1/design.json
+ECO1_SOURCES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')
+ECO1_NETLIST  := $(ECO1_DIR)/synth/$(TOP).v
+ECO1_TARGET   := $(ECO1_DIR)/synth/target.v
+ECO1_SCRIPTS  := $(wildcard flow/eco1/*.tcl) tools/eco1_netlist.tcl flow/scan_swap.tcl
+
+$(ECO1_DIR)/src.sum: FORCE
+	$(call content_sum,$(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO1_PATCHES) $(ECO1_DESIGN))
+
+$(ECO1_SRC)/patched: $(ECO1_DIR)/src.sum
+	@rm -rf $(ECO1_SRC)
+	@mkdir -p $(ECO1_SRC)
+	@cp -r rtl tb $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+	  patch -s -p1 -d $(ECO1_SRC) < $$patch || { echo "eco1: $$patch does not apply"; exit 1; }; done
+	@echo "eco1: $(ECO1_PATCHES) applied to a copy in $(ECO1_SRC)"
+	@touch $@
+
+eco1-src: $(ECO1_SRC)/patched
+
+$(ECO1_DIR)/synth.sum: $(ECO1_SRC)/patched FORCE
+	$(call content_sum,$(ECO1_SOURCES) $(SYNTH_SDC) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
+
+$(ECO1_NETLIST): $(ECO1_DIR)/synth.sum
+	@mkdir -p $(dir $@)
+	@echo "eco1 synth: $(SYNTH_SDC)"
+	@SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO1_SOURCES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_NETLIST=$@ \
+	  SYNTH_RESETS="$(RESETS)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  $(SYNTH_RUN) > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
+
+$(ECO1_DIR)/target.sum: $(ECO1_NETLIST) $(PNR_DIR)/scan_chains.txt FORCE
+	$(call content_sum,$(ECO1_NETLIST) $(PNR_DIR)/scan_chains.txt $(ECO1_SCRIPTS) $(FLOW_COMMON))
+
+$(ECO1_TARGET): $(ECO1_DIR)/target.sum
+	@echo "eco1 target: flow/eco1/target.tcl"
+	@ECO_SYNTH_NETLIST=$(ECO1_NETLIST) ECO_RELEASE_CHAINS=$(PNR_DIR)/scan_chains.txt ECO_TARGET=$@ \
+	  $(PNR_RUN) flow/eco1/target.tcl > $(ECO1_DIR)/synth/target.log 2>&1 \
+	  || { tail -20 $(ECO1_DIR)/synth/target.log; exit 1; }
+
+$(ECO1_DIR)/layout.sum: $(ECO1_TARGET) $(PNR_DIR)/6_final.gds FORCE
+	$(call content_sum,$(ECO1_TARGET) $(PNR_DIR)/6_final.odb $(PNR_DIR)/scan_chains.txt $(ECO1_SCRIPTS) $(FLOW_COMMON))
+
+$(ECO1_PNR)/5_route.odb: $(ECO1_DIR)/layout.sum
+	@mkdir -p $(ECO1_PNR)/logs
+	@echo "eco1 layout: flow/eco1/eco.tcl"
+	@ECO_DIR=$(ECO1_PNR) ECO_START=$(PNR_DIR)/6_final.odb ECO_TARGET=$(ECO1_TARGET) \
+	  ECO_RELEASE_CHAINS=$(PNR_DIR)/scan_chains.txt ECO_NETLIST_HOOK=tools/eco1_netlist.tcl \
+	  $(PNR_RUN) flow/eco1/eco.tcl > $(ECO1_PNR)/logs/eco1.log 2>&1 || { tail -30 $(ECO1_PNR)/logs/eco1.log; exit 1; }
+	@grep -h '^eco: \(netlist\|placement\|repair\|figures\)' $(ECO1_PNR)/logs/eco1.log
+
+$(ECO1_DIR)/final.sum: $(ECO1_PNR)/5_route.odb FORCE
+	$(call content_sum,$(ECO1_PNR)/5_route.odb flow/6_final.tcl flow/gds.py $(FLOW_COMMON))
+
+$(ECO1_PNR)/6_final.gds: $(ECO1_DIR)/final.sum
+	@echo "eco1 final: flow/6_final.tcl, flow/gds.py"
+	@PNR_DIR=$(ECO1_PNR) $(PNR_RUN) flow/6_final.tcl > $(ECO1_PNR)/logs/final.log 2>&1 \
+	  || { tail -30 $(ECO1_PNR)/logs/final.log; exit 1; }
+	$(KLAYOUT_RUN) -r flow/gds.py -rd def_file=$(ECO1_PNR)/6_final.def -rd gds_file=$@ -rd map_file=$(GDS_MAP) \
+	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" > $(ECO1_PNR)/logs/gds.log 2>&1 \
+	  || (tail -20 $(ECO1_PNR)/logs/gds.log; exit 1)
+
+$(ECO1_PNR)/6_final.def $(ECO1_PNR)/6_final.v $(ECO1_PNR)/scan_chains.txt: $(ECO1_PNR)/6_final.gds
+	@test -f $@
+
+eco1: $(ECO1_PNR)/6_final.gds
+
+.PHONY: eco1 eco1-src
+
 # STORED CASES
 # The replay run of the testbench reads these. cases-check regenerates them under build/ and fails
 # when any committed file differs from what the generator writes now.
