@@ -236,7 +236,8 @@ floorplan-check: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt
 # CLOCK TREE AND DECISION LOOP
 # Both read the final layout at the slow corner, with the sign-off run's slow-corner parasitics when
 # they exist and the layout's own extraction otherwise.
-FINAL_DB     ?= $(PNR_DIR)/6_final.odb
+LAYOUT_DIR   ?= $(PNR_DIR)
+FINAL_DB     ?= $(LAYOUT_DIR)/6_final.odb
 SIGNOFF_OUT  ?= build/signoff/rxdsp
 SIGNOFF_SPEF ?= $(wildcard $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
 
@@ -260,16 +261,16 @@ VIEW_DIR     ?= build/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES   := func shift
 
-views: $(PNR_DIR)/6_final.gds
+views: $(LAYOUT_DIR)/6_final.gds
 	@mkdir -p $(VIEW_DIR)
-	cp $(PNR_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
-	cp $(PNR_DIR)/6_final.v $(VIEW_DIR)/$(TOP).v
+	cp $(LAYOUT_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
+	cp $(LAYOUT_DIR)/6_final.v $(VIEW_DIR)/$(TOP).v
 	@for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	  PNR_DIR=$(LAYOUT_DIR) VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
 	    $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
 	  for mode in $(VIEW_MODES); do \
 	    log=$(VIEW_DIR)/$${mode}_$$corner.log; \
-	    HANDOFF_LAYOUT=$(PNR_DIR)/6_final.odb HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    HANDOFF_LAYOUT=$(LAYOUT_DIR)/6_final.odb HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	      HANDOFF_SPEF=$(VIEW_DIR)/$(TOP)_$$corner.spef HANDOFF_SDC=$(VIEW_DIR)/$(TOP)_$${mode}_$$corner.sdc \
 	      $(PNR_RUN) scripts/handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    grep -h '^handoff sdc:' $$log; \
@@ -347,11 +348,37 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_ARGS   ?= --release
 
-signoff: final
+# Release 1.1 is release 1.0 and ECO 1 on it: both sign-offs, the own checks on both layouts, and
+# the hand-off views of the ECO layout with their checks.
+signoff: final eco1
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory handoff-check
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory eco1-own-checks
+	$(MAKE) --no-print-directory eco1-views
+	$(MAKE) --no-print-directory eco1-handoff-check
+
+# ECO 1 CHECKS
+# The same checks as the release's, pointed at the ECO's layout, netlist, sources and sign-off run.
+ECO1_SIGNOFF_CONFIG := signoff/rxdsp_eco1.toml
+ECO1_SIGNOFF_OUT    := build/signoff/rxdsp_eco1
+ECO1_CHECK_VARS      = LAYOUT_DIR=$(ECO1_PNR) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) CHECK_DIR=$(ECO1_DIR)/checks \
+                       VIEW_DIR=$(ECO1_DIR)/views SCAN_NETLIST=$(ECO1_PNR)/6_final.v \
+                       SCAN_CHAINS=$(ECO1_PNR)/scan_chains.txt X_NETLIST=$(ECO1_NETLIST) X_SOURCES="$(ECO1_SOURCES)"
+
+eco1-signoff: eco1
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+eco1-own-checks: eco1
+	@$(MAKE) --no-print-directory own-checks $(ECO1_CHECK_VARS)
+
+eco1-views: eco1
+	@$(MAKE) --no-print-directory views $(ECO1_CHECK_VARS)
+
+eco1-handoff-check:
+	@$(MAKE) --no-print-directory handoff-check $(ECO1_CHECK_VARS)
+
+.PHONY: eco1-signoff eco1-own-checks eco1-views eco1-handoff-check
 
 own-checks:
 	@passed=0; failed=0; for step in scan-shift control-x clock-report decision-loop; do \

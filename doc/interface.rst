@@ -156,10 +156,18 @@ Slicer-error monitor
 rest of ``CTRL`` and applies from the next window. ``STAT_MSE.MEAN`` is the
 mean of the squared slicer error, clipped at 63, over the last completed
 window, in 1/16 of a ``y`` unit squared. ``STAT_MSE.WINDOWS`` counts completed
-windows from 1 to 255 and wraps from 255 to 1. It is 0 only until the first
-window after clk_dsp reset ends, and a change of it tells firmware that
-``MEAN`` is new. The specification (section Slicer-error monitor) defines the
-samples and the window edges exactly.
+windows from 1 to 255 and wraps from 255 to 1. The clk_dsp side holds 0 only
+until the first window after clk_dsp reset ends, and a change of it tells
+firmware that ``MEAN`` is new. ``STAT_MSE`` reads 0 from presetn until the next
+status transfer. While clk_dsp is in reset it keeps the last transfer, and the
+first transfer after that reset carries 0. The specification (section
+Slicer-error monitor) defines the samples and the window edges exactly.
+
+Firmware never uses the first window after clk_dsp reset, which holds the
+pipeline's fill. After a command that changes the link (``LOAD``, or a
+``CTRL`` or ``GAIN`` write), it waits until the access has completed and
+300 ns have passed, reads ``WINDOWS``, and uses the second window that ends
+after that read, because the first can straddle the change.
 
 Firmware converts ``MEAN`` to the SNR at the slicer with the trained level
 ``L`` (``STAT_LEVEL``), as ``SNR = 10 log10(12 L^2 / MEAN)`` dB. This assumes
@@ -178,8 +186,10 @@ SNR dB MEAN    SNR dB MEAN    SNR dB MEAN
 17     1,043   25     165     36     13
 ====== ======= ====== ======= ====== =======
 
-For another level, scale ``MEAN`` by ``(L / 66)^2``. The mean is
-decision-directed and reads about 0.2 dB low at 12 dB, and less at higher SNR.
+For another level, multiply the table's ``MEAN`` column by ``(L / 66)^2``,
+or use the formula. The mean is decision-directed and reads low, so the SNR
+reads high: by about 0.2 dB at 12 dB, 0.35 dB at 11 dB and 0.6 dB at 10 dB
+for Gaussian noise, and by less at higher SNR.
 Above about 38 dB (``MEAN`` of 8 or less) one step of the register exceeds
 0.5 dB.
 
@@ -231,18 +241,21 @@ capture read while a capture writes, after presetn  refused by clk_dsp: ``apb_ps
 ``rst_dsp_n`` during a status transfer              the pclk side keeps the last complete status
                                                     or takes the held one, never reset values
 ``STATUS.DSP_RESET_SEEN`` set and cleared together  the set wins
-``RUN`` is 0                                        no window runs; ``STAT_MSE`` stays 0
+``RUN`` is 0                                        no window runs; the clk_dsp ``MEAN`` and
+                                                    ``WINDOWS`` stay 0, and ``STAT_MSE`` shows
+                                                    them from the first transfer after reset
 timing loop or any other loop frozen                the monitor measures as usual
-``CTRL`` write taken in mid-window                  the running window keeps its ``W``; the
-                                                    new ``W`` applies from the next window
+``CTRL`` write taken in mid-window                  a write taken by edge ``c+1`` of the window
+                                                    that starts in cycle ``c`` applies to it;
+                                                    a later one from the next window
 ``rst_dsp_n`` alone in mid-window                   the window is dropped and ``MEAN``,
                                                     ``WINDOWS`` and the clk_dsp ``W`` clear;
                                                     ``STAT_MSE`` keeps the last transfer until
                                                     the next one, which carries 0
-``presetn`` alone in mid-window                     ``MSE_WINDOW`` and ``STAT_MSE`` read 0 until
-                                                    the next transfer; the window runs on, and
-                                                    the walker's ``W`` = 0 applies from the
-                                                    next window
+``presetn`` alone in mid-window                     ``MSE_WINDOW`` reads 0 until written, and
+                                                    ``STAT_MSE`` reads 0 until the next
+                                                    transfer; the window runs on, and the
+                                                    walker's ``W`` = 0 applies like a write
 status transfer loaded at the edge a window ends    it carries the previous window's ``MEAN``
                                                     and ``WINDOWS``; the next one the new pair
 =================================================== ==========================================

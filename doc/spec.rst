@@ -423,9 +423,9 @@ Rules:
   and the first window starts again in the first cycle in which ``RUN`` is 1.
 * The freeze bits have no effect on the monitor. With the timing loop frozen
   the errors are still those of the decisions taken, and they are measured.
-* A ``CTRL`` write taken in mid-window does not change the running window.
-  The new ``W`` applies from the first window whose cycle ``c+1`` follows the
-  edge that takes the write.
+* A window takes ``W`` from the clk_dsp copy of cycle ``c+1``. A ``CTRL``
+  write taken at edge ``c+1`` or earlier therefore applies to the window that
+  starts in cycle ``c``, and one taken later applies from the next window.
 * clk_dsp reset alone abandons the running window and clears ``MEAN``,
   ``WINDOWS`` and the clk_dsp copy of ``W``. The walker replays ``CTRL`` before
   ``CONFIG_DONE``, so ``W`` is back before the first window starts. The pclk
@@ -439,6 +439,17 @@ Rules:
   as for every status field. A load at the edge at which a window ends
   therefore carries the previous window's pair, and the next transfer the new
   one. ``MEAN`` and ``WINDOWS`` always travel as a pair of the same window.
+
+A mean covers cycles ``c`` to ``c+N-1`` and reaches ``STAT_MSE`` at most about
+200 ns after edge ``c+N+2``. A window can straddle a change of the link. The
+first window after ``RUN`` rises holds the pipeline's fill (the reset level,
+echo taps at 0 and samples at phase code 0 in its first eight cycles), which
+can add 124 units at ``W`` = 0. A window in which a ``LOAD`` is taken holds
+both states. Firmware therefore never uses the first window after clk_dsp
+reset, and after a command that changes the link (``LOAD``, or a ``CTRL`` or
+``GAIN`` write) it waits until the access has completed and 300 ns have
+passed, reads ``WINDOWS``, and uses the second window that ends after that
+read.
 
 Signal-to-noise ratio
 ~~~~~~~~~~~~~~~~~~~~~
@@ -465,8 +476,13 @@ multiplexer, the clip and a registered magnitude form the first stage, the
 square the second, and a 31-bit accumulator the third. The last cycle of a
 window is decided a cycle ahead. ``MEAN`` is taken from the accumulator's sum
 through a shift by ``8+W``. Only the 24-bit result travels to ``u_regs``,
-through a new slice of the status holding register, so the holding-register
-load is the only new path that crosses the block in one cycle.
+through a new slice of the status holding register. Three new paths cross the
+block in one cycle: the 24-bit result into the holding slice (south to north),
+the clk_dsp copy of ``W`` from ``u_regs.u_dsp`` into ``u_mse`` (3 bits, north to
+south), and ``RUN`` into the enables of ``u_count_gate`` and ``u_sum_gate``. The
+gate enables are checked against a clock that arrives early by the gate's own
+buffers, so they have less time than a flop path of the same length. The ECO's
+run record gives the setup slack of all three.
 
 =========================== ===== =========================================
 register group              flops clock gate and enable
@@ -824,8 +840,12 @@ takes these steps and saves a database after each:
    a spare load, chosen so that the branch's arrival plus the gate's own
    delay meets the median arrival at the release's flops of that clock.
 #. Scan. Each clock's new flops are cut into one run for each of its chains
-   in a serpentine walk over their places. Each run goes into the link of its
-   chain where it adds the least wire, and takes over that link's driver.
+   in a serpentine walk over their places. Each chain's run is sized from its
+   release length, so that the chains of a clock end within one flop of each
+   other (the 469-flop chains take 18, two 468-flop chains take 19 and two
+   take 18, giving 5 x 487 and 2 x 486). Each run goes into the link of its
+   chain where it adds the least wire, and takes over that link's driver. The
+   27 pclk flops go into chain 7 (643 to 670 flops).
 #. Repair. Slew, capacitance, fanout, setup and hold are repaired on new cells
    and on nets whose pins changed. Every other release cell and net is held
    with dont_touch.

@@ -1,8 +1,7 @@
 # NEW SCAN FLOPS
 # Each clock's new flops are cut into one run for each of its chains, in a serpentine walk over
-# their places, and each run goes into the link of its chain where it adds the least wire. The
-# run takes over the link's driver, hold buffers included, and the link's far flop takes the
-# run's last Q.
+# their places. A run takes over the driver of a link of its chain, hold buffers included, and the
+# link's far flop takes the run's last Q.
 set scan_groups {clk_dsp {0 1 2 3 4 5 6} pclk {7}}
 
 set chains [dict create]
@@ -38,6 +37,9 @@ dict for {clock chain_list} $scan_groups {
   set flops [dict get $new_flops $clock]
 
   # RUNS
+  # Each chain's run is sized so that the clock's chains end within one flop of each other, the
+  # longest release chains taking the longer targets. Runs are cut from the walk in the order in
+  # which their chains come nearest to it.
   set count [llength $flops]
   set band 37.8 ;# ten rows
   set keyed {}
@@ -47,54 +49,88 @@ dict for {clock chain_list} $scan_groups {
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
   set walk [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
-  set runs {}
-  set first 0
-  set index 0
+
+  set total $count
+  set by_length {}
   foreach chain $chain_list {
-    set length [expr {$count / [llength $chain_list] + ($index < $count % [llength $chain_list] ? 1 : 0)}]
-    if {$length > 0} {
-      lappend runs [lrange $walk $first [expr {$first + $length - 1}]]
+    set length [llength [dict get $chains $chain]]
+    incr total $length
+    lappend by_length [list $chain $length]
+  }
+  set base [expr {$total / [llength $chain_list]}]
+  set longer [expr {$total % [llength $chain_list]}]
+  set sizes [dict create]
+  set index 0
+  foreach entry [lsort -integer -decreasing -index 1 [lsort -integer -index 0 $by_length]] {
+    lassign $entry chain length
+    set target [expr {$base + ($index < $longer ? 1 : 0)}]
+    if {$target < $length} {
+      error "eco scan: chain $chain already holds $length flops, more than its target of $target"
     }
-    incr first $length
+    dict set sizes $chain [expr {$target - $length}]
     incr index
   }
 
-  # LINKS
-  # Each run takes the cheapest link among the chains still free, the runs with the dearest best
-  # links first.
-  set free $chain_list
-  foreach run $runs {
-    set head [lindex $run 0]
-    set tail [lindex $run end]
-    set best ""
-    set best_cost 1e12
-    foreach chain $free {
-      set members [dict get $chains $chain]
-      for {set position 1} {$position < [llength $members]} {incr position} {
-        set before [$block findInst [lindex $members [expr {$position - 1}]]]
-        set after [$block findInst [lindex $members $position]]
-        set cost [expr {[distance $before $head] + [distance $tail $after] - [distance $before $after]}]
-        if {$cost < $best_cost} {
-          set best_cost $cost
-          set best [list $chain $position]
+  set anchors {}
+  foreach chain $chain_list {
+    set best_index 0
+    set best_distance 1e12
+    foreach name [dict get $chains $chain] {
+      set member [$block findInst $name]
+      set position 0
+      foreach inst $walk {
+        set gap [distance $member $inst]
+        if {$gap < $best_distance} {
+          set best_distance $gap
+          set best_index $position
         }
+        incr position
       }
     }
-    lassign $best chain position
-    set free [lsearch -all -inline -not -exact $free $chain]
+    lappend anchors [list $chain $best_index]
+  }
+  set runs {}
+  set run_chains {}
+  set first 0
+  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $anchors]] {
+    set chain [lindex $entry 0]
+    set size [dict get $sizes $chain]
+    if {$size > 0} {
+      lappend runs [lrange $walk $first [expr {$first + $size - 1}]]
+      lappend run_chains $chain
+    }
+    incr first $size
+  }
+
+  # LINKS
+  # Each run goes into the link of its own chain where it adds the least wire.
+  foreach run $runs chain $run_chains {
+    set head [lindex $run 0]
+    set tail [lindex $run end]
     set members [dict get $chains $chain]
+    set position 0
+    set best_cost 1e12
+    for {set link 1} {$link < [llength $members]} {incr link} {
+      set before [$block findInst [lindex $members [expr {$link - 1}]]]
+      set after [$block findInst [lindex $members $link]]
+      set cost [expr {[distance $before $head] + [distance $tail $after] - [distance $before $after]}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set position $link
+      }
+    }
     set after [$block findInst [lindex $members $position]]
 
-    set link [[$after findITerm SCD] getNet]
+    set link_net [[$after findITerm SCD] getNet]
     foreach inst $run {
       set scd [$inst findITerm SCD]
       $scd disconnect
-      $scd connect $link
-      set link [[$inst findITerm Q] getNet]
+      $scd connect $link_net
+      set link_net [[$inst findITerm Q] getNet]
     }
     set scd [$after findITerm SCD]
     $scd disconnect
-    $scd connect $link
+    $scd connect $link_net
     set scan_wire [expr {$scan_wire + $best_cost}]
     set names [lmap inst $run { $inst getName }]
     dict set chains $chain [linsert $members $position {*}$names]
