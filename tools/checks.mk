@@ -12,6 +12,7 @@ SIM_CHECK    := $(SIM_RUN) -nospecify --seed 1
 SCAN_NETLIST ?= $(PNR_DIR)/6_final.v
 SCAN_CHAINS  ?= $(PNR_DIR)/scan_chains.txt
 X_NETLIST    ?= $(SYNTH_NETLIST)
+X_SOURCES    ?= $(SOURCES)
 
 # name, command, prefix of the bench's messages
 define sim_check
@@ -33,7 +34,7 @@ control-x: control-x-rtl control-x-netlist
 
 control-x-rtl:
 	$(call sim_check,control_x_rtl,$(SIM_CHECK) --top control_x_tb tests/xcheck/control_x_tb.sv \
-	  $(SOURCES) $(CELL_MODELS),control x)
+	  $(X_SOURCES) $(CELL_MODELS),control x)
 
 control-x-netlist: $(X_NETLIST)
 	$(call sim_check,control_x_netlist,$(SIM_CHECK) --top control_x_tb tests/xcheck/control_x_tb.sv \
