@@ -401,7 +401,11 @@ ci-early: $(PNR_DIR)/2_place.def
 ci-scan: $(PNR_DIR)/2_place.v $(PNR_DIR)/scan_chains.txt
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_DIR)/2_place.v
 
-CI_STEPS := cases-check ci-function ci-flow ci-early floorplan-check equivalence ci-scan control-x
+# ECO 1 adds its lock, design, bench, coverage and mutants on the patched copy.
+ci-eco1-function: eco1-src
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)-eco1
+
+CI_STEPS := cases-check ci-function ci-flow ci-early floorplan-check equivalence ci-scan control-x ci-eco1-function
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -409,7 +413,8 @@ ci:
 	  else failed=$$((failed+1)); echo "ci: $$step FAILED"; fi; \
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-.PHONY: floorplan-check clock-report decision-loop views signoff own-checks ci ci-function ci-early ci-scan
+.PHONY: floorplan-check clock-report decision-loop views signoff own-checks ci ci-function ci-early ci-scan \
+  ci-eco1-function
 
 clean-pnr:
 	rm -rf $(PNR_DIR)

@@ -7,8 +7,10 @@ it. These notes list what the chip top must provide and what it receives.
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database under
-``build/views/``:
+Release 1.1 is release 1.0 with ECO 1. ``make eco1-views`` builds its
+hand-off views from the ECO's routed database under ``build/eco1/views/``, and
+``make views`` still builds those of release 1.0 under ``build/views/``. Both
+sets hold the same files:
 
 =============================== ==================================================
 view                            contents
@@ -221,8 +223,25 @@ loops do not follow them. Firmware refreshes them while the link runs:
   on unclipped samples fell from 6 to 2, and no error came from anything
   but ADC clipping.
 
-We have not measured how fast the offset or the echo drift, so the refresh
-interval is left to the system.
+We have not measured how fast the offset or the echo drift. From release 1.1
+firmware need not guess the interval, because ``STAT_MSE`` measures the slicer
+error in operation (interface specification, section Slicer-error monitor):
+
+* After training, firmware sets ``CTRL.MSE_WINDOW`` (3, 262,144 cycles or
+  2.1 ms, resolves about 0.02 dB at 25 dB), keeps ``CTRL[4:0]`` at 0x07, and
+  takes the second window that ends as the link's reference SNR, converted
+  with ``STAT_LEVEL`` as ``10 log10(12 L^2 / MEAN)``.
+* It then reads ``STAT_MSE`` whenever ``WINDOWS`` has moved on, and refreshes
+  the offset and then the echo taps when the SNR has fallen by a set margin
+  below the reference (1 dB is a reasonable start, about ten register steps
+  at 25 dB).
+* After each refresh it takes the second window that ends after the ``LOAD``
+  as the new reference. A refresh that did not raise the SNR points at a
+  change that the held loops cannot follow, such as the level or the
+  post-cursors, which the running DFE loop tracks on its own.
+* The mean is decision-directed, so below about 12 dB it reads up to 0.6 dB
+  optimistic, and a value that jumps by several dB in one window is more
+  likely a burst of noise than drift.
 
 After ``presetn`` alone the freeze bits return to 1 and every loop stops with
 its coefficients kept, so firmware writes ``CTRL`` again. After ``rst_dsp_n``
