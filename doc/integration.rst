@@ -227,8 +227,9 @@ We have not measured how fast the offset or the echo drift. From release 1.1
 firmware need not guess the interval, because ``STAT_MSE`` measures the slicer
 error in operation (interface specification, section Slicer-error monitor):
 
-* After training, firmware sets ``CTRL.MSE_WINDOW`` (3, 262,144 cycles or
-  2.1 ms, resolves about 0.02 dB at 25 dB), keeps ``CTRL[4:0]`` at 0x07, and
+* After training, firmware sets ``CTRL.MSE_WINDOW`` to 3 (262,144 cycles or
+  2.1 ms, over which the mean of Gaussian noise varies by about 0.01 dB),
+  keeps ``CTRL[4:0]`` at 0x07, and
   takes the second window that ends as the link's reference SNR, converted
   with ``STAT_LEVEL`` as ``10 log10(12 L^2 / MEAN)``.
 * It then reads ``STAT_MSE`` whenever ``WINDOWS`` has moved on, and refreshes
