@@ -20,10 +20,12 @@ UNITS = [
     ("u_capture", (118, 183, 178)),
     ("u_regs", (156, 117, 95)),
     ("u_dsp_reset", (255, 157, 167)),
+    ("u_mse", (20, 20, 20)),
 ]
+OPTIONAL_UNITS = {"u_mse"}  # from ECO 1 on
 NO_UNIT = (178, 178, 178)
 UNIT_PREFIX = re.compile(r"\\?(u_[A-Za-z0-9_]+)[./]")
-SYNTHESIS_NAME = re.compile(r"_\d+_$")
+SYNTHESIS_NAME = re.compile(r"(_\d+_(_eco\d+)?|eco\d+)$")  # synthesis, and the ECO's netlist change
 LEFT_OUT = re.compile(r"sg13g2_(fill|decap)\w*$")  # not drawn
 NEVER_UNIT = re.compile(r"sg13g2_(tie\w+|antenna\w*)$")  # grey wherever they are
 
@@ -340,7 +342,8 @@ def classify(layout, macros):
             group = None
         cells[name] = [box, group]
 
-    missing = [UNITS[index][0] for index, count in enumerate(named) if count == 0]
+    missing = [UNITS[index][0] for index, count in enumerate(named)
+               if count == 0 and UNITS[index][0] not in OPTIONAL_UNITS]
     if missing:
         raise PictureError(f"no cell of {', '.join(missing)} found")
     return cells, srams, sum(named)

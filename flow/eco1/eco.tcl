@@ -105,45 +105,159 @@ report "netlist: [llength [new_insts]] cells added, [llength $removed] removed (
 write_db $eco_results/e1_netlist.odb
 
 # PLACEMENT
-# New cells start at the centre of the release pins they connect to, then take the nearest free
-# sites. Every release cell is locked, so only new cells move.
+# New registers and gates start beside the release cells they belong with: the monitor beside the
+# ERR registers that feed it, each new slice or field beside its release siblings. Each group is
+# spread over the free space nearest its siblings, found in bins of the release placement, at
+# twice its own area. The logic between them then settles at the centre of its data neighbours,
+# with clock, reset and scan pins left out, since those nets run across the block. The cells then
+# take the nearest free sites. Every release cell is locked, so only new cells move.
+set anchors {
+  {u_mse.*}                         {u_dfe.errors*}
+  {u_regs.u_dsp.status_hold_mse*}   {u_regs.u_dsp.g_status_hold*}
+  {u_regs.u_dsp.u_mse_hold_gate*}   {u_regs.u_dsp.g_status_hold*}
+  {u_regs.u_dsp.mse_window*}        {u_regs.u_dsp.echo_delay*}
+  {u_regs.status_mse*}              {u_regs.g_status*}
+  {u_regs.u_status_mse_gate*}       {u_regs.g_status*}
+  {u_regs.config_mse_window*}       {u_regs.config_echo_delay*}
+}
+
+proc data_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK RESET SCAN}} {
+    return NULL
+  }
+  if {[[$iterm getMTerm] getName] in {CLK SCE SCD RESET_B}} {
+    return NULL
+  }
+  if {[$net getITermCount] + [$net getBTermCount] > 40} {
+    return NULL
+  }
+  return $net
+}
+
+# FREE SPACE
+# Release cells fill their bins by area; macros with their 20 um halo fill every bin they touch.
+set bin [expr {int(25.2 * $dbu)}]
 set core [$block getCoreArea]
-foreach inst [new_insts] {
+set bins_x [expr {([$core dx] + $bin - 1) / $bin}]
+set bins_y [expr {([$core dy] + $bin - 1) / $bin}]
+set used [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $release_insts [$inst getName]]} continue
+  set box [$inst getBBox]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set halo [expr {int(20.0 * $dbu)}]
+    for {set i [expr {max(0, ([$box xMin] - $halo - [$core xMin]) / $bin)}]} \
+        {$i <= min($bins_x - 1, ([$box xMax] + $halo - [$core xMin]) / $bin)} {incr i} {
+      for {set j [expr {max(0, ([$box yMin] - $halo - [$core yMin]) / $bin)}]} \
+          {$j <= min($bins_y - 1, ([$box yMax] + $halo - [$core yMin]) / $bin)} {incr j} {
+        dict set used "$i $j" 1000000000000000
+      }
+    }
+    continue
+  }
+  lassign [center $inst] x y
+  set key "[expr {($x - [$core xMin]) / $bin}] [expr {($y - [$core yMin]) / $bin}]"
+  dict incr used $key [expr {[$master getWidth] * [$master getHeight]}]
+}
+
+proc free_bins {x y area} {
+  set i0 [expr {($x - [$::core xMin]) / $::bin}]
+  set j0 [expr {($y - [$::core yMin]) / $::bin}]
+  set candidates {}
+  for {set i 0} {$i < $::bins_x} {incr i} {
+    for {set j 0} {$j < $::bins_y} {incr j} {
+      set taken [expr {[dict exists $::used "$i $j"] ? [dict get $::used "$i $j"] : 0}]
+      set free [expr {0.85 * $::bin * $::bin - $taken}]
+      if {$free <= 0} continue
+      lappend candidates [list [expr {hypot($i - $i0, $j - $j0)}] $i $j $free]
+    }
+  }
+  set chosen {}
+  set total 0.0
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lappend chosen $candidate
+    set total [expr {$total + [lindex $candidate 3]}]
+    if {$total >= $area} break
+  }
+  return $chosen
+}
+
+set anchor_places [dict create]
+foreach {pattern siblings} $anchors {
   set xs {}
   set ys {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[$net getITermCount] + [$net getBTermCount] > 40} continue
-    foreach other [$net getITerms] {
-      set peer [$other getInst]
-      if {$peer eq $inst || ![dict exists $release_insts [$peer getName]]} continue
-      lassign [center $peer] x y
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match $siblings $name] && [dict exists $release_insts [$inst getName]]} {
+      lassign [center $inst] x y
       lappend xs $x
       lappend ys $y
     }
   }
-  if {[llength $xs]} {
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  } else {
-    lassign [center $inst] x y
+  if {![llength $xs]} {
+    error "eco placement: no release cell matches $siblings"
   }
-  set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], $x))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], $y))}]
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  dict set anchor_places $pattern [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+set anchored [dict create]
+set groups [dict create]
+set floating {}
+foreach inst [new_insts] {
+  set name [string map {\\ {}} [$inst getName]]
+  set group ""
+  foreach {pattern siblings} $anchors {
+    if {[string match $pattern $name]} {
+      set group $pattern
+      break
+    }
+  }
+  if {$group ne ""} {
+    dict lappend groups $group $inst
+    dict set anchored [$inst getName] 1
+  } else {
+    lappend floating $inst
+  }
   $inst setPlacementStatus PLACED
 }
-# New cells without release neighbours (the monitor's inner logic) follow their new neighbours.
-for {set pass 0} {$pass < 3} {incr pass} {
-  foreach inst [new_insts] {
+
+# The monitor's logic rides with its registers, so its group asks for room for the logic too.
+set logic_area 0.0
+foreach inst $floating {
+  set master [$inst getMaster]
+  set logic_area [expr {$logic_area + [$master getWidth] * [$master getHeight]}]
+}
+dict for {group members} $groups {
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  if {$group eq {u_mse.*}} {
+    set area [expr {$area + $logic_area}]
+  }
+  lassign [dict get $anchor_places $group] x y
+  set chosen [free_bins $x $y [expr {2.0 * $area}]]
+  set index 0
+  foreach inst $members {
+    lassign [lindex $chosen [expr {$index % [llength $chosen]}]] distance i j free
+    $inst setLocation [expr {[$core xMin] + $i * $bin + $bin / 2}] [expr {[$core yMin] + $j * $bin + $bin / 2}]
+    incr index
+  }
+}
+
+for {set pass 0} {$pass < 12} {incr pass} {
+  foreach inst $floating {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 40} continue
+      set net [data_net $iterm]
+      if {$net eq "NULL"} continue
       foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst} continue
+        if {[$other getInst] eq $inst || [[$other getMTerm] getName] in {CLK SCE SCD RESET_B}} continue
         lassign [center [$other getInst]] x y
         lappend xs $x
         lappend ys $y
@@ -166,7 +280,7 @@ dict for {name entry} $release_insts {
     incr moved
   }
 }
-report "placement: [llength [new_insts]] new cells placed, $moved release cells moved"
+report "placement: [llength [new_insts]] new cells placed, [dict size $anchored] beside their anchors, $moved release cells moved"
 write_db $eco_results/e2_place.odb
 
 # CLOCK
