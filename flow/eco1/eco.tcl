@@ -293,7 +293,8 @@ write_db $eco_results/e4_scan.odb
 
 # REPAIR
 # Only new cells and the nets that changed may be repaired: everything else of the release is held
-# with dont_touch while the repairs run.
+# with dont_touch while the repairs run, and locked, because the repairs otherwise make room for a
+# new buffer by moving its neighbours.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set repair_nets [changed_nets]
@@ -315,6 +316,7 @@ foreach net [$block getNets] {
   lappend held_nets $net
 }
 set before [llength [new_insts]]
+lock_release LOCKED
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -324,7 +326,6 @@ foreach inst $held_insts {
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-lock_release LOCKED
 detailed_placement
 lock_release PLACED
 check_placement
@@ -351,13 +352,18 @@ check_placement
 
 # FIGURES
 set resized 0
+set moved 0
 dict for {name entry} $release_insts {
   set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex $entry 0]} {
+  if {$inst eq "NULL"} continue
+  if {[[$inst getMaster] getName] ne [lindex $entry 0]} {
     incr resized
+  }
+  if {[$inst getLocation] ne [lindex $entry 1]} {
+    incr moved
   }
 }
 report "route: $rerouted nets with changed pins routed again"
-report "figures: cells added $added, cells resized $resized, nets routed again $rerouted"
+report "figures: cells added $added, release cells resized $resized, release cells moved $moved, nets routed again $rerouted"
 close $eco_log
 write_db $eco_results/5_route.odb
