@@ -355,6 +355,7 @@ signoff: final eco1
 	$(MAKE) --no-print-directory own-checks
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco1-own-checks
+	$(MAKE) --no-print-directory eco1-paths
 	$(MAKE) --no-print-directory eco1-views
 	$(MAKE) --no-print-directory eco1-handoff-check
 
@@ -378,7 +379,16 @@ eco1-views: eco1
 eco1-handoff-check:
 	@$(MAKE) --no-print-directory handoff-check $(ECO1_CHECK_VARS)
 
-.PHONY: eco1-signoff eco1-own-checks eco1-views eco1-handoff-check
+# The setup slack of the three new paths across the block, from the sign-off run's slow corner.
+ECO1_PATHS_SPEF ?= $(ECO1_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+
+eco1-paths: eco1
+	@mkdir -p $(ECO1_DIR)/checks
+	@PATHS_LAYOUT=$(ECO1_PNR)/6_final.odb PATHS_SPEF=$(ECO1_PATHS_SPEF) PATHS_REPORT=$(ECO1_DIR)/checks/paths.txt \
+	  $(PNR_RUN) scripts/eco1_paths.tcl > $(ECO1_DIR)/checks/paths.log 2>&1; status=$$?; \
+	  grep -h '^eco1 paths' $(ECO1_DIR)/checks/paths.log; tail -n 2 $(ECO1_DIR)/checks/paths.log | grep -i error; exit $$status
+
+.PHONY: eco1-signoff eco1-own-checks eco1-views eco1-handoff-check eco1-paths
 
 own-checks:
 	@passed=0; failed=0; for step in scan-shift control-x clock-report decision-loop; do \
