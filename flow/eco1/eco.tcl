@@ -138,6 +138,7 @@ proc data_net {iterm} {
 # FREE SPACE
 # Release cells fill their bins by area; macros with their 20 um halo fill every bin they touch.
 set bin [expr {int(25.2 * $dbu)}]
+set eco_density 0.6 ;# of a bin, release cells and new cells together
 set core [$block getCoreArea]
 set bins_x [expr {([$core dx] + $bin - 1) / $bin}]
 set bins_y [expr {([$core dy] + $bin - 1) / $bin}]
@@ -169,7 +170,7 @@ proc free_bins {x y area} {
   for {set i 0} {$i < $::bins_x} {incr i} {
     for {set j 0} {$j < $::bins_y} {incr j} {
       set taken [expr {[dict exists $::used "$i $j"] ? [dict get $::used "$i $j"] : 0}]
-      set free [expr {0.85 * $::bin * $::bin - $taken}]
+      set free [expr {$::eco_density * $::bin * $::bin - $taken}]
       if {$free <= 0} continue
       lappend candidates [list [expr {hypot($i - $i0, $j - $j0)}] $i $j $free]
     }
@@ -230,22 +231,53 @@ foreach inst $floating {
   set master [$inst getMaster]
   set logic_area [expr {$logic_area + [$master getWidth] * [$master getHeight]}]
 }
+# Each group fills its free bins as one patch: a member stays in the bin of the one before it
+# while that bin has room for it and its share of logic, and the group then moves to the free bin
+# nearest the last one. Members go in name order, so the bits of a register sit together.
 dict for {group members} $groups {
   set area 0.0
   foreach inst $members {
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
   }
+  set share 1.0
   if {$group eq {u_mse.*}} {
-    set area [expr {$area + $logic_area}]
+    set share [expr {1.0 + $logic_area / $area}]
   }
   lassign [dict get $anchor_places $group] x y
-  set chosen [free_bins $x $y [expr {2.0 * $area}]]
-  set index 0
-  foreach inst $members {
-    lassign [lindex $chosen [expr {$index % [llength $chosen]}]] distance i j free
+  set room [dict create]
+  foreach entry [free_bins $x $y [expr {2.0 * $share * $area}]] {
+    lassign $entry distance i j free
+    dict set room "$i $j" $free
+  }
+  lassign [lindex [free_bins $x $y 1] 0] distance i j free
+  set current "$i $j"
+  set named [lmap inst $members { list [$inst getName] $inst }]
+  foreach inst [lmap entry [lsort -dictionary -index 0 $named] { lindex $entry 1 }] {
+    set master [$inst getMaster]
+    set need [expr {2.0 * $share * [$master getWidth] * [$master getHeight]}]
+    if {![dict exists $room $current] || [dict get $room $current] < $need} {
+      lassign $current ci cj
+      set best ""
+      set best_distance 1e12
+      dict for {key free} $room {
+        if {$free < $need} continue
+        lassign $key i j
+        set gap [expr {hypot($i - $ci, $j - $cj)}]
+        if {$gap < $best_distance} {
+          set best_distance $gap
+          set best $key
+        }
+      }
+      if {$best ne ""} {
+        set current $best
+      }
+    }
+    if {[dict exists $room $current]} {
+      dict set room $current [expr {[dict get $room $current] - $need}]
+    }
+    lassign $current i j
     $inst setLocation [expr {[$core xMin] + $i * $bin + $bin / 2}] [expr {[$core yMin] + $j * $bin + $bin / 2}]
-    incr index
   }
 }
 
