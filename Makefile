@@ -126,7 +126,7 @@ ECO1_DESIGN   := eco/eco1/design.json
 ECO1_SOURCES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')
 ECO1_NETLIST  := $(ECO1_DIR)/synth/$(TOP).v
 ECO1_TARGET   := $(ECO1_DIR)/synth/target.v
-ECO1_SCRIPTS  := $(wildcard flow/eco1/*.tcl) tools/eco1_netlist.tcl flow/scan_swap.tcl
+ECO1_SCRIPTS  := $(wildcard flow/eco1/*.tcl) tools/eco1_netlist.tcl tools/eco1_routed_repair.tcl flow/scan_swap.tcl
 
 $(ECO1_DIR)/src.sum: FORCE
 	$(call content_sum,$(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO1_PATCHES) $(ECO1_DESIGN))
@@ -169,6 +169,7 @@ $(ECO1_PNR)/5_route.odb: $(ECO1_DIR)/layout.sum
 	@echo "eco1 layout: flow/eco1/eco.tcl"
 	@ECO_DIR=$(ECO1_PNR) ECO_START=$(PNR_DIR)/6_final.odb ECO_TARGET=$(ECO1_TARGET) \
 	  ECO_RELEASE_CHAINS=$(PNR_DIR)/scan_chains.txt ECO_NETLIST_HOOK=tools/eco1_netlist.tcl \
+	  ECO_ROUTED_REPAIR_HOOK=tools/eco1_routed_repair.tcl \
 	  $(PNR_RUN) flow/eco1/eco.tcl > $(ECO1_PNR)/logs/eco1.log 2>&1 || { tail -30 $(ECO1_PNR)/logs/eco1.log; exit 1; }
 	@grep -h '^eco: \(netlist\|placement\|repair\|figures\)' $(ECO1_PNR)/logs/eco1.log
 

@@ -378,6 +378,40 @@ set added [llength [new_insts]]
 global_route -end_incremental -congestion_report_file $eco_reports/eco1_congestion.rpt
 detailed_route -output_drc $eco_reports/eco1_route_drc.rpt -bottom_routing_layer Metal2 \
   -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+write_db $eco_results/e6_route.odb
+
+# ROUTED REPAIR
+# The repairs before routing saw estimated wires, and the sign-off extraction reads the new paths
+# up to 0.26 ns slower than that estimate. With the routed wires extracted, new cells and changed
+# nets are repaired again to a setup margin of 0.35 ns, with the release held as before.
+set eco_setup_margin 0.35
+set open_nets [dict create]
+foreach net [changed_nets] {
+  dict set open_nets [$net getName] 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $open_nets [$net getName]]} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 1
+}
+lock_release LOCKED
+set before [llength [new_insts]]
+source $::env(ECO_ROUTED_REPAIR_HOOK)
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+lock_release PLACED
+report [format "routed repair: %d cells added, worst setup %.3f ns and hold %.3f ns on extracted wires" [expr {[llength [new_insts]] - $before}] [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::worst_slack_cmd min]}]]
+set added [llength [new_insts]]
+write_db $eco_results/e7_routed_repair.odb
+
 filler_placement $filler_cells
 global_connect
 check_placement
