@@ -2,7 +2,7 @@ from dsp import Snapshot
 from registers import (CONFIG, ID_VALUE, ITEM_CAPTURE, ITEM_DONE, ITEM_LOAD,
                        WALKER_ORDER, A_ID, A_LOAD, A_STATUS, A_STAT_OFFSET, A_STAT_H1,
                        A_STAT_H2, A_STAT_LEVEL, A_STAT_PHASE, A_STAT_INTEG, A_STAT_ECHO,
-                       A_STAT_FFE, A_STAT_TX, A_STAT_DEMAP, A_CAP_CTRL, A_CAP_STATUS,
+                       A_STAT_FFE, A_STAT_TX, A_STAT_DEMAP, A_STAT_MSE, A_CAP_CTRL, A_CAP_STATUS,
                        A_CAP_ADDR, A_CAP_LO, A_CAP_HI, config_reset)
 
 WALKER_ITEMS = len(WALKER_ORDER) + 2
@@ -86,6 +86,8 @@ class ApbSide:
             return status.tx_invalid
         if address == A_STAT_DEMAP:
             return status.demap_invalid
+        if address == A_STAT_MSE:
+            return (status.mse_windows << 16) | status.mse_mean
         if address == A_CAP_STATUS:
             return self.busy | (self.done << 1)
         if address == A_CAP_ADDR:

@@ -1,5 +1,6 @@
 from datapath import Datapath
 from fixed import signed
+from monitor import Monitor
 from registers import (CONFIG, ECHO_TAPS, ITEM_CAPTURE, ITEM_DONE, ITEM_LOAD,
                        A_CTRL, A_GAIN, A_FRAME, A_OFFSET_SEED, A_H1_SEED, A_H2_SEED,
                        A_LEVEL_SEED, A_PHASE_SEED, A_INTEG_SEED, A_FFE_SEED, A_ECHO_SEL,
@@ -26,6 +27,8 @@ class Snapshot:
         self.sequence = 0
         self.active = 0
         self.run = 0
+        self.mse_mean = 0
+        self.mse_windows = 0
         self.__dict__.update(fields)
 
 
@@ -67,6 +70,7 @@ class DspSide:
         self.capture_tail = 0
         self.capture_address = 0
         self.path = Datapath()
+        self.monitor = Monitor()
 
     def in_reset(self):
         return not self.sync[1]
@@ -95,7 +99,8 @@ class DspSide:
             echo=coef.echo[select] if select < ECHO_TAPS else 0,
             ffe=list(coef.ffe), tx_invalid=self.path.tx_invalid,
             demap_invalid=self.path.demap_invalid, sequence=self.sequence,
-            active=self.capture_active, run=self.run)
+            active=self.capture_active, run=self.run,
+            mse_mean=self.monitor.mean, mse_windows=self.monitor.windows)
 
     # OUTPUTS
     def phase_code(self):
@@ -192,6 +197,9 @@ class DspSide:
         # DATAPATH
         new_path = self.path.edge(adc_port, tx_port, self.config_fields(), self.run, load, self.seeds())
 
+        # SLICER-ERROR MONITOR
+        new_monitor = self.monitor.edge(self.run, self.path.err[0], (self.copy[A_CTRL] >> 21) & 7)
+
         # COMMIT
         self.sync = [1, self.sync[0]]
         self.req_s1, self.req_s2 = apb.req, self.req_s1
@@ -210,3 +218,4 @@ class DspSide:
         self.capture_address = new_address
         self.cycle_tag = (self.cycle_tag + 1) % 16
         self.path = new_path
+        self.monitor = new_monitor

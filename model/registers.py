@@ -5,7 +5,7 @@ ID_VALUE = 0x52584401
 # CONFIGURATION REGISTERS
 # address: (name, field mask, reset value), in the walker's order
 CONFIG = {
-    0x004: ("CTRL", 0x001F131F, 0x0000011F),
+    0x004: ("CTRL", 0x00FF131F, 0x0000011F),
     0x008: ("GAIN", 0x00FF7777, 0x00030000),
     0x010: ("FRAME", 0x7FF, 0),
     0x014: ("OFFSET_SEED", 0x3FF, 0),
@@ -48,6 +48,7 @@ A_STAT_ECHO = 0x11C
 A_STAT_FFE = 0x120
 A_STAT_TX = 0x130
 A_STAT_DEMAP = 0x134
+A_STAT_MSE = 0x138
 A_CAP_CTRL = 0x200
 A_CAP_STATUS = 0x204
 A_CAP_ADDR = 0x208
