@@ -206,7 +206,11 @@ cases-check:
 	@if diff -rq $(CASES_DIR) $(CASES_CHECK_DIR); then echo "cases: committed cases match the generator"; \
 	  else echo "cases: committed cases differ from the generator (make cases rewrites them)"; exit 1; fi
 
-.PHONY: cases cases-check
+# The slicer-error monitor of the model against the channel's own noise, and the stored cases' reads.
+mse-check:
+	python3 model/mse_check.py
+
+.PHONY: cases cases-check mse-check
 
 # CI
 # Synthesis through global placement, then the placed design is checked in every mode: no

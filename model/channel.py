@@ -1,13 +1,16 @@
 import argparse
+import bisect
+import math
 import os
 import shutil
 import sys
+from fractions import Fraction
 
 from registers import (CONFIG, ECHO_TAPS, A_ID, A_CTRL, A_GAIN, A_LOAD, A_FRAME, A_OFFSET_SEED,
                        A_H1_SEED, A_H2_SEED, A_LEVEL_SEED, A_PHASE_SEED, A_INTEG_SEED,
                        A_FFE_SEED, A_ECHO_SEL, A_ECHO_SEED, A_STATUS, A_STAT_OFFSET,
                        A_STAT_H1, A_STAT_H2, A_STAT_LEVEL, A_STAT_PHASE, A_STAT_INTEG,
-                       A_STAT_ECHO, A_STAT_FFE, A_STAT_TX, A_STAT_DEMAP, A_CAP_CTRL,
+                       A_STAT_ECHO, A_STAT_FFE, A_STAT_TX, A_STAT_DEMAP, A_STAT_MSE, A_CAP_CTRL,
                        A_CAP_STATUS, A_CAP_ADDR, A_CAP_LO, A_CAP_HI)
 from rxdsp import Rxdsp, simulate
 from afe import Afe, AFE_DELAY, CODES_PER_UI
@@ -61,6 +64,9 @@ class Channel:
     def transmit_symbol(self, index):
         return self.transmit[index] if index >= 0 else 0
 
+    def noise(self):
+        return self.random.below(3) - 1
+
     def far_sample(self, index, phase_code):
         sample = FAR_AMPLITUDE * self.far_symbol(index)
         for offset, weight in FAR_ISI.items():
@@ -86,10 +92,40 @@ class Channel:
             # the first echo tap lies exactly two cycles after the transmit port
             for tap, weight in enumerate(ECHO_CHANNEL):
                 sample += weight * self.transmit_symbol(index - 12 - tap)
-            sample += self.random.below(3) - 1
+            sample += self.noise()
             sample = max(-128, min(127, sample))
             adc |= (sample & 0xFF) << (8 * lane)
         return codes, adc
+
+
+class NoisyChannel(Channel):
+    """The channel with more noise: the centred sum of a number of uniform
+    values of a few bits each, close to Gaussian and with an exact power."""
+
+    def __init__(self, seed, terms, bits):
+        super().__init__(seed)
+        self.terms = terms
+        self.bits = bits
+        self.kept = None                    # a list keeps every noise value
+
+    def noise(self):
+        word = self.random.next()
+        mask = (1 << self.bits) - 1
+        total = 0
+        for term in range(self.terms):
+            total += (word >> (self.bits * term)) & mask
+        value = total - self.terms * mask // 2
+        if self.kept is not None:
+            self.kept.append(value)
+        return value
+
+    def noise_power(self):
+        """Variance of the noise in ADC LSB^2."""
+        return Fraction(self.terms * ((1 << (2 * self.bits)) - 1), 12)
+
+    def slicer_noise(self, ffe):
+        """Its power at the slicer in y^2: x is 2a, and the FFE sums the taps."""
+        return self.noise_power() * 4 * sum(tap * tap for tap in ffe) / (128 * 128)
 
 
 class AfeChannel(Channel):
@@ -134,8 +170,8 @@ class DriftChannel(AfeChannel):
         return self.afe.sample_between(self.far_symbol, position)
 
 
-def ctrl_value(freeze, cursor, pair_phase, delay):
-    return (delay << 16) | (pair_phase << 12) | (cursor << 8) | freeze
+def ctrl_value(freeze, cursor, pair_phase, delay, window=0):
+    return (window << 21) | (delay << 16) | (pair_phase << 12) | (cursor << 8) | freeze
 
 
 def gain_value(g_offset, g_echo, g_ffe, g_dfe, kp, ki):
@@ -145,6 +181,8 @@ def gain_value(g_offset, g_echo, g_ffe, g_dfe, kp, ki):
 class Case:
     """One stored case: the channel, the reset schedule of clk_dsp and an
     APB master that is run against the model cycle by cycle."""
+
+    first_reset = 24                # last clk_dsp cycle of the reset that starts the case
 
     def __init__(self, name, seed):
         self.name = name
@@ -296,7 +334,7 @@ class Case:
     # GENERATION
     def run(self, periods):
         # both resets from the first cycle, so that a case never sees the one before
-        self.dsp_resets.append((0, 24))
+        self.dsp_resets.append((0, self.first_reset))
         self.presetn = 0
         self.master = self.script()
         self.model = Rxdsp()
@@ -1034,6 +1072,327 @@ class SteadyCase(DriftCase):
         return failures
 
 
+class MonitorCase(Case):
+    """The trained link of the testbench's closed form with every loop held
+    but timing, and noise for a chosen SNR at the slicer. The model's window
+    results, status loads and CTRL copy are recorded for the checks."""
+
+    terms = 12                  # 3 LSB^2 of noise, about 25 dB at the slicer
+    bits = 1
+    ffe = [-6, 128, 0, 0]
+    level = 79                  # nearest the trained 79.25
+    freeze = 0x0F               # every loop held but timing, which this channel ignores
+    report_delay = 64           # clk_dsp cycles from a result to a read that shows it
+
+    def __init__(self, name, seed):
+        super().__init__(name, seed)
+        self.channel = NoisyChannel(seed, self.terms, self.bits)
+        self.results = []           # (edge, WINDOWS, MEAN) whenever the monitor's pair changes
+        self.starts = []            # (first cycle, W) of every window
+        self.window_cfg = []        # (edge, W_CFG) whenever the clk_dsp copy of W changes
+        self.runs = []              # (edge, RUN) whenever RUN changes
+        self.load_edges = set()     # edges that load the status holding register
+        self.pclk_status = []       # load edge of the status that pclk holds, per pclk cycle
+        self.reads = []             # (clk_dsp cycle, completing pclk cycle, address, data)
+        self.hold = None
+        self.pair = (0, 0)
+        self.cfg = 0
+        self.run_now = 0
+
+    def dsp_sink(self, cycle, outputs):
+        super().dsp_sink(cycle, outputs)
+        dsp = self.model.dsp
+        monitor = dsp.monitor
+        if (monitor.windows, monitor.mean) != self.pair:
+            self.pair = (monitor.windows, monitor.mean)
+            self.results.append((cycle, monitor.windows, monitor.mean))
+        if dsp.run and monitor.position == 2:
+            self.starts.append((cycle - 2, monitor.window))
+        if dsp.status_hold is not self.hold:
+            self.hold = dsp.status_hold
+            self.hold.load_edge = cycle
+            self.load_edges.add(cycle)
+        window_cfg = (dsp.copy[A_CTRL] >> 21) & 7
+        if window_cfg != self.cfg:
+            self.cfg = window_cfg
+            self.window_cfg.append((cycle, window_cfg))
+        if dsp.run != self.run_now:
+            self.run_now = dsp.run
+            self.runs.append((cycle, dsp.run))
+
+    def apb_sink(self, cycle, outputs):
+        super().apb_sink(cycle, outputs)
+        self.pclk_status.append(getattr(self.model.apb.status, "load_edge", None))
+
+    def access(self, write, address, data=None):
+        result = yield from super().access(write, address, data)
+        if not write:
+            self.reads.append((self.dsp_cycle, self.pclk_cycle - 1, address & 0xFFC, result[0]))
+        return result
+
+    # FIRMWARE
+    def trained_start(self, window):
+        yield from self.start_up()
+        yield from self.write(A_CTRL, ctrl_value(0x1F, 1, 1, 0))
+        yield from self.seeds(2 * DC_OFFSET, 16, -6, self.level, self.ffe, 0)
+        yield from self.write(A_LOAD, 0x1F)
+        yield from self.write(A_CTRL, ctrl_value(self.freeze, 1, 1, 0, window))
+        self.trained = self.dsp_cycle
+
+    def read_mse(self, gap=None):
+        value, _ = yield from self.read(A_STAT_MSE, gap)
+        return value >> 16, value & 0xFFFF
+
+    def poll_until(self, windows):
+        while True:
+            count, _ = yield from self.read_mse()
+            if count == windows:
+                return
+
+    # CHECK HELPERS
+    def reads_of(self, address):
+        return [(cycle, pclk, data) for cycle, pclk, where, data in self.reads if where == address]
+
+    def windows(self):
+        """(first cycle, W, result edge, WINDOWS, MEAN) of every completed
+        window, each matched to the start N + 2 edges before its result."""
+        by_end = {first + (4096 << window) + 2: (first, window) for first, window in self.starts}
+        done = []
+        for edge, count, mean in self.results:
+            if count:
+                first, window = by_end.get(edge, (None, None))
+                done.append((first, window, edge, count, mean))
+        return done
+
+    def pair_at(self, cycle):
+        index = bisect.bisect_right(self.result_edges, cycle)
+        return self.results[index - 1][1:] if index else (0, 0)
+
+    def common_failures(self):
+        """Every result at its window's start plus N + 2, and every STAT_MSE
+        read equal to the pair that its status transfer carried."""
+        failures = []
+        self.result_edges = [entry[0] for entry in self.results]
+        for first, window, edge, count, mean in self.windows():
+            if first is None:
+                failures.append("result %d at edge %d has no window start N + 2 edges before" % (count, edge))
+        for cycle, pclk, data in self.reads_of(A_STAT_MSE):
+            load = self.pclk_status[pclk - 1]
+            carried = self.pair_at(load - 1) if load is not None else (0, 0)
+            if (data >> 16, data & 0xFFFF) != carried:
+                failures.append("STAT_MSE read at pclk %d gave %06x, its transfer carried %s" % (
+                    pclk, data, carried))
+                break
+        return failures
+
+    def mean_limits(self):
+        """MEAN expected from the channel's noise alone, with a band of 1 dB
+        about it for the case's own check."""
+        expected = float(16 * self.channel.slicer_noise(self.ffe))
+        return expected, expected / 1.26, expected * 1.26
+
+    def snr(self, mean):
+        return 10 * math.log10(12 * self.level ** 2 / mean)
+
+
+class MonitorNoiseCase(MonitorCase):
+    """The link at about 15 dB SNR at the slicer, with STAT_MSE read over six
+    windows of 4,096 cycles."""
+
+    terms = 8                   # 42 LSB^2 of noise, about 15 dB at the slicer
+    bits = 3
+    count = 5
+
+    def script(self):
+        yield from self.trained_start(0)
+        yield from self.poll_until(self.count)
+        yield from self.read(A_CTRL)
+        yield from self.idle(8)
+
+    def check(self):
+        failures = self.common_failures()
+        expected, low, high = self.mean_limits()
+        done = [entry for entry in self.windows() if entry[0] >= self.trained]
+        read = set(self.reads_of(A_STAT_MSE)[index][2] for index in range(len(self.reads_of(A_STAT_MSE))))
+        if len(done) < 4:
+            failures.append("%d windows after the seed load, at least 4 needed" % len(done))
+        for first, window, edge, count, mean in done:
+            if not low <= mean <= high:
+                failures.append("window %d MEAN %d outside %.0f to %.0f" % (count, mean, low, high))
+            if (count << 16) | mean not in read:
+                failures.append("window %d never read over APB" % count)
+        self.summary = "noise %.1f in 1/16 y^2 at the slicer (SNR %.2f dB at L = %d); MEAN of the windows after the seed load %s" % (
+            expected, self.snr(expected), self.level, ", ".join("%d" % entry[4] for entry in done))
+        return failures
+
+class MonitorLongCase(MonitorCase):
+    """Every window size once at about 25 dB, each set by a CTRL write in the
+    window before it and read back, then windows of 4,096 cycles until the
+    count has wrapped from 255 to 1. STAT_MSE is read all along, so the reads
+    show every result and the status transfers that windows end on."""
+
+    sizes = (1, 2, 3, 4, 5, 6, 7, 0)
+    settle = 1000               # cycles from a result to the next CTRL write
+
+    # The status holding register loads every 20 cycles, and every window is a multiple of 4
+    # cycles, so the loads can meet the result edges only if RUN rises in the right phase.
+    # This reset length puts one of every five results at W = 0 on a load edge.
+    first_reset = 36
+
+    def script(self):
+        yield from self.trained_start(0)
+        count = 0
+        for window in self.sizes:
+            yield from self.write(A_CTRL, ctrl_value(self.freeze, 1, 1, 0, window))
+            yield from self.read(A_CTRL)
+            count += 1
+            yield from self.poll_until(count)
+            yield from self.wait_dsp(self.settle)
+        yield from self.poll_until(255)
+        yield from self.poll_until(1)
+        yield from self.read(A_CTRL)
+        yield from self.idle(8)
+
+    def check(self):
+        failures = self.common_failures()
+        done = self.windows()
+        reads = self.reads_of(A_STAT_MSE)
+
+        # window sizes, rate and readback
+        for window in range(8):
+            if not any(entry[1] == window for entry in done):
+                failures.append("no completed window at W = %d" % window)
+        late = []
+        pointer = 0
+        for entry in done:
+            while pointer < len(reads) and reads[pointer][0] <= entry[2]:
+                pointer += 1
+            if not any(cycle - entry[2] <= self.report_delay and data >> 16 == entry[3]
+                       for cycle, _, data in reads[pointer:pointer + self.report_delay]):
+                late.append(entry)
+        if late:
+            failures.append("%d results not read within %d cycles, the first at edge %d" % (
+                len(late), self.report_delay, late[0][2]))
+        readback = [data >> 21 & 7 for _, _, data in self.reads_of(A_CTRL)]
+        if readback[:len(self.sizes)] != list(self.sizes):
+            failures.append("CTRL read back W %s, written %s" % (readback, list(self.sizes)))
+
+        # CTRL taken in mid-window, new W from the next window
+        for edge, window in self.window_cfg:
+            running = [entry for entry in done if entry[0] + 2 < edge < entry[2] - 2]
+            following = [entry for entry in done if running and entry[0] == running[0][2] - 2]
+            if not running or running[0][1] == window or not following or following[0][1] != window:
+                failures.append("W = %d taken at edge %d not in mid-window or not applied from the next" % (
+                    window, edge))
+
+        # wrap
+        counts = [data >> 16 for _, _, data in reads]
+        wrapped = [index for index in range(1, len(counts)) if counts[index - 1] == 255 and counts[index] == 1]
+        if not wrapped:
+            failures.append("no read of WINDOWS 255 followed by 1")
+        if 0 in counts[counts.index(1):]:
+            failures.append("WINDOWS read 0 after the first window")
+
+        # status transfers loaded on the edge of a result
+        on_edge = [entry for entry in done if entry[2] in self.load_edges]
+        carried = set((self.pclk_status[pclk - 1], data >> 16) for _, pclk, data in reads)
+        shown = [entry for entry in on_edge if (entry[2], (entry[3] - 2) % 255 + 1) in carried]
+        if not shown:
+            failures.append("no STAT_MSE read of a status loaded on the edge of a result")
+
+        sizes = " ".join("%d:%d" % (entry[1], entry[2] - entry[0] - 2) for entry in done[:9])
+        self.summary = ("%d windows, sizes (W:cycles) %s, %d at W = 0 after them; %d results with a status "
+                        "load on their edge, %d of them read with the pair before (first at edge %s); "
+                        "wrap 255 to 1 read at clk_dsp cycle %s; MEAN %d to %d after the first" % (
+                            len(done), sizes, len(done) - 9, len(on_edge), len(shown),
+                            shown[0][2] if shown else "-",
+                            reads[wrapped[0]][0] if wrapped else "-",
+                            min(entry[4] for entry in done[1:]), max(entry[4] for entry in done[1:])))
+        return failures
+
+class MonitorResetCase(MonitorCase):
+    """rst_dsp_n alone and presetn alone, each in mid-window and followed by
+    an access in the first pclk cycle after it. The clk_dsp reset takes RUN
+    down, and RUN rises again at the walker's CONFIG_DONE."""
+
+    def script(self):
+        yield from self.trained_start(1)
+        yield from self.poll_until(2)
+        yield from self.wait_dsp(3000)
+
+        # rst_dsp_n alone in the third window
+        self.dsp_reset_now(1, 10)
+        while self.dsp_cycle <= self.dsp_resets[-1][1]:
+            yield self.idle_pins()
+        yield from self.read_mse(gap=0)
+        yield from self.read(A_CTRL)
+        yield from self.wait_running()
+        yield from self.poll_until(1)
+        yield from self.wait_dsp(3000)
+
+        # presetn alone in the second window after it
+        self.presetn_low = self.dsp_cycle
+        self.presetn = 0
+        yield from self.idle(3)
+        self.presetn = 1
+        yield from self.read_mse(gap=0)
+        yield from self.read(A_CTRL)
+        yield from self.wait_running()
+        yield from self.poll_until(3)
+        yield from self.read(A_CTRL)
+        yield from self.idle(8)
+
+    def check(self):
+        failures = self.common_failures()
+        done = self.windows()
+        reset_first, reset_last = self.dsp_resets[-1]
+        mse = self.reads_of(A_STAT_MSE)
+        status = self.reads_of(A_STATUS)
+        ctrl = self.reads_of(A_CTRL)
+
+        # clk_dsp reset: window abandoned, RUN down and up, W back from the walker
+        before = [entry for entry in done if entry[2] < reset_first]
+        abandoned = [first for first, window in self.starts
+                     if first < reset_first and not any(entry[0] == first for entry in done)]
+        if not abandoned:
+            failures.append("no window abandoned by the clk_dsp reset")
+        falls = [edge for edge, run in self.runs if not run and edge > 100]
+        rises = [edge for edge, run in self.runs if run and falls and edge > falls[0]]
+        if not falls or not rises:
+            failures.append("RUN did not fall and rise again")
+        else:
+            after = [entry for entry in done if entry[0] >= rises[0]]
+            if not after or after[0][0] != rises[0] or after[0][1] != 1:
+                failures.append("first window after the clk_dsp reset does not start as RUN rises with W = 1")
+        first_read = [entry for entry in mse if entry[0] > reset_last]
+        if not first_read or first_read[0][2] >> 16 != before[-1][3]:
+            failures.append("the first STAT_MSE read after the clk_dsp reset does not keep the last pair")
+        if not any(data == 0 and reset_last < cycle < self.presetn_low for cycle, _, data in mse):
+            failures.append("STAT_MSE never read 0 after the clk_dsp reset")
+        if not any(not data & 0x8 and cycle > reset_last for cycle, _, data in status):
+            failures.append("STATUS.RUN never read 0 after the clk_dsp reset")
+
+        # presetn: the running window keeps its W, the walker's W = 0 from the next
+        running = [entry for entry in done if entry[0] < self.presetn_low < entry[2]]
+        if not running or running[0][1] != 1:
+            failures.append("the window running at presetn did not complete with W = 1")
+        else:
+            following = [entry for entry in done if entry[0] == running[0][2] - 2]
+            if not following or following[0][1] != 0:
+                failures.append("the window after presetn does not have W = 0")
+        after_preset = [entry for entry in ctrl if entry[0] > self.presetn_low]
+        if not after_preset or after_preset[0][2] >> 21 & 7:
+            failures.append("CTRL.MSE_WINDOW not 0 after presetn")
+        preset_reads = [data for cycle, _, data in mse if cycle > self.presetn_low]
+        self.summary = ("clk_dsp reset at cycles %d to %d, RUN fell at %s and rose at %s; STAT_MSE reads after "
+                        "it %s; presetn at cycle %d, STAT_MSE reads after it %s; window sizes %s" % (
+                            reset_first, reset_last, falls[0] if falls else "-", rises[0] if rises else "-",
+                            " ".join("%06x" % entry[2] for entry in first_read[:3]),
+                            self.presetn_low, " ".join("%06x" % data for data in preset_reads[:3]),
+                            " ".join("%d:%d" % (entry[1], entry[2] - entry[0] - 2) for entry in done)))
+        return failures
+
+
 CASES = {
     "link": (LinkCase, 11, 1400),
     "dsp_reset": (DspResetCase, 12, 1400),
@@ -1043,6 +1402,9 @@ CASES = {
     "relock": (RelockCase, 16, 2500),
     "drift": (DriftCase, 17, 2500),
     "steady": (SteadyCase, 18, 48000),
+    "mse_noise": (MonitorNoiseCase, 19, 12000),
+    "mse_reset": (MonitorResetCase, 20, 20000),
+    "mse_long": (MonitorLongCase, 21, 440000),
 }
 
 
