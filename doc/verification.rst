@@ -791,3 +791,217 @@ Not checked
   random-walk against ``H1`` and leave decision errors, so the bench checks
   only the rule that prevents the drift (the taps at and ahead of the cursor
   hold their seeds).
+
+ECO 1: slicer-error monitor
+---------------------------
+
+Python model
+~~~~~~~~~~~~
+
+The monitor is in ``model/monitor.py`` and runs on clk_dsp inside the
+model's clk_dsp side. In every cycle ``k`` with ``RUN`` = 1 it takes lane
+``(k - r) mod 6`` of ``ERR@k``, clips the magnitude to 63 and adds its
+square to the window's sum. It latches ``W`` from the clk_dsp copy of
+``CTRL`` in the window's second cycle, ends the window after ``2^(12+W)``
+cycles and starts the next at once. ``MEAN`` = ``S >> (8+W)`` and
+``WINDOWS`` (1 to 255, then 1) change together at edge ``c + N + 2``. The
+status holding register and the pclk status registers carry the pair with
+the other status fields, and ``STAT_MSE`` reads it at 0x138. ``CTRL``
+takes bits 23:21 on both sides, so the walker and the readback carry them
+with the rest of the register.
+
+The release cases are unchanged. The eight were written again by
+``python3 model/channel.py --out build-model/release link dsp_reset preset
+sweep lock relock drift steady`` with the monitor in the model and compared
+with ``diff -r``, and every file was identical. No release case writes
+``CTRL[23:21]`` or reads 0x138.
+
+We take "the edge on which a window ends" to be the edge at which ``MEAN``
+and ``WINDOWS`` change, ``c + N + 2``. A status holding register loaded at
+that edge carries the previous pair.
+
+New stored cases
+~~~~~~~~~~~~~~~~
+
+The monitor cases use the testbench's channel with more noise: the centred sum
+of 12 one-bit terms (3 LSB^2) or of 8 three-bit terms (42 LSB^2), drawn from
+the channel's own generator. The sum is close to Gaussian and its power is
+exact. The link starts from the trained values of the closed form (``L`` = 79,
+the nearest to the 79.25 that the FFE gives) with every loop held but the
+timing loop (``CTRL[4:0]`` = 0x0F), which this channel ignores. Holding the
+DFE keeps its walk out of the mean, so the mean can be compared with the
+noise (see Model check).
+
+============= ========= ======= ======= ==================================================
+case          cycles    size    seconds contents
+============= ========= ======= ======= ==================================================
+``mse_noise`` 21,215    0.69 MB 11      about 14.4 dB at the slicer, W = 0, ``STAT_MSE``
+                                        polled over five windows, the four after the seed
+                                        load within 1 dB of the noise
+``mse_reset`` 37,190    1.21 MB 18      W = 1 from the second window, ``rst_dsp_n`` alone
+                                        for 10 cycles in the third window with a
+                                        ``STAT_MSE`` read in the first pclk cycle after it
+                                        (the last pair kept), ``RUN`` falling and rising
+                                        at the walker's ``CONFIG_DONE``, ``STAT_MSE``
+                                        reading 0, the first window after it at W = 1 from
+                                        the walker, then ``presetn`` alone in the second
+                                        window with a ``STAT_MSE`` read in the first pclk
+                                        cycle after it (0), ``CTRL.MSE_WINDOW`` read back
+                                        as 0, the running window ending at W = 1 and the
+                                        next at W = 0
+``mse_long``  2,061,030 67.2 MB 850     about 25.8 dB, W = 1 to 7 and back to 0, each
+                                        written in mid-window and read back, one window at
+                                        each size, then windows of 4,096 cycles until
+                                        ``WINDOWS`` wraps from 255 to 1, with ``STAT_MSE``
+                                        polled throughout
+============= ========= ======= ======= ==================================================
+
+Sizes are of the five files, and the times are those of
+``python3 model/channel.py --out build-model/<folder> <case>`` on a loaded
+machine. ``mse_long`` holds the longest needs at once. A window at W = 7 is
+524,288 cycles, and the wrap needs 256 windows since the last clk_dsp reset.
+Seven of those are the windows at W = 1 to 7, so the case has the least
+number of cycles that shows both, 2,060,288 from the first ``RUN`` cycle.
+
+The generator fails, and writes nothing for a case, unless the case shows its
+events. In every case each result must lie exactly ``N + 2`` edges after the
+start of its window, and every ``STAT_MSE`` read must equal the pair that its
+status transfer carried. In addition:
+
+* ``mse_noise``: at least four windows after the seed load, each read over APB
+  and within 1 dB of the noise.
+* ``mse_reset``: a window abandoned by the reset, ``RUN`` falling and rising,
+  the first read after the reset showing the count from before it, ``STAT_MSE``
+  read as 0 before the first new window, ``STATUS.RUN`` read as 0, the first
+  window starting with ``RUN`` and at W = 1, the window running at presetn
+  ending at W = 1 and the next at W = 0, and ``CTRL.MSE_WINDOW`` read as 0
+  after presetn.
+* ``mse_long``: a completed window at every W, each result read within 64
+  cycles, the readback of every W written, every change of the clk_dsp
+  ``W`` taken in mid-window and applied from the next window, a read of 255
+  followed by 1 with no 0 after the first window, and a status holding
+  register loaded on a result edge whose transfer a ``STAT_MSE`` read shows
+  with the previous pair.
+
+The status handshake loads the holding register every 20 cycles, and every
+window is a multiple of 4 cycles, so whether loads meet result edges is set
+once, by the phase in which ``RUN`` rises. ``mse_long`` holds ``rst_dsp_n``
+to cycle 36 instead of 24, which puts one result in five at W = 0 on a load
+edge. With the usual 24 no load ever met a result edge, and the first run of
+the generator failed with::
+
+    mse_long: FAIL no STAT_MSE read of a status loaded on the edge of a result
+
+For the same reason no case has a load one edge after a result, which would
+need a second phase in one run.
+
+The case checks were seen to fail. A copy of the model under ``build-model/``
+whose ``CTRL`` mask drops bits 23:21, as a field that the configuration
+transfer does not carry would, gave::
+
+    mse_reset: FAIL first window after the clk_dsp reset does not start as RUN rises with W = 1
+    mse_reset: FAIL the window running at presetn did not complete with W = 1
+    cases failed their checks, nothing written for them: mse_reset
+
+A shortened ``mse_long`` that stopped after W = 1 and twelve windows failed
+on the six missing sizes and on the wrap, and found three results with a load
+on their edge, all three read with the previous pair.
+
+Model check
+~~~~~~~~~~~
+
+``python3 model/mse_check.py`` compares the monitor with the generator's
+own noise. It runs the model at both noise levels with W = 2 (16,384 cycles)
+for five windows, leaves out the first because it holds the start-up, and
+also reads every ``STAT_MSE`` value out of the stored ``mse_noise`` and
+``mse_long``. It exits with status 1 on any miss, a missing case file or a
+short run.
+
+The expected mean, in 1/16 ``y^2``, is 16 times the sum of:
+
+* the noise at the slicer. ``x`` is twice the ADC sample and ``y`` sums
+  ``F_k x / 128``, so the noise power is ``4 sum(F_k^2) / 128^2`` = 4.009 times
+  the ADC noise power with ``F`` = (-6, 128, 0, 0).
+* the residual ISI. The FFE leaves 0.25 of precursor, 79.25 against ``L`` =
+  79 and 16.28 against ``H1`` = 16, which gives 0.179 ``y^2`` over symbols
+  whose mean square is 3/4.
+* the rounding of ``y``, 1/12 ``y^2``.
+
+The tolerance of one window of ``N`` samples comes from the variance of the
+mean of ``N`` clipped squares. The monitor takes every seventh sample, and the
+noise passes only ``F0`` and ``F1``, so the samples are independent and the
+variance of the mean is ``var(e^2) / N``. For a sum of uniform terms
+``var(e^2) = 2 sigma^4 + kappa4``, where the fourth cumulant ``kappa4`` is
+negative (about -0.16 ``sigma^4`` here). We allow 4 standard deviations, plus
+one unit for the floor in ``MEAN``. For the mean of the four windows the
+statistical part is halved.
+
+The decision-directed term is bounded from the wrong decisions that the
+generator counts against the far end's symbols. A wrong decision moves the
+error of its own sample by ``L`` and those of the next two by ``H1`` and
+``H2``. With the squares clipped at 63, the first changes by at most
+``2 x 63 x L - L^2`` = 3,713 and the other two by 2,272 and 792, and the
+monitor takes at most one of the three. The bound is 16 times the rate of
+wrong decisions times their sum. The clip itself cannot act on a correct
+decision, because the noise is bounded. At the higher level it reaches at
+most 28 LSB, 58.6 ``y`` at the slicer and under 60 with the residual ISI and
+the rounding, so the clip enters only through wrong decisions and is inside
+the same bound. Both runs counted no error above 63.
+
+Results of ``python3 model/mse_check.py`` (65 s):
+
+====================== ================= ==================== ======== ======================
+run                    expected MEAN     windows              mean     tolerance of the mean
+                       (SNR at L = 79)
+====================== ================= ==================== ======== ======================
+3 LSB^2, model, W = 2  196.6 (25.8 dB)   194 to 200           196.2    5.2
+42 LSB^2, model, W = 2 2,698.1 (14.4 dB) 2,658 to 2,708       2,678.8  162.5, of which 104.2
+                                                                       from wrong decisions
+``mse_long`` reads     196.6             185 to 208 (255      196.2    17.7 a window
+                                         windows, W = 0 to 7)
+``mse_noise`` reads    2,698.1           2,663 to 2,762 (4    2,707.5  230.1 a window
+                                         windows)
+====================== ================= ==================== ======== ======================
+
+The window tolerance is 9.3 and 115.6 units at W = 2, and 17.7 and 230.1 at
+W = 0, which the stored reads are held to whatever their W. The floor of
+residual ISI and rounding is 4.2 units at both levels.
+
+The decision-directed bias at 14.4 dB, measured as the monitor's mean against
+the same clipped squares formed with the far end's symbols, is -1.3 units
+(-0.05%, -0.002 dB), with 63 wrong decisions in 65,536 samples. The noise
+has lighter tails than a Gaussian one, and wrong decisions that push the
+next errors outward through ``H1`` partly cancel the fold, so the figure is
+far below the 0.2 dB at 12 dB given for firmware.
+
+An earlier version of ``mse_noise`` ran with the DFE (``CTRL[4:0]`` = 0x07,
+level seed 80) and read 2,847 to 2,933 against 2,694 of noise. The walk of ``L``, ``H1`` and
+``H2`` adds about 6% (0.25 dB) in the operating configuration.
+
+The check was seen to fail. A copy of the model under ``build-model/`` with
+the sum shifted by ``9 + W`` instead of ``8 + W`` halved every mean, and the
+check ended with exit status 1::
+
+    FAIL quiet: window 2 MEAN 100 outside 196.6 +- 9.3
+    FAIL noisy: mean of the windows 1339.2 outside 2698.1 +- 162.5
+    mse check: FAIL
+
+Run before ``mse_long`` was stored, it also failed on the missing file::
+
+    FAIL mse_long: [Errno 2] No such file or directory: '.../tests/cases/mse_long/apb_in.hex'
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The new cases have not been replayed on the RTL or against the
+  SystemVerilog model, since the monitor's RTL and the testbench are patched
+  separately. Their replay needs room for 2,061,030 clk_dsp rows and
+  824,412 pclk rows, and about 19 ms of simulated time with the release cases.
+* A ``CTRL`` write taken exactly at edge ``c + 1`` or ``c + 2`` of a window, the
+  boundary of the rule that takes ``W`` from the window's second cycle. The
+  writes in the cases are taken well inside a window.
+* A status load one edge after a result edge (see above), and windows at W
+  other than 0 that end on a load edge.
+* The frozen timing loop and a channel that changes during a window.
+* Regenerating ``mse_long`` takes about 850 s, which ``make cases-check`` now
+  spends on every run.
