@@ -1149,7 +1149,7 @@ class MonitorCase(Case):
             if count == windows:
                 return
 
-    # CHECK HELPERS
+    # CHECK SUPPORT
     def reads_of(self, address):
         return [(cycle, pclk, data) for cycle, pclk, where, data in self.reads if where == address]
 
