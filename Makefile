@@ -200,17 +200,33 @@ CASES_CHECK_DIR := build/cases-check
 cases:
 	python3 model/channel.py --out $(CASES_DIR)
 
+# The committed cases only: mse_long (2.06 million cycles, 67 MB, about 15 minutes to write) is
+# generated under build/ by eco1-long-case.
 cases-check:
 	@rm -rf $(CASES_CHECK_DIR)
-	@python3 model/channel.py --out $(CASES_CHECK_DIR)
+	@python3 model/channel.py --out $(CASES_CHECK_DIR) $(notdir $(wildcard $(CASES_DIR)/*))
 	@if diff -rq $(CASES_DIR) $(CASES_CHECK_DIR); then echo "cases: committed cases match the generator"; \
 	  else echo "cases: committed cases differ from the generator (make cases rewrites them)"; exit 1; fi
 
 # The slicer-error monitor of the model against the channel's own noise, and the stored cases' reads.
+# mse-check leaves out mse_long and says so; mse-check-long includes it.
 mse-check:
 	python3 model/mse_check.py
 
-.PHONY: cases cases-check mse-check
+mse-check-long: $(ECO1_DIR)/cases/mse_long/length.hex
+	python3 model/mse_check.py --long-case $(ECO1_DIR)/cases
+
+# The long monitor case is written under build/ when the model or the generator changes.
+$(ECO1_DIR)/cases.sum: FORCE
+	$(call content_sum,$(wildcard model/*.py))
+
+$(ECO1_DIR)/cases/mse_long/length.hex: $(ECO1_DIR)/cases.sum
+	@mkdir -p $(ECO1_DIR)/cases
+	python3 model/channel.py --out $(ECO1_DIR)/cases mse_long > $(ECO1_DIR)/cases/mse_long.log 2>&1 \
+	  || { tail -5 $(ECO1_DIR)/cases/mse_long.log; exit 1; }
+	@tail -1 $(ECO1_DIR)/cases/mse_long.log
+
+.PHONY: cases cases-check mse-check mse-check-long
 
 # CI
 # Synthesis through global placement, then the placed design is checked in every mode: no
@@ -420,7 +436,8 @@ ci-scan: $(PNR_DIR)/2_place.v $(PNR_DIR)/scan_chains.txt
 ci-eco1-function: eco1-src
 	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)-eco1
 
-CI_STEPS := cases-check ci-function ci-flow ci-early floorplan-check equivalence ci-scan control-x ci-eco1-function
+CI_STEPS := cases-check mse-check ci-function ci-flow ci-early floorplan-check equivalence ci-scan control-x \
+            ci-eco1-function
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

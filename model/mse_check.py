@@ -1,3 +1,4 @@
+import argparse
 import math
 import os
 import sys
@@ -169,9 +170,9 @@ def dd_bound(sums, level=MonitorCase.level, h1=16, h2=-6):
 
 
 # STORED CASES
-def stored_reads(name):
+def stored_reads(name, cases_dir):
     """The STAT_MSE values that a stored case reads, from its hex files."""
-    folder = os.path.join(CASES_DIR, name)
+    folder = os.path.join(cases_dir, name)
     rows = {}
     for file in ("apb_in.hex", "apb_out.hex"):
         with open(os.path.join(folder, file)) as handle:
@@ -186,8 +187,8 @@ def stored_reads(name):
     return values
 
 
-def stored_check(name, kind, failures):
-    values = stored_reads(name)
+def stored_check(name, kind, cases_dir, failures):
+    values = stored_reads(name, cases_dir)
     expected, tolerance, _ = expectation(kind(name, 0), 0)
     pairs = []
     for value in values:
@@ -206,6 +207,10 @@ def stored_check(name, kind, failures):
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Holds the monitor's mean to the channel's own noise.")
+    parser.add_argument("--long-case", metavar="DIR",
+                        help="folder that holds mse_long, which is generated under build/ and not stored")
+    arguments = parser.parse_args()
     failures = []
     runs = []
     for kind, seed in ((Quiet, 31), (Noisy, 32)):
@@ -228,9 +233,14 @@ def main():
                   10 * math.log10(result["overall"] / (result["overall"] - result["bias"])),
                   dd_bound(totals), totals["wrong"], totals["count"]))
 
-    for name, kind in (("mse_noise", MonitorNoiseCase), ("mse_long", MonitorLongCase)):
+    stored = [("mse_noise", MonitorNoiseCase, CASES_DIR)]
+    if arguments.long_case:
+        stored.append(("mse_long", MonitorLongCase, arguments.long_case))
+    else:
+        print("mse_long: not checked, since no --long-case folder was given")
+    for name, kind, cases_dir in stored:
         try:
-            reads, windows, expected, tolerance, low, high, mean = stored_check(name, kind, failures)
+            reads, windows, expected, tolerance, low, high, mean = stored_check(name, kind, cases_dir, failures)
         except (OSError, ValueError) as error:
             failures.append("%s: %s" % (name, error))
             continue
@@ -239,7 +249,8 @@ def main():
 
     for failure in failures:
         print("FAIL %s" % failure)
-    print("mse check: %s" % ("FAIL" if failures else "pass"))
+    print("mse check: %s%s" % ("FAIL" if failures else "pass",
+                               "" if arguments.long_case else " (mse_long not checked)"))
     return 1 if failures else 0
 
 
