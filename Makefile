@@ -105,11 +105,6 @@ picture: $(PNR_DIR)/6_final.gds
 	PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$(PNR_DIR)/6_final.png PICTURE_WIDTH=1200 \
 	  $(VIEWER_RUN) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || (tail -10 $(LOG_DIR)/picture.log; exit 1)
 
-# The README's picture shows the floorplan without routing: the SRAM column, each unit's cells in
-# its own colour, the pins by group and the clock root, drawn from the final DEF.
-doc/layout.png: $(PNR_DIR)/6_final.def scripts/layout_picture.py
-	python3 scripts/layout_picture.py $(PNR_DIR)/6_final.def --lef $(GDS_LEFS) --out $@
-
 $(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.gds
 	@test -f $@
 
@@ -190,6 +185,12 @@ $(ECO1_PNR)/6_final.def $(ECO1_PNR)/6_final.v $(ECO1_PNR)/scan_chains.txt: $(ECO
 eco1: $(ECO1_PNR)/6_final.gds
 
 .PHONY: eco1 eco1-src
+
+# The README's picture shows the floorplan without routing: the SRAM column, each unit's cells in
+# its own colour, the pins by group and the clock root, drawn from the final DEF of the latest
+# release, which is the layout of ECO 1.
+doc/layout.png: $(ECO1_PNR)/6_final.def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(ECO1_PNR)/6_final.def --lef $(GDS_LEFS) --out $@
 
 # STORED CASES
 # The replay run of the testbench reads these. cases-check regenerates them under build/ and fails
