@@ -186,6 +186,32 @@ eco1: $(ECO1_PNR)/6_final.gds
 
 .PHONY: eco1 eco1-src
 
+# LONG MONITOR CASE
+# mse_long is replayed pin for pin on the patched RTL and on both ECO netlists, outside the sign-off
+# bench, whose runs must stay under 40 s together. A run passes only when the simulator exits 0 and
+# the bench's last line is BENCH PASS.
+ECO1_LONG_DIR   := $(ECO1_DIR)/checks/long
+ECO1_LONG_BENCH  = build/eco1/src/tb/rxdsp_model.sv build/eco1/src/tb/rxdsp_tb.sv
+ECO1_LONG_ARGS  := +test=case +case=mse_long +cases_dir=$(ECO1_DIR)/cases/ +period_ns=8
+
+eco1-long-case: $(ECO1_DIR)/cases/mse_long/length.hex $(ECO1_PNR)/6_final.v $(ECO1_NETLIST)
+	@mkdir -p $(ECO1_LONG_DIR)
+	@failed=0; for design in rtl synth final; do \
+	  case $$design in \
+	    rtl) sources="$(ECO1_SOURCES)";; \
+	    synth) sources="$(ECO1_NETLIST)";; \
+	    final) sources="$(ECO1_PNR)/6_final.v";; \
+	  esac; \
+	  log=$(ECO1_LONG_DIR)/$$design.log; \
+	  $(SIM_CHECK) --top rxdsp_tb $(ECO1_LONG_BENCH) $$sources $(CELL_MODELS) $(ECO1_LONG_ARGS) > $$log 2>&1; \
+	  status=$$?; grep -h '^case mse_long' $$log | sed "s/^/$$design: /"; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
+	    echo "long case: $$design FAILED (exit $$status, $$log)"; failed=1; \
+	  else echo "long case: $$design passed"; fi; \
+	done; exit $$failed
+
+.PHONY: eco1-long-case
+
 # The README's picture shows the floorplan without routing: the SRAM column, each unit's cells in
 # its own colour, the pins by group and the clock root, drawn from the final DEF of the latest
 # release, which is the layout of ECO 1.
@@ -370,13 +396,16 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_ARGS   ?= --release
 
-# Release 1.1 is release 1.0 and ECO 1 on it: both sign-offs, the own checks on both layouts, and
-# the hand-off views of the ECO layout with their checks.
+# Release 1.1 is release 1.0 and ECO 1 on it: both sign-offs, the own checks on both layouts, the
+# long monitor case on the ECO's RTL and netlists, and the hand-off views of the ECO layout with
+# their checks.
 signoff: final eco1
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco1-own-checks
+	$(MAKE) --no-print-directory eco1-long-case
+	$(MAKE) --no-print-directory mse-check-long
 	$(MAKE) --no-print-directory eco1-paths
 	$(MAKE) --no-print-directory eco1-views
 	$(MAKE) --no-print-directory eco1-handoff-check
