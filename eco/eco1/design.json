@@ -65,7 +65,9 @@
       "+test=framing",
       "+test=sweep +seed=1",
       "+test=sweep +seed=2",
-      "+test=cases"
+      "+test=cases",
+      "+test=mse_window",
+      "+test=mse_rules"
     ]
   },
   "spec": "doc/spec.rst",
