@@ -186,31 +186,36 @@ eco1: $(ECO1_PNR)/6_final.gds
 
 .PHONY: eco1 eco1-src
 
-# LONG MONITOR CASE
-# mse_long is replayed pin for pin on the patched RTL and on both ECO netlists, outside the sign-off
-# bench, whose runs must stay under 40 s together. A run passes only when the simulator exits 0 and
-# the bench's last line is BENCH PASS.
+# LONG MONITOR RUNS
+# The monitor's long runs do not fit the sign-off bench, whose runs must stay under 40 s together:
+# mse_long replayed pin for pin, mse_sizes (a window at each W from 3 to 7) and mse_wrap (257
+# windows at W = 0). Each runs on the patched RTL and on both ECO netlists, all side by side. A run
+# passes only when the simulator exits 0 and the bench's last line is BENCH PASS.
 ECO1_LONG_DIR   := $(ECO1_DIR)/checks/long
 ECO1_LONG_BENCH  = build/eco1/src/tb/rxdsp_model.sv build/eco1/src/tb/rxdsp_tb.sv
-ECO1_LONG_ARGS  := +test=case +case=mse_long +cases_dir=$(ECO1_DIR)/cases/ +period_ns=8
+ECO1_LONG_RUNS  := mse_long:+test=cases,+case=mse_long,+cases_dir=$(ECO1_DIR)/cases/ \
+                   mse_sizes:+test=mse_sizes mse_wrap:+test=mse_wrap
 
-eco1-long-case: $(ECO1_DIR)/cases/mse_long/length.hex $(ECO1_PNR)/6_final.v $(ECO1_NETLIST)
+eco1-long-runs: $(ECO1_DIR)/cases/mse_long/length.hex $(ECO1_PNR)/6_final.v $(ECO1_NETLIST) $(ECO1_SRC)/patched
 	@mkdir -p $(ECO1_LONG_DIR)
-	@failed=0; for design in rtl synth final; do \
+	@for run in $(ECO1_LONG_RUNS); do for design in rtl synth final; do \
 	  case $$design in \
 	    rtl) sources="$(ECO1_SOURCES)";; \
 	    synth) sources="$(ECO1_NETLIST)";; \
 	    final) sources="$(ECO1_PNR)/6_final.v";; \
 	  esac; \
-	  log=$(ECO1_LONG_DIR)/$$design.log; \
-	  $(SIM_CHECK) --top rxdsp_tb $(ECO1_LONG_BENCH) $$sources $(CELL_MODELS) $(ECO1_LONG_ARGS) > $$log 2>&1; \
-	  status=$$?; grep -h '^case mse_long' $$log | sed "s/^/$$design: /"; \
-	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
-	    echo "long case: $$design FAILED (exit $$status, $$log)"; failed=1; \
-	  else echo "long case: $$design passed"; fi; \
-	done; exit $$failed
+	  name=$${run%%:*}; arguments=$$(echo $${run#*:} | tr , ' '); \
+	  $(SIM_CHECK) --top rxdsp_tb $(ECO1_LONG_BENCH) $$sources $(CELL_MODELS) $$arguments +period_ns=8 \
+	    > $(ECO1_LONG_DIR)/$${name}_$$design.log 2>&1 & \
+	done; done; wait
+	@failed=0; for run in $(ECO1_LONG_RUNS); do for design in rtl synth final; do \
+	  name=$${run%%:*}; log=$(ECO1_LONG_DIR)/$${name}_$$design.log; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "long run: $$name on $$design passed"; \
+	  else echo "long run: $$name on $$design FAILED ($$log)"; tail -n 3 $$log; failed=1; fi; \
+	done; done; exit $$failed
 
-.PHONY: eco1-long-case
+.PHONY: eco1-long-runs
 
 # The README's picture shows the floorplan without routing: the SRAM column, each unit's cells in
 # its own colour, the pins by group and the clock root, drawn from the final DEF of the latest
@@ -228,7 +233,7 @@ cases:
 	python3 model/channel.py --out $(CASES_DIR)
 
 # The committed cases only: mse_long (2.06 million cycles, 67 MB, about 15 minutes to write) is
-# generated under build/ by eco1-long-case.
+# written under build/ for the long runs of the monitor (eco1-long-runs).
 cases-check:
 	@rm -rf $(CASES_CHECK_DIR)
 	@python3 model/channel.py --out $(CASES_CHECK_DIR) $(notdir $(wildcard $(CASES_DIR)/*))
@@ -397,14 +402,14 @@ SIGNOFF_JOBS   ?= 8
 SIGNOFF_ARGS   ?= --release
 
 # Release 1.1 is release 1.0 and ECO 1 on it: both sign-offs, the own checks on both layouts, the
-# long monitor case on the ECO's RTL and netlists, and the hand-off views of the ECO layout with
+# long monitor runs on the ECO's RTL and netlists, and the hand-off views of the ECO layout with
 # their checks.
 signoff: final eco1
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco1-own-checks
-	$(MAKE) --no-print-directory eco1-long-case
+	$(MAKE) --no-print-directory eco1-long-runs
 	$(MAKE) --no-print-directory mse-check-long
 	$(MAKE) --no-print-directory eco1-paths
 	$(MAKE) --no-print-directory eco1-views
