@@ -1003,5 +1003,213 @@ Not run or not checked
 * A status load one edge after a result edge (see above), and windows at W
   other than 0 that end on a load edge.
 * The frozen timing loop and a channel that changes during a window.
-* Regenerating ``mse_long`` takes about 850 s, which ``make cases-check`` now
-  spends on every run.
+* ``mse_long`` is not stored, since it holds 67 MB. ``make`` writes it under
+  ``build/eco1/cases/`` (about 850 s), ``make cases-check`` leaves it out,
+  and ``make mse-check`` says that it left it out. ``make signoff`` replays it
+  and runs ``make mse-check-long`` on its reads.
+
+ECO 1 testbench
+---------------
+
+The slicer-error monitor of ECO 1 is checked by the same testbench, changed by
+``eco/eco1/tb.patch``. ``make eco1-src`` applies it, with the RTL patch, to a
+copy under ``build/eco1/src``, and ``eco/eco1/design.json`` runs that copy.
+The locked ``tb/`` stays as release 1.0 ran it. Both the model and the tests
+were written from the specification (section Slicer-error monitor) and the
+interface specification, without the RTL patch.
+
+Model
+~~~~~
+
+The SystemVerilog model gains the monitor on clk_dsp, register by register:
+
+* a lane counter that is 0 in the first cycle in which ``RUN`` is 1 and steps
+  through 0 to 5 in every later cycle, selecting one lane of ``ERR``
+* the sample ``min(|e|, 63)``, squared and added to a 64-bit sum
+* a window position counter, with W taken from the clk_dsp copy of
+  ``CTRL[23:21]`` in the window's second cycle and kept to the window's end
+* a two-stage end pipeline, so that ``MEAN = floor(S / 2^(8+W))`` and
+  ``WINDOWS`` (1 to 255, then 1) change together at edge c+N+2
+* nothing runs while ``RUN`` is 0, and clk_dsp reset clears all of it
+
+The status holding register gains a slot for ``{WINDOWS, MEAN}``. It is
+loaded at the same edges as every other slot, copied by the status take and
+read as ``STAT_MSE`` at 0x138, and presetn clears it with the other status
+registers. The pclk ``CTRL`` keeps bits 23:21 (write mask 0x00FF_131F), so the
+field reads back and travels with every ``CTRL`` transfer and walker item.
+
+Bench
+~~~~~
+
+Every status read-out now reads ``STAT_MSE`` too, so each run compares the
+monitor with the model, and ``config`` writes ``CTRL`` with W from 7 down to 0
+and reads each back. The channel can add a DC step per lane (``lane_step``, 2
+LSB a lane in the monitor runs, 0 elsewhere). The six lanes' errors then
+differ, and a lane taken out of turn changes ``MEAN``.
+
+A follower watches the model at every falling edge of clk_dsp and checks each
+window that ends:
+
+* its length against 2^(12+W), with W the value that the bench wrote before
+  the window's second cycle. A window that starts within 40 cycles after an
+  ordinary write or the walker's ``CTRL`` item is not judged, since the bench
+  does not know the edge that takes it.
+* ``WINDOWS`` against the number of windows since clk_dsp reset, wrapping
+  from 255 to 1
+* that a status load at the edge on which the window ends carries the
+  previous window's pair
+
+The design is held to the model by the ``STAT_MSE`` reads. Around a window's
+end the bench reads back to back from 40 or 60 cycles before the model's
+result edge to as many after it.
+
+A ``CTRL`` write is taken at the third clk_dsp edge after the pclk edge at
+which it completes. With our clocks only two clk_dsp edges in five can be
+reached, so the bench aims a write only at a window whose edge c+1 or c+2 is
+one of them. The follower checks that the model took each aimed write at its
+edge.
+
+Runs
+~~~~
+
+The sign-off bench has twelve runs, the most that sign-off takes: the
+release's ten and two new ones.
+
+========================== ========= ========== ======================================================
+plusargs                   sign-off  review     checks
+========================== ========= ========== ======================================================
++test=mse_window           yes       ER-1       W = 2 taken at edge c+1 of a window (applies to it),
+                                                W = 1 taken at edge c+2 of a later window (waits for
+                                                the next), W = 3 to 7 written and read back, windows of
+                                                W = 0 and 2 timed, then presetn alone with windows
+                                                counted and a ``STAT_MSE`` read in the first pclk cycle
+                                                after it (0), ``CTRL`` back at 0x11F
++test=mse_rules            yes                  presetn held for 4,500 cycles after rst_dsp_n (``RUN``
+                                                at 0 for more than a window), a window with every loop
+                                                frozen and the level seed at 511 (every decision 0,
+                                                most errors clipped), a ``CTRL`` write in mid-window,
+                                                rst_dsp_n alone in a window of W = 1 with a
+                                                ``STAT_MSE`` read in the first pclk cycle after it, the
+                                                walker's W = 1 in the first window after ``RUN``, the
+                                                timing loop frozen alone, presetn alone in mid-window
+                                                with a read in the first pclk cycle after it (the
+                                                running window keeps W = 1, the next takes the walker's
+                                                0), and a status load on the edge at which that window
+                                                ends
++test=cases                yes                  the release's eight cases, then ``mse_noise`` and
+                                                ``mse_reset`` of the Python model
++test=mse_sizes            no        ER-1       one window at each of W = 3 to 7
++test=mse_wrap             no        ER-5       257 windows at W = 0, the count from 255 to 1
++test=cases +case=mse_long no        ER-1, ER-5 the Python model's ``mse_long``, W = 1 to 7 and the wrap
+========================== ========= ========== ======================================================
+
+The windows of W = 3 to 7 and the wrap take about a million cycles each, and
+``mse_long`` two million, against about 35,000 for a whole sign-off run, so
+they are run by hand. ``mse_rules`` covers W = 1 in sign-off, so every bit of
+W except bit 2 is timed there.
+
+We tried presetn at positions 4,000 to 4,014 of its window in ``mse_rules``.
+Only 4,013 and 4,014 put a status load on the result edge of the next window,
+and the run uses 4,015, which does too. The run fails if no status load falls
+on a result edge, so a change of the bench that moves it shows.
+
+Results
+~~~~~~~
+
+All runs pass on the patched RTL in Verilator, and ``mse_window``,
+``mse_rules``, ``config``, ``mse_sizes``, ``mse_wrap`` and the replay of
+``mse_long`` also pass in the four-state simulator. Every ``STAT_MSE`` read
+matched the model, and the three new cases matched the Python model's files
+and the SystemVerilog model pin for pin. The times are Verilator's, without
+the build, one run at a time on a shared machine with other simulations
+beside it. The release column is the release's own bench on the same patched
+RTL, where ``config`` fails on its two reads of 0x138, which its model does
+not know.
+
+==================== ========= ========== ======== ========
+run                  cycles    release s  ECO s    result
+==================== ========= ========== ======== ========
+workload             10,498    0.75       0.81     pass
+echo                 15,586    1.23       1.23     pass
+config               16,751    0.86       0.92     pass
+preset               19,706    1.27       1.28     pass
+dsp_reset            36,821    2.86       2.92     pass
+capture              21,568    1.55       1.40     pass
+framing              20,536    1.62       1.70     pass
+sweep, seed 1        33,846    2.15       2.78     pass
+sweep, seed 2        32,099    2.45       2.64     pass
+cases                325,245   15.56      19.45    pass
+mse_window           26,583               2.11     pass
+mse_rules            25,358               1.39     pass
+sign-off runs                  30.3       38.6
+mse_sizes            1,020,718            94.6     pass
+mse_wrap             1,053,486            96.2     pass
+cases, mse_long      2,061,140            107.7    pass
+==================== ========= ========== ======== ========
+
+The twelve sign-off runs take 27% longer than the release's ten. The new
+cases ``mse_noise`` and ``mse_reset`` add 58,405 cycles (3.9 s) to ``cases``,
+and the two new runs 3.5 s. The extra ``STAT_MSE`` read moves each run's
+random stream, so ``sweep`` draws other steps and runs longer. Scaled to the
+release's 36.8 s in sign-off, the bench would take about 47 s, above the 40 s
+that sign-off asks for.
+
+In ``mse_rules`` the clipped window reads ``MEAN`` = 42,724 against 2,346
+and 2,272 for the trained ones, and one status load falls on a result edge.
+In ``mse_window`` the trained windows read 1,353 to 1,372 and the first,
+which holds the start-up, 4,425.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each check of the new bench was seen to fail on a bad input. We built a copy
+of the bench and model under ``build/`` in which a plusarg switches in one
+fault at a time, and ran it on the patched RTL in the four-state simulator
+(``mse_wrap`` in Verilator):
+
+==================================================== ============ ===========================================
+fault                                                run          first failure
+==================================================== ============ ===========================================
+clip at 62                                           mse_rules    ``STAT_MSE`` 0001a407, model 0001a01d
+lanes rotated from lane 1                            mse_window,  ``STAT_MSE`` 00020540, model 00020549
+                                                     mse_rules
+W taken in the window's first cycle                  mse_window   model window of 4,096 cycles, W = 2
+W taken in the window's third cycle                  mse_window   ``STAT_MSE`` 00030556, model 00020540
+``MEAN`` shifted by 9 + W                            mse_rules    ``STAT_MSE`` 0001a407, model 00015203
+``WINDOWS`` wrapping from 255 to 0                   mse_wrap     model window count 0 after 256 windows
+pclk ``CTRL`` without bits 23:21                     config,      ``CTRL`` 00e0001f, model 0000001f, and the
+                                                     mse_window   aimed write never taken
+status slot loaded with the new pair                 mse_rules    status loaded at a window's end does not
+                                                                  carry the previous window
+monitor running while ``RUN`` is 0                   mse_rules    model window ended before RUN
+window one cycle long                                mse_window   model window of 4,097 cycles, W = 0
+monitor stopped by ``FRZ_TIMING``                    mse_rules    watchdog
+``WINDOWS`` kept through clk_dsp reset               mse_rules    ``STAT_MSE`` 00000000, model 00xx0000
+``STAT_MSE`` kept through presetn                    mse_window   ``STAT_MSE`` 00000000, model 00030556
+``CTRL`` reset value with W = 1                      mse_rules    ``STAT_MSE`` 0001a407, model 00000000
+write aimed one edge late (bench)                    mse_window   CTRL write taken at edge 1318, aimed at 4768
+no window judged (bench)                             mse_rules    only 0 window lengths checked
+presetn at position 4,000 (bench)                    mse_rules    no status load at a window's end
+read-back compared with another W (bench)            mse_window   CTRL read back 00000100 after writing ...
+``CTRL`` after presetn expected with W = 1 (bench)   mse_rules,   CTRL 0000011f after presetn
+                                                     mse_window
+==================================================== ============ ===========================================
+
+The fault that froze the monitor with the timing loop ended in the watchdog,
+since the bench waits for a window end that the model never reaches. A first
+form of ``mse_window`` had no presetn, and ``mse_rules`` applies presetn while
+``STAT_MSE`` is still 0 after the clk_dsp reset, so a model that kept
+``STAT_MSE`` through presetn passed both. The presetn step at the end of
+``mse_window`` was added for it.
+
+Not run
+~~~~~~~
+
+* Windows of W = 3 to 7 and the count's wrap are in the by-hand runs only, so
+  a sign-off mutant in the decode of bit 2 of W or in the wrap survives.
+* A ``CTRL`` write taken at edge c of a window. The aimed writes at c+1 and
+  c+2 land on windows whose W in force is 0.
+* The mean against the channel's own noise (ER-3 and ER-4). That is the Python
+  model's check, and the testbench's channel is not built for it.
+* Coverage, mutants and the gate-level runs of the ECO bench, which sign-off
+  runs. In the four-state simulator we ran only the new runs and ``config``.
