@@ -1121,7 +1121,7 @@ All runs pass on the patched RTL in Verilator, and ``mse_window``,
 ``mse_long`` also pass in the four-state simulator. Every ``STAT_MSE`` read
 matched the model, and the three new cases matched the Python model's files
 and the SystemVerilog model pin for pin. The times are Verilator's, without
-the build, one run at a time on a shared machine with other simulations
+the build, one run at a time on a busy machine with other simulations
 beside it. The release column is the release's own bench on the same patched
 RTL, where ``config`` fails on its two reads of 0x138, which its model does
 not know.
