@@ -108,7 +108,7 @@ of those rows gives what the specification and the interface specification now
 state. The second round read those two documents (sections Slicer-error monitor
 and ECO 1 layout, and the monitor's rows of the interface) against the plan,
 the released design and the patched RTL, and found ER-6 onwards. Each later row
-gives its failing case and the change we propose.
+gives its failing case and the change that was made.
 
 .. list-table::
    :header-rows: 1
@@ -123,62 +123,62 @@ gives its failing case and the change we propose.
      - ``CTRL.MSE_WINDOW`` was placed at bits 26:24, but the configuration transfer carries bits 23:0 only. Firmware writes W = 7, the pclk register reads back 7, the clk_dsp copy keeps 0, and windows end every 4,096 cycles instead of 524,288.
      - medium
      - The field is ``CTRL[23:21]`` (interface specification, Registers), inside the 24 bits that the transfer, the walker and the read-back carry.
-     - A case that writes each W and checks the window length and the count's rate against the model, and a read-back of ``CTRL``.
+     - ``mse_window`` (W written and read back, and the windows at W = 0, 1 and 2 timed against the model by the window follower) and ``config`` (W from 7 to 0 read back), in the sign-off bench. ``mse_sizes`` (a window at each W from 3 to 7) and ``mse_long`` on the patched RTL and both ECO netlists, in ``make eco1-long-runs``.
    * - ER-2
      - "Behind one clock gate" could not be built. ``u_mse`` alone has more clk_dsp flops than the 64 a gate may drive, the status flops load on other enables, and the accumulator changes every cycle while the mean changes once a window.
      - medium
      - Gates by enable (specification, Slicer-error monitor, Implementation): ``u_count_gate`` (28 flops) and ``u_sum_gate`` (49) on ``RUN``, ``u_result_gate`` (24) on the window end, ``u_mse_hold_gate`` (24) on the status load, ``u_status_mse_gate`` (24, pclk) on the status take, and three new flops on each existing ``CTRL`` gate. Each new gate drives one strong buffer and leaf buffers of at most eight flops, and hangs on a release branch with a spare load (ECO 1 layout, step Clock).
-     - Own clock report on the ECO layout (insertion and skew at the new sinks), the sign-off's fanout and slew checks, and a list of the ECO's gates and their flop counts in the run record.
+     - The own clock report on the ECO layout (``make eco1-own-checks``), the sign-off's electrical checks, and the list of the ECO's gates and flop counts in run record 13.
    * - ER-3
      - The SNR conversion took the PAM3 power as 2L^2/3. The 3B2T table never sends (0,0), so with scrambled data a symbol is 0 with probability 1/4, the power is 3L^2/4, and every SNR read 0.51 dB low.
      - medium
      - Signal power 3L^2/4 from the demap table, stated for scrambled data. SNR = 10 log10(12 L^2 / MEAN), which at L = 66 gives 52 at 30 dB and 3,298 at 12 dB (interface specification, Slicer-error monitor).
-     - The model's mean against the channel generator's own noise power at two SNRs, within a stated statistical tolerance.
+     - ``make mse-check``: the model's mean against the channel generator's own noise power at 25.8 and 14.4 dB, and the reads of ``mse_noise`` and ``mse_long``, each within its derived tolerance.
    * - ER-4
      - The clip at 63 was said to catch decision errors. A wrong decision has its error folded inside half a level (L = 66, a 0 sent with noise +40 is decided +1 with e = -26), so the monitor is decision-directed and reads low at poor SNR.
      - low
      - The clip is stated to bound the square to 12 bits and to limit outward impulses. The monitor is stated to be decision-directed, with about 1.35% wrong decisions and a mean about 0.2 dB low at 12 dB.
-     - The same model comparison at the lower SNR, with the bias stated in the integration notes.
+     - The same model check at 14.4 dB, which measured a decision-directed bias of -0.002 dB there. The 0.2 dB at 12 dB is the plan's figure and was not measured.
    * - ER-5
      - A window count modulo 256 returns to 0 every 256 windows (8.4 ms at W = 0), where it reads as "no window since reset", so firmware discards a valid mean.
      - low
      - ``WINDOWS`` counts 1 to 255 and wraps from 255 to 1, so 0 only means that no window has ended since clk_dsp reset.
-     - A case that runs past 256 windows at W = 0 and checks the count's wrap.
+     - ``mse_wrap`` (257 windows at W = 0) and ``mse_long`` on the patched RTL and both ECO netlists (``make eco1-long-runs``). Both are too long for the sign-off bench.
    * - ER-6
      - Nothing says which window describes the link after a change. (1) The first window after ``RUN`` rises at edge r holds ``ERR@r`` to ``ERR@(r+7)``, which come from the pipeline's fill: ``ERR@r`` used the reset level (128), the echo taps were 0 up to ``ERR@(r+6)``, and samples up to ``ERR@(r+7)`` were taken at phase code 0, the AFE's code-to-sample delay being two cycles. These can add up to 8 x 3,969 to S, which is 124 units at W = 0, so a 30 dB link (52) can read 176 (24.7 dB) with ``WINDOWS`` = 1. (2) A LOAD of refreshed echo seeds taken in mid-window gives a window of which half is before and half after. With 131 (26 dB) before and 52 after, firmware reads 91 (27.6 dB) on the first new ``WINDOWS`` and judges the refresh at 1.6 dB instead of 4 dB. The status is up to about 200 ns old, so the first change that firmware sees after a command can even be a window that ended before the command was taken.
      - medium
      - Specification and interface specification: a mean covers cycles c to c+N-1 and reaches ``STAT_MSE`` at most about 200 ns after edge c+N+2. After clk_dsp reset, and after any command that changes the link (``LOAD``, or a ``CTRL`` or ``GAIN`` write), firmware reads ``WINDOWS`` once the access has completed and 300 ns have passed, and uses the second window that ends after that read. The first window after clk_dsp reset (``WINDOWS`` going from 0 to 1) is never used. No RTL change.
-     - ``dsp_reset``: the first and second window after ``RUN`` rises at W = 0, compared with the model. ``config``: a ``LOAD`` taken in mid-window, with the second window after it equal to the model's mean of the new state.
+     - Every ``STAT_MSE`` read of the bench is compared with the model, which holds the fill of the first window, in ``mse_rules`` and the replay of ``mse_reset`` (first windows after ``RUN`` rises). The firmware rule itself is text of the specification and the integration notes.
    * - ER-7
      - The rule for a ``CTRL`` write in mid-window fails at one edge. The RTL latches W at edge c+2 from the copy of cycle c+1, and a write taken at edge t updates the copy at t. A write of W = 7 taken at edge r+1, during the first window (c = r, W = 0), therefore gives that window W = 7, so it ends after 524,288 cycles. "Does not change the running window", and the interface row "the running window keeps its W", predict an end after 4,096 cycles, a testbench written from them fails, and so does a simulation of the patched monitor alone.
      - low
      - Specification: "A window whose first cycle is c takes W from the copy of cycle c+1. A CTRL write taken at edge c+1 or earlier applies to window c, and one taken later applies from the next window." The interface row states the same edge. No RTL change.
-     - ``config``: ``CTRL`` writes taken at edges c, c+1 and c+2 of a window, each window's length and result edge checked against the model.
+     - ``mse_window``: a write aimed at edge c+1 applies to the running window and one at c+2 waits for the next, and the window follower confirms the edges on the model.
    * - ER-8
      - The specification says that the holding-register load is the only new path across the block in one cycle. The patch also sends the clk_dsp copy of W from ``u_regs.u_dsp`` (north centre) to ``u_mse.shift`` (south, beside ``ERR``), and ``RUN`` to the enables of ``u_count_gate`` and ``u_sum_gate``. The gates' clock pins arrive early by their own delay (one strong and one leaf buffer), so these enable checks have less time than a flop path of the same length. The statement is what the plan relies on to say that the monitor's place cannot touch timing across the block, and it leaves these three paths out.
      - low
      - Specification, Implementation: name the three new paths that cross the block (result into the holding slice, 24 bits; W copy into ``u_mse``, 3 bits; ``RUN`` into two gate enables). The ECO's run record reports their setup slack from the sign-off timing. No RTL change.
-     - Sign-off setup timing of the ECO layout at the slow corner, with the three paths' slack in the run record.
+     - ``make eco1-paths`` on the ECO layout with the sign-off run's slow-corner SPEF, with its figures in run record 13.
    * - ER-9
      - The release's clk_dsp chains are 3 x 469 and 4 x 468 flops, within one flop of each other as the floorplan check holds them. The scan step cuts the 128 new flops into runs of 19, 19, 18, 18, 18, 18, 18 in chain order and then places each run by wire length alone. Unless both 19-flop runs land on 468-flop chains (6 of the 21 possible pairs of chains), the chains end two flops apart: with both on 469-flop chains they are 488, 488, 487 and 4 x 486. The plan's "chains stay balanced" then fails, and so would the floorplan check's chain rule run on the ECO layout.
      - low
      - Specification, ECO 1 layout, step Scan: each run is sized after its link is chosen, from its chain's release length, so that the clk_dsp chains end within one flop of each other (the 469-flop chains take 18, two 468-flop chains take 19 and two take 18, giving 5 x 487 and 2 x 486). The 27 pclk flops take chain 7 (643 to 670). The same change is made in the ECO's scan script.
-     - The floorplan check's chain rule and the scan shift through every chain, both run on the ECO layout.
+     - The ECO's scan step (chains 0 to 6 at 487 or 486 flops, chain 7 at 670) and ``make eco1-own-checks`` (scan shift through every chain of the ECO layout). The floorplan check's chain rule was not run on the ECO layout.
    * - ER-10
      - The interface specification says "for another level, scale MEAN by (L/66)^2", and ``MEAN`` is the register field throughout. At L = 33 and 30 dB the register reads 13. Scaled by 1/4 it becomes 3.25, which the table gives as 42 dB, 12 dB too high. The table's column must be scaled instead, or the register by (66/L)^2.
      - low
      - Interface specification: "For another level, multiply the table's MEAN column by (L/66)^2, or use the formula."
-     - The model comparison of ER-3 repeated at a second level (L = 44), converted by the stated rule.
+     - Text of the interface specification. No test.
    * - ER-11
      - The decision-directed bias is given only at 12 dB ("about 0.2 dB, and less at higher SNR"), but the table starts at 10 dB. With Gaussian noise, thresholds at L/2 and the clip at 63, the mean reads 0.35 dB low at 11 dB and 0.57 dB low at 10 dB. At a true 10.0 dB the register reads about 4,590, which the table gives as 10.6 dB.
      - low
      - Interface specification: give the bias for the table's lowest rows (about 0.35 dB at 11 dB and 0.6 dB at 10 dB, the SNR reading high), or start the table at 12 dB.
-     - The model comparison of ER-4 extended to 10 dB.
+     - Text of the interface specification. The 0.35 and 0.6 dB are computed for Gaussian noise and were not measured.
    * - ER-12
      - Three statements of the interface specification fail under a one-domain reset. (1) "presetn alone: MSE_WINDOW and STAT_MSE read 0 until the next transfer". ``CTRL.MSE_WINDOW`` reads 0 until firmware writes ``CTRL`` again, not until a status transfer. (2) "RUN is 0: STAT_MSE stays 0". While ``rst_dsp_n`` is asserted, ``RUN`` is 0 and ``STAT_MSE`` keeps the last transfer, which can be non-zero. (3) "WINDOWS is 0 only until the first window after clk_dsp reset ends". After presetn alone it reads 0 until the next status transfer, although windows have ended.
      - low
      - Interface specification, rows and paragraph reworded: ``CTRL.MSE_WINDOW`` reads 0 from presetn until written. ``STAT_MSE`` reads 0 from presetn until the next status transfer. While clk_dsp is in reset it keeps the last transfer, and the first transfer after the reset carries 0.
-     - ``preset`` and ``dsp_reset``: reads of ``CTRL`` and ``STAT_MSE`` in mid-window during and after each reset, before and after the next status transfer.
+     - ``mse_window`` (presetn alone: ``STAT_MSE`` reads 0 and ``CTRL`` 0x11F in the first pclk cycle after it), ``mse_rules`` (rst_dsp_n alone: the read right after it keeps the last pair) and the replay of ``mse_reset``.
 
 Checked and found sound in the second round:
 
