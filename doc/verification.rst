@@ -858,7 +858,9 @@ case          cycles    size    seconds contents
 
 Sizes are of the five files, and the times are those of
 ``python3 model/channel.py --out build-model/<folder> <case>`` on a loaded
-machine. ``mse_long`` holds the longest needs at once. A window at W = 7 is
+machine. ``mse_noise`` and ``mse_reset`` are stored in ``tests/cases/``.
+``mse_long`` is too large to store, so ``make`` writes it under
+``build/eco1/cases/`` whenever the model changes. ``mse_long`` holds the longest needs at once. A window at W = 7 is
 524,288 cycles, and the wrap needs 256 windows since the last clk_dsp reset.
 Seven of those are the windows at W = 1 to 7, so the case has the least
 number of cycles that shows both, 2,060,288 from the first ``RUN`` cycle.
@@ -913,8 +915,10 @@ Model check
 ``python3 model/mse_check.py`` compares the monitor with the generator's
 own noise. It runs the model at both noise levels with W = 2 (16,384 cycles)
 for five windows, leaves out the first because it holds the start-up, and
-also reads every ``STAT_MSE`` value out of the stored ``mse_noise`` and
-``mse_long``. It exits with status 1 on any miss, a missing case file or a
+also reads every ``STAT_MSE`` value out of the stored ``mse_noise``, and out
+of ``mse_long`` where ``--long-case`` names the folder that ``make`` wrote it
+to (``make mse-check-long``). Without that option it prints that it left
+``mse_long`` out. It exits with status 1 on any miss, a missing case file or a
 short run.
 
 The expected mean, in 1/16 ``y^2``, is 16 times the sum of:
