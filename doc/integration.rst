@@ -434,6 +434,47 @@ the worst by 0.957 ns), a LEF with ``rs_valid`` moved to the north edge, a LEF
 with an unreadable line, a missing file, and a constraint without its written
 reason given to the generator.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the slicer-error monitor (``STAT_MSE`` at 0x138 and
+``CTRL.MSE_WINDOW`` at ``CTRL[23:21]``) as ECO 1 on the routed database of
+release 1.0. Nothing changes at the pins. The figures below compare sign-off
+run 11 of release 1.0 with run 13 of ECO 1 (``runs/13_eco1_signoff.rst``), and
+the views of each.
+
+* Outline, pins, pin layers and order, supply straps and obstructions are
+  those of release 1.0. The LEF of release 1.1 is byte for byte that of 1.0.
+* No release cell moved. 1,083 cells were added and nine removed, all inside
+  the block, so the top sees only a new GDS and netlist.
+* The Liberty models change a little, and the top must time against the new
+  ones. Port groups whose worst slack at the slow corner, flat under the
+  hand-off SDC, moved by more than 20 ps:
+
+  ==================== ============ ============ =======================================
+  group                1.0 (ns)     1.1 (ns)     reason
+  ==================== ============ ============ =======================================
+  ``apb_in`` setup     5.732        5.031        the address now also decodes the new
+                                                 register and ``CTRL`` field
+  ``rs`` setup         2.698        2.603        the clk_dsp mean arrival that the
+                                                 budget counts from moved, and nearby
+                                                 nets were routed again
+  ``rs`` hold          0.382        0.454        the same
+  ``tx_copy`` setup    1.757        1.732        the same
+  clk_dsp late latency 1.895        1.947        the new gates and sinks on the tree
+  pclk late latency    1.159        1.204        the same
+  ==================== ============ ============ =======================================
+
+  Every other group moved by 20 ps or less. At the typical and fast corners
+  the same groups move in the same direction by less. The hand-off SDC of 1.1
+  gives the port budgets against the new mean arrivals (section Hand-off
+  constraints).
+* Power on the workload rose from 41.8 to 43.0 mW, and the static IR drop from
+  0.072% and 0.081% to 0.076% and 0.084% (VDD and VSS).
+* Firmware gains ``STAT_MSE`` and the window field. A firmware build for 1.0
+  that writes 0 to ``CTRL[23:21]`` keeps 4,096-cycle windows, which are
+  harmless, and it never reads 0x138, which read 0 in 1.0.
+
 Not checked
 -----------
 
