@@ -29,9 +29,14 @@ run commit     stage reached          setup WNS TNS    hold      GR        DRC  
 11  5a02cb3    release 1.0: PASS      +0.700    0      +0.061    0         0        57.1%, 632,084 ``11_release.rst``
                (``--release``, clean                                                um2 of cells
                checkout)
+12  1764283    ECO 1 layout, sign-off -0.584 to 0      +0.060    0         0        58.0%          ``12_eco1_layout.rst``
+               in parts               +0.198
+13  bec737c    ECO 1 whole sign-off:  +0.198    0      +0.060    0         0        58.0%, 650,914 ``13_eco1_signoff.rst``
+               PASS (``--record``)                                                  um2 of cells
 === ========== ====================== ========= ====== ========= ========= ======== ============== ============================
 
-``signoff.csv`` holds the figures of run 10, written by ``make signoff
-SIGNOFF_ARGS=--record``. The release run 11 compared its figures with them and
-found every one equal. ``excerpts/`` holds short excerpts of run 11's reports,
+``signoff.csv`` holds the figures of run 10 for ``rxdsp``, written by ``make
+signoff SIGNOFF_ARGS=--record``, and those of run 13 for ``rxdsp_eco1``. The
+release run 11 compared its figures with the first and found every one
+equal. ``excerpts/`` holds short excerpts of run 11's reports,
 copied from ``build/signoff/rxdsp/`` and ``build/checks/``.
