@@ -832,9 +832,14 @@ takes these steps and saves a database after each:
    chains, so that it differs from the release only in function. The routed
    database takes it on: registers, macros and ports get the signals of the
    new netlist, cells that still serve stay, and new cells come in.
-#. Placement. Fill cells are taken out and every release cell is locked. New
-   cells start at the centre of the pins they connect to, which puts the
-   monitor beside the ``ERR`` registers, and are legalized into free sites.
+#. Placement. Fill cells are taken out and every release cell is locked.
+   New registers and gates start beside the release cells they belong with:
+   the monitor beside the ``ERR`` registers that feed it, and each new slice
+   or field beside its release siblings. Each group fills the free space
+   nearest its siblings as one patch, in name order, at 60% of a 25.2 um bin
+   with release and new cells together, so the bits of a register sit
+   together. The logic between them settles at the centre of its data
+   neighbours, and everything is legalized into free sites.
 #. Clock. Each new gate drives one strong buffer and leaf buffers of at most
    eight flops, as the release's gates do. It hangs on a release branch with
    a spare load, chosen so that the branch's arrival plus the gate's own
@@ -848,11 +853,19 @@ takes these steps and saves a database after each:
    27 pclk flops go into chain 7 (643 to 670 flops).
 #. Repair. Slew, capacitance, fanout, setup and hold are repaired on new cells
    and on nets whose pins changed. Every other release cell and net is held
-   with dont_touch.
+   with dont_touch and locked, because the repairs otherwise make room for a
+   buffer by moving its neighbours.
 #. Route. Every net whose pins changed loses its old wires and is routed again
-   within the incremental global route, then in detail. Fill cells are placed
-   again, and the final stage writes the DEF, netlist and GDS.
+   within the incremental global route, then in detail.
+#. Routed repair. The repairs before routing see estimated wires, and on the
+   monitor's adder the sign-off extraction read 0.26 ns less slack than that
+   estimate. With the routed wires extracted, new cells and changed nets are
+   repaired again to a setup margin of 0.35 ns, with the release held as
+   before. Fill cells are then placed again, and the final stage writes the
+   DEF, netlist and GDS.
 
-The free area east of ``u_dfe`` is about 140,000 um2, and the ECO adds under
-1,500 cells (about 26,000 um2 at most). The netlist-basis utilization goes
-from 54.0% to about 55.1%.
+The free area east of ``u_dfe`` is about 140,000 um2, and the ECO was planned
+at under 1,500 cells (about 26,000 um2 at most), which takes the netlist-basis
+utilization from 54.0% to about 55.1%. The ECO added 1,083 cells and removed
+nine, 18,830 um2 of cells in all, and the final utilization went from 57.1%
+to 58.0% (``runs/13_eco1_signoff.rst``).
