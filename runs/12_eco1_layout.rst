@@ -9,7 +9,7 @@ or failed only on the new register, as noted. Each ECO stage took under a
 minute on eight threads.
 
 The netlist change is the same in every run. The patched copy synthesizes to
-37,519 cells by the sign-off size count (release 36,690), with 155 new
+37,509 cells by the sign-off size count (release 36,690), with 155 new
 registers and the release's 3,922 under their own names. The router's netlist comparison
 proved 4,178 nets equal, brought in 752 cells and 5 clock gates, and removed 9
 release cells of the APB read multiplexer that were left without loads. Those

@@ -30,7 +30,7 @@ setup slack, func, slow corner            +0.700 ns              +0.198 ns, on t
 hold slack, fast corner                   +0.061 ns              +0.060 ns
 power on the workload                     41.8 mW                43.0 mW
 static IR drop, VDD and VSS               0.072%, 0.081%         0.076%, 0.084%
-synthesized cells (sign-off count)        36,690                 37,519
+synthesized cells (sign-off count)        36,690                 37,509
 placed cells                              43,120                 44,194
 registers                                 3,922 and 4 SRAMs      4,077 and 4 SRAMs
 utilization, final                        57.1%                  58.0%
