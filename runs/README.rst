@@ -33,10 +33,17 @@ run commit     stage reached          setup WNS TNS    hold      GR        DRC  
                in parts               +0.198
 13  bec737c    ECO 1 whole sign-off:  +0.198    0      +0.060    0         0        58.0%, 650,914 ``13_eco1_signoff.rst``
                PASS (``--record``)                                                  um2 of cells
+14  ecb4db6    release 1.1: PASS for  +0.198    0      +0.060    0         0        58.0%, 650,914 ``14_release_1_1.rst``
+               both levels                                                          um2 of cells
+               (``--release``, clean
+               checkout)
 === ========== ====================== ========= ====== ========= ========= ======== ============== ============================
 
 ``signoff.csv`` holds the figures of run 10 for ``rxdsp``, written by ``make
 signoff SIGNOFF_ARGS=--record``, and those of run 13 for ``rxdsp_eco1``. The
-release run 11 compared its figures with the first and found every one
-equal. ``excerpts/`` holds short excerpts of run 11's reports,
-copied from ``build/signoff/rxdsp/`` and ``build/checks/``.
+release runs 11 and 14 compared their figures with them and found every one
+within its bound. ``excerpts/`` holds short excerpts of run 11's reports,
+copied from ``build/signoff/rxdsp/`` and ``build/checks/``, and, under names
+that start with ``eco1_``, of run 14's reports of ECO 1, copied from
+``build/signoff/rxdsp_eco1/``, ``build/eco1/checks/`` and the target's
+output.
