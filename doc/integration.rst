@@ -466,7 +466,8 @@ the views of each.
   ==================== ============ ============ =======================================
 
   Every other group moved by 20 ps or less. At the typical and fast corners
-  the same groups move in the same direction by less. The hand-off SDC of 1.1
+  the same groups move in the same direction by less, and only ``scan_out``
+  hold at the typical corner moved by more than 20 ps besides (-21 ps). The hand-off SDC of 1.1
   gives the port budgets against the new mean arrivals (section Hand-off
   constraints).
 * Power on the workload rose from 41.8 to 43.0 mW, and the static IR drop from
