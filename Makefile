@@ -108,120 +108,42 @@ picture: $(PNR_DIR)/6_final.gds
 $(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.gds
 	@test -f $@
 
-# ECO 1
-# The release's RTL, testbench, scripts and constraints stay as they are, so the targets above
-# still rebuild release 1.0. The ECO's RTL and test changes are patches, applied to a copy under
-# build/. The copy is synthesized with the release's synthesis script, given the release's scan
-# flops and chains, and the release's routed database takes on that netlist in a scripted ECO.
-ECO1_DIR      := build/eco1
-ECO1_SRC      := $(ECO1_DIR)/src
-ECO1_PNR      := $(ECO1_DIR)/pnr
-ECO1_PATCHES  := $(sort $(wildcard eco/eco1/*.patch))
-ECO1_DESIGN   := eco/eco1/design.json
-ECO1_SOURCES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')
-ECO1_NETLIST  := $(ECO1_DIR)/synth/$(TOP).v
-ECO1_TARGET   := $(ECO1_DIR)/synth/target.v
-ECO1_SCRIPTS  := $(wildcard flow/eco1/*.tcl) tools/eco1_netlist.tcl tools/eco1_routed_repair.tcl flow/scan_swap.tcl
-
-$(ECO1_DIR)/src.sum: FORCE
-	$(call content_sum,$(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO1_PATCHES) $(ECO1_DESIGN))
-
-$(ECO1_SRC)/patched: $(ECO1_DIR)/src.sum
-	@rm -rf $(ECO1_SRC)
-	@mkdir -p $(ECO1_SRC)
-	@cp -r rtl tb $(ECO1_SRC)/
-	@for patch in $(ECO1_PATCHES); do \
-	  patch -s -p1 -d $(ECO1_SRC) < $$patch || { echo "eco1: $$patch does not apply"; exit 1; }; done
-	@echo "eco1: $(ECO1_PATCHES) applied to a copy in $(ECO1_SRC)"
-	@touch $@
-
-eco1-src: $(ECO1_SRC)/patched
-
-$(ECO1_DIR)/synth.sum: $(ECO1_SRC)/patched FORCE
-	$(call content_sum,$(ECO1_SOURCES) $(SYNTH_SDC) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
-
-$(ECO1_NETLIST): $(ECO1_DIR)/synth.sum
-	@mkdir -p $(dir $@)
-	@echo "eco1 synth: $(SYNTH_SDC)"
-	@SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO1_SOURCES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_NETLIST=$@ \
-	  SYNTH_RESETS="$(RESETS)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	  $(SYNTH_RUN) > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
-
-$(ECO1_DIR)/target.sum: $(ECO1_NETLIST) $(PNR_DIR)/scan_chains.txt FORCE
-	$(call content_sum,$(ECO1_NETLIST) $(PNR_DIR)/scan_chains.txt $(ECO1_SCRIPTS) $(FLOW_COMMON))
-
-$(ECO1_TARGET): $(ECO1_DIR)/target.sum
-	@echo "eco1 target: flow/eco1/target.tcl"
-	@ECO_SYNTH_NETLIST=$(ECO1_NETLIST) ECO_RELEASE_CHAINS=$(PNR_DIR)/scan_chains.txt ECO_TARGET=$@ \
-	  $(PNR_RUN) flow/eco1/target.tcl > $(ECO1_DIR)/synth/target.log 2>&1 \
-	  || { tail -20 $(ECO1_DIR)/synth/target.log; exit 1; }
-
-$(ECO1_DIR)/layout.sum: $(ECO1_TARGET) $(PNR_DIR)/6_final.gds FORCE
-	$(call content_sum,$(ECO1_TARGET) $(PNR_DIR)/6_final.odb $(PNR_DIR)/scan_chains.txt $(ECO1_SCRIPTS) $(FLOW_COMMON))
-
-$(ECO1_PNR)/5_route.odb: $(ECO1_DIR)/layout.sum
-	@mkdir -p $(ECO1_PNR)/logs
-	@echo "eco1 layout: flow/eco1/eco.tcl"
-	@ECO_DIR=$(ECO1_PNR) ECO_START=$(PNR_DIR)/6_final.odb ECO_TARGET=$(ECO1_TARGET) \
-	  ECO_RELEASE_CHAINS=$(PNR_DIR)/scan_chains.txt ECO_NETLIST_HOOK=tools/eco1_netlist.tcl \
-	  ECO_ROUTED_REPAIR_HOOK=tools/eco1_routed_repair.tcl \
-	  $(PNR_RUN) flow/eco1/eco.tcl > $(ECO1_PNR)/logs/eco1.log 2>&1 || { tail -30 $(ECO1_PNR)/logs/eco1.log; exit 1; }
-	@grep -h '^eco: \(netlist\|placement\|repair\|figures\)' $(ECO1_PNR)/logs/eco1.log
-
-$(ECO1_DIR)/final.sum: $(ECO1_PNR)/5_route.odb FORCE
-	$(call content_sum,$(ECO1_PNR)/5_route.odb flow/6_final.tcl flow/gds.py $(FLOW_COMMON))
-
-$(ECO1_PNR)/6_final.gds: $(ECO1_DIR)/final.sum
-	@echo "eco1 final: flow/6_final.tcl, flow/gds.py"
-	@PNR_DIR=$(ECO1_PNR) $(PNR_RUN) flow/6_final.tcl > $(ECO1_PNR)/logs/final.log 2>&1 \
-	  || { tail -30 $(ECO1_PNR)/logs/final.log; exit 1; }
-	$(KLAYOUT_RUN) -r flow/gds.py -rd def_file=$(ECO1_PNR)/6_final.def -rd gds_file=$@ -rd map_file=$(GDS_MAP) \
-	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" > $(ECO1_PNR)/logs/gds.log 2>&1 \
-	  || (tail -20 $(ECO1_PNR)/logs/gds.log; exit 1)
-
-$(ECO1_PNR)/6_final.def $(ECO1_PNR)/6_final.v $(ECO1_PNR)/scan_chains.txt: $(ECO1_PNR)/6_final.gds
-	@test -f $@
-
-eco1: $(ECO1_PNR)/6_final.gds
-
-.PHONY: eco1 eco1-src
-
 # LONG MONITOR RUNS
 # The monitor's long runs do not fit the sign-off bench, whose runs must stay under 40 s together:
 # mse_long replayed pin for pin, mse_sizes (a window at each W from 3 to 7) and mse_wrap (257
-# windows at W = 0). Each runs on the patched RTL and on both ECO netlists, all side by side. A run
-# passes only when the simulator exits 0 and the bench's last line is BENCH PASS.
-ECO1_LONG_DIR   := $(ECO1_DIR)/checks/long
-ECO1_LONG_BENCH  = build/eco1/src/tb/rxdsp_model.sv build/eco1/src/tb/rxdsp_tb.sv
-ECO1_LONG_RUNS  := mse_long:+test=cases,+case=mse_long,+cases_dir=$(ECO1_DIR)/cases/ \
+# windows at W = 0). Each runs on the RTL, the synthesized netlist and the final netlist, all side
+# by side. A run passes only when the simulator exits 0 and the bench's last line is BENCH PASS.
+LONG_DIR        := build/checks/long
+LONG_CASES_DIR  := build/cases-long
+LONG_BENCH       = tb/rxdsp_model.sv tb/rxdsp_tb.sv
+LONG_RUNS       := mse_long:+test=cases,+case=mse_long,+cases_dir=$(LONG_CASES_DIR)/ \
                    mse_sizes:+test=mse_sizes mse_wrap:+test=mse_wrap
 
-eco1-long-runs: $(ECO1_DIR)/cases/mse_long/length.hex $(ECO1_PNR)/6_final.v $(ECO1_NETLIST) $(ECO1_SRC)/patched
-	@mkdir -p $(ECO1_LONG_DIR)
-	@for run in $(ECO1_LONG_RUNS); do for design in rtl synth final; do \
+long-runs: $(LONG_CASES_DIR)/mse_long/length.hex $(PNR_DIR)/6_final.v $(SYNTH_NETLIST)
+	@mkdir -p $(LONG_DIR)
+	@for run in $(LONG_RUNS); do for design in rtl synth final; do \
 	  case $$design in \
-	    rtl) sources="$(ECO1_SOURCES)";; \
-	    synth) sources="$(ECO1_NETLIST)";; \
-	    final) sources="$(ECO1_PNR)/6_final.v";; \
+	    rtl) sources="$(SOURCES)";; \
+	    synth) sources="$(SYNTH_NETLIST)";; \
+	    final) sources="$(PNR_DIR)/6_final.v";; \
 	  esac; \
 	  name=$${run%%:*}; arguments=$$(echo $${run#*:} | tr , ' '); \
-	  $(SIM_CHECK) --top rxdsp_tb $(ECO1_LONG_BENCH) $$sources $(CELL_MODELS) $$arguments +period_ns=8 \
-	    > $(ECO1_LONG_DIR)/$${name}_$$design.log 2>&1 & \
+	  $(SIM_CHECK) --top rxdsp_tb $(LONG_BENCH) $$sources $(CELL_MODELS) $$arguments +period_ns=8 \
+	    > $(LONG_DIR)/$${name}_$$design.log 2>&1 & \
 	done; done; wait
-	@failed=0; for run in $(ECO1_LONG_RUNS); do for design in rtl synth final; do \
-	  name=$${run%%:*}; log=$(ECO1_LONG_DIR)/$${name}_$$design.log; \
+	@failed=0; for run in $(LONG_RUNS); do for design in rtl synth final; do \
+	  name=$${run%%:*}; log=$(LONG_DIR)/$${name}_$$design.log; \
 	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "long run: $$name on $$design passed"; \
 	  else echo "long run: $$name on $$design FAILED ($$log)"; tail -n 3 $$log; failed=1; fi; \
 	done; done; exit $$failed
 
-.PHONY: eco1-long-runs
+.PHONY: long-runs
 
 # The README's picture shows the floorplan without routing: the SRAM column, each unit's cells in
-# its own colour, the pins by group and the clock root, drawn from the final DEF of the latest
-# release, which is the layout of ECO 1.
-doc/layout.png: $(ECO1_PNR)/6_final.def scripts/layout_picture.py
-	python3 scripts/layout_picture.py $(ECO1_PNR)/6_final.def --lef $(GDS_LEFS) --out $@
+# its own colour, the pins by group and the clock root, drawn from the final DEF.
+doc/layout.png: $(PNR_DIR)/6_final.def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(PNR_DIR)/6_final.def --lef $(GDS_LEFS) --out $@
 
 # STORED CASES
 # The replay run of the testbench reads these. cases-check regenerates them under build/ and fails
@@ -233,7 +155,7 @@ cases:
 	python3 model/channel.py --out $(CASES_DIR)
 
 # The committed cases only: mse_long (2.06 million cycles, 67 MB, about 15 minutes to write) is
-# written under build/ for the long runs of the monitor (eco1-long-runs).
+# written under build/ for the long runs of the monitor (long-runs).
 cases-check:
 	@rm -rf $(CASES_CHECK_DIR)
 	@python3 model/channel.py --out $(CASES_CHECK_DIR) $(notdir $(wildcard $(CASES_DIR)/*))
@@ -245,18 +167,18 @@ cases-check:
 mse-check:
 	python3 model/mse_check.py
 
-mse-check-long: $(ECO1_DIR)/cases/mse_long/length.hex
-	python3 model/mse_check.py --long-case $(ECO1_DIR)/cases
+mse-check-long: $(LONG_CASES_DIR)/mse_long/length.hex
+	python3 model/mse_check.py --long-case $(LONG_CASES_DIR)
 
 # The long monitor case is written under build/ when the model or the generator changes.
-$(ECO1_DIR)/cases.sum: FORCE
+$(LONG_CASES_DIR)/cases.sum: FORCE
 	$(call content_sum,$(wildcard model/*.py))
 
-$(ECO1_DIR)/cases/mse_long/length.hex: $(ECO1_DIR)/cases.sum
-	@mkdir -p $(ECO1_DIR)/cases
-	python3 model/channel.py --out $(ECO1_DIR)/cases mse_long > $(ECO1_DIR)/cases/mse_long.log 2>&1 \
-	  || { tail -5 $(ECO1_DIR)/cases/mse_long.log; exit 1; }
-	@tail -1 $(ECO1_DIR)/cases/mse_long.log
+$(LONG_CASES_DIR)/mse_long/length.hex: $(LONG_CASES_DIR)/cases.sum
+	@mkdir -p $(LONG_CASES_DIR)
+	python3 model/channel.py --out $(LONG_CASES_DIR) mse_long > $(LONG_CASES_DIR)/mse_long.log 2>&1 \
+	  || { tail -5 $(LONG_CASES_DIR)/mse_long.log; exit 1; }
+	@tail -1 $(LONG_CASES_DIR)/mse_long.log
 
 .PHONY: cases cases-check mse-check mse-check-long
 
@@ -401,50 +323,15 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_ARGS   ?= --release
 
-# Release 1.1 is release 1.0 and ECO 1 on it: both sign-offs, the own checks on both layouts, the
-# long monitor runs on the ECO's RTL and netlists, and the hand-off views of the ECO layout with
-# their checks.
-signoff: final eco1
+# The release: its sign-off, the own checks, the long monitor runs with the model check that reads
+# mse_long, and the hand-off views with their checks.
+signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
-	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory eco1-own-checks
-	$(MAKE) --no-print-directory eco1-long-runs
+	$(MAKE) --no-print-directory long-runs
 	$(MAKE) --no-print-directory mse-check-long
-	$(MAKE) --no-print-directory eco1-paths
-	$(MAKE) --no-print-directory eco1-views
-	$(MAKE) --no-print-directory eco1-handoff-check
-
-# ECO 1 CHECKS
-# The same checks as the release's, pointed at the ECO's layout, netlist, sources and sign-off run.
-ECO1_SIGNOFF_CONFIG := signoff/rxdsp_eco1.toml
-ECO1_SIGNOFF_OUT    := build/signoff/rxdsp_eco1
-ECO1_CHECK_VARS      = LAYOUT_DIR=$(ECO1_PNR) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) CHECK_DIR=$(ECO1_DIR)/checks \
-                       VIEW_DIR=$(ECO1_DIR)/views SCAN_NETLIST=$(ECO1_PNR)/6_final.v \
-                       SCAN_CHAINS=$(ECO1_PNR)/scan_chains.txt X_NETLIST=$(ECO1_NETLIST) X_SOURCES="$(ECO1_SOURCES)"
-
-eco1-signoff: eco1
-	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
-
-eco1-own-checks: eco1
-	@$(MAKE) --no-print-directory own-checks $(ECO1_CHECK_VARS)
-
-eco1-views: eco1
-	@$(MAKE) --no-print-directory views $(ECO1_CHECK_VARS)
-
-eco1-handoff-check:
-	@$(MAKE) --no-print-directory handoff-check $(ECO1_CHECK_VARS)
-
-# The setup slack of the three new paths across the block, from the sign-off run's slow corner.
-ECO1_PATHS_SPEF ?= $(ECO1_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
-
-eco1-paths: eco1
-	@mkdir -p $(ECO1_DIR)/checks
-	@PATHS_LAYOUT=$(ECO1_PNR)/6_final.odb PATHS_SPEF=$(ECO1_PATHS_SPEF) PATHS_REPORT=$(ECO1_DIR)/checks/paths.txt \
-	  $(PNR_RUN) scripts/eco1_paths.tcl > $(ECO1_DIR)/checks/paths.log 2>&1; status=$$?; \
-	  grep -h '^eco1 paths' $(ECO1_DIR)/checks/paths.log; tail -n 2 $(ECO1_DIR)/checks/paths.log | grep -i error; exit $$status
-
-.PHONY: eco1-signoff eco1-own-checks eco1-views eco1-handoff-check eco1-paths
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory handoff-check
 
 own-checks:
 	@passed=0; failed=0; for step in scan-shift control-x clock-report decision-loop; do \
@@ -467,12 +354,7 @@ ci-early: $(PNR_DIR)/2_place.def
 ci-scan: $(PNR_DIR)/2_place.v $(PNR_DIR)/scan_chains.txt
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_DIR)/2_place.v
 
-# ECO 1 adds its lock, design, bench, coverage and mutants on the patched copy.
-ci-eco1-function: eco1-src
-	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)-eco1
-
-CI_STEPS := cases-check mse-check ci-function ci-flow ci-early floorplan-check equivalence ci-scan control-x \
-            ci-eco1-function
+CI_STEPS := cases-check mse-check ci-function ci-flow ci-early floorplan-check equivalence ci-scan control-x
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -480,8 +362,7 @@ ci:
 	  else failed=$$((failed+1)); echo "ci: $$step FAILED"; fi; \
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-.PHONY: floorplan-check clock-report decision-loop views signoff own-checks ci ci-function ci-early ci-scan \
-  ci-eco1-function
+.PHONY: floorplan-check clock-report decision-loop views signoff own-checks ci ci-function ci-early ci-scan
 
 clean-pnr:
 	rm -rf $(PNR_DIR)

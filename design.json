@@ -13,6 +13,7 @@
     "rtl/rxdsp_timing.sv",
     "rtl/rxdsp_demap.sv",
     "rtl/rxdsp_capture.sv",
+    "rtl/rxdsp_mse.sv",
     "rtl/rxdsp_regs_dsp.sv",
     "rtl/rxdsp_regs.sv",
     "rtl/rxdsp.sv"
@@ -64,7 +65,9 @@
       "+test=framing",
       "+test=sweep +seed=1",
       "+test=sweep +seed=2",
-      "+test=cases"
+      "+test=cases",
+      "+test=mse_window",
+      "+test=mse_rules"
     ]
   },
   "spec": "doc/spec.rst",

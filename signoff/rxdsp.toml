@@ -74,9 +74,10 @@ from = ["u_regs.config_request", "u_regs.u_dsp.config_acknowledge", "u_regs.u_ds
 reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer"
 
 # HELD DATA
+# The monitor's slice of the status holding register loads with the rest of it.
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.hold_index", "u_regs.hold_data", "u_regs.u_dsp.g_status_hold[*].hold", "u_regs.capture_address", "u_regs.u_dsp.read_return"]
+from = ["u_regs.hold_index", "u_regs.hold_data", "u_regs.u_dsp.g_status_hold[*].hold", "u_regs.u_dsp.status_hold_mse", "u_regs.capture_address", "u_regs.u_dsp.read_return"]
 reason = "holding registers that stay stable while the request or acknowledge that qualifies them is up"
 
 # POWER
