@@ -7,10 +7,8 @@ it. These notes list what the chip top must provide and what it receives.
 Views
 -----
 
-Release 1.1 is release 1.0 with ECO 1. ``make eco1-views`` builds its
-hand-off views from the ECO's routed database under ``build/eco1/views/``, and
-``make views`` still builds those of release 1.0 under ``build/views/``. Both
-sets hold the same files:
+``make views`` builds the hand-off views under ``build/views/`` from the final
+layout and its last sign-off run:
 
 =============================== ==================================================
 view                            contents
@@ -27,6 +25,11 @@ view                            contents
                                 ``shift``) at each corner (section Hand-off
                                 constraints)
 =============================== ==================================================
+
+Release 1.0 is commit 5a02cb3 and release 1.1 is commit ecb4db6.
+``make signoff`` at either commit rebuilds that release from a clean checkout,
+its GDS and views included. Their sign-off records are the run records Release 1.0
+and Release 1.1, made against the limits of their time.
 
 Outline and pins
 ----------------
@@ -437,18 +440,18 @@ reason given to the generator.
 Release 1.1
 -----------
 
-Release 1.1 adds the slicer-error monitor (``STAT_MSE`` at 0x138 and
-``CTRL.MSE_WINDOW`` at ``CTRL[23:21]``) as ECO 1 on the routed database of
-release 1.0. Nothing changes at the pins. The figures below compare sign-off
-run 11 of release 1.0 with run 13 of ECO 1 (``runs/13_eco1_signoff.rst``), and
-the views of each.
+Release 1.1 (commit ecb4db6) added the slicer-error monitor (``STAT_MSE`` at
+0x138 and ``CTRL.MSE_WINDOW`` at ``CTRL[23:21]``) to release 1.0 (commit
+5a02cb3). It was built as an ECO on the routed database of release 1.0, so
+nothing changed at the pins. The figures below compare the run records Release
+1.0 and Release 1.1, and the views of each.
 
 * Outline, pins, pin layers and order, supply straps and obstructions are
   those of release 1.0. The LEF of release 1.1 is byte for byte that of 1.0.
-* No release cell moved. 1,083 cells were added and nine removed, all inside
-  the block, so the top sees only a new GDS and netlist.
-* The Liberty models change a little, and the top must time against the new
-  ones. Port groups whose worst slack at the slow corner, flat under the
+* No cell of release 1.0 moved. 1,083 cells were added and nine removed, all
+  inside the block, so the top saw only a new GDS and netlist.
+* The Liberty models changed a little, and the top must time against those of
+  1.1. Port groups whose worst slack at the slow corner, flat under the
   hand-off SDC, moved by more than 20 ps:
 
   ==================== ============ ============ =======================================
@@ -466,15 +469,21 @@ the views of each.
   ==================== ============ ============ =======================================
 
   Every other group moved by 20 ps or less. At the typical and fast corners
-  the same groups move in the same direction by less, and only ``scan_out``
-  hold at the typical corner moved by more than 20 ps besides (-21 ps). The hand-off SDC of 1.1
-  gives the port budgets against the new mean arrivals (section Hand-off
-  constraints).
+  the same groups moved in the same direction by less, and only ``scan_out``
+  hold at the typical corner moved by more than 20 ps besides (-21 ps). The
+  hand-off SDC of 1.1 gives the port budgets against its own mean arrivals
+  (section Hand-off constraints).
 * Power on the workload rose from 41.8 to 43.0 mW, and the static IR drop from
   0.072% and 0.081% to 0.076% and 0.084% (VDD and VSS).
 * Firmware gains ``STAT_MSE`` and the window field. A firmware build for 1.0
   that writes 0 to ``CTRL[23:21]`` keeps 4,096-cycle windows, which are
   harmless, and it never reads 0x138, which read 0 in 1.0.
+
+Release 1.2
+-----------
+
+Release 1.2 is the power revision of the block, and its figures for the chip
+top follow in its run record.
 
 Not checked
 -----------

@@ -2,8 +2,7 @@ RXDSP interface
 ===============
 
 This is what is seen at the ports and registers of ``rxdsp``. The function
-behind them is in the specification (doc/spec.rst), whose notation is used
-here.
+behind them is in the specification, whose notation is used here.
 
 Ports
 -----
@@ -97,7 +96,7 @@ address   register               kind reset        fields
 0x004     ``CTRL``               RW   0x0000_011F  [0] FRZ_OFFSET, [1] FRZ_ECHO, [2] FRZ_FFE,
                                                    [3] FRZ_DFE, [4] FRZ_TIMING, [9:8] CURSOR,
                                                    [12] PAIR_PHASE, [20:16] ECHO_DELAY,
-                                                   [23:21] MSE_WINDOW (ECO 1)
+                                                   [23:21] MSE_WINDOW
 0x008     ``GAIN``               RW   0x0003_0000  [2:0] G_OFF, [6:4] G_ECHO, [10:8] G_FFE,
                                                    [14:12] G_DFE, [19:16] KP, [23:20] KI
 0x00C     ``LOAD``               WO   0            [0] offset, [1] echo, [2] FFE, [3] DFE,
@@ -126,7 +125,7 @@ address   register               kind reset        fields
 0x120+4k  ``STAT_FFEk``          RO   0            [8:0] ``F_k``
 0x130     ``STAT_TX_INVALID``    RO   0            [15:0] transmit symbols coded 10, saturating
 0x134     ``STAT_DEMAP_INVALID`` RO   0            [15:0] (0,0) pairs, saturating
-0x138     ``STAT_MSE``           RO   0            [15:0] MEAN, [23:16] WINDOWS (ECO 1)
+0x138     ``STAT_MSE``           RO   0            [15:0] MEAN, [23:16] WINDOWS
 0x200     ``CAP_CTRL``           WO   0            [0] ARM; reads 0
 0x204     ``CAP_STATUS``         RO   0            [0] BUSY, [1] DONE
 0x208     ``CAP_ADDR``           RW   0            [10:0] word address

@@ -8,13 +8,14 @@ four-tap feed-forward equalizer (FFE) and a two-tap loop-unrolled decision
 feedback equalizer (DFE), recovers timing with a Mueller-Muller detector that
 steers the AFE interpolator, and demaps the decisions into 10-bit Reed-Solomon
 symbols for the PCS. Four 512x64 SRAMs capture 2,048 cycles of raw samples and
-transmit symbols for firmware start-up training. Configuration and status are
-on an APB3 slave in its own clock domain.
+transmit symbols for firmware start-up training, and a slicer-error monitor
+averages the squared slicer error so that firmware can read the link's SNR.
+Configuration and status are on an APB3 slave in its own clock domain.
 
 The block is hardened flat on IHP SG13G2 as the level ``rxdsp``. This document
 is the plan: it fixes the function bit-exactly, the clocks and resets, the
 floorplan and the budgets. Ports and registers are in the interface
-specification (doc/interface.rst).
+specification.
 
 Notation
 --------
@@ -61,7 +62,8 @@ at 24 taps, gave 43,527 cells, of which the echo canceller took about 17,600
 
 The requirements estimate about 31,000 cells. At 16 taps, the end of the span
 nearest that estimate, the frozen netlist has 36,690 cells by the sign-off
-size check, so the planned size is corrected to about 37,000 cells. The
+size check, so the planned size is corrected to about 37,000 cells. With the
+slicer-error monitor, release 1.1 has 37,509 cells by the same check. The
 sign-off size check is a different bound. It holds the synthesized netlist to
 1.5 times a planned-size figure of 62,000 cells, which was set at twice the
 estimate on purpose, because synthesis settings alone move a count by about
@@ -379,11 +381,11 @@ SRAM pins.
 Slicer-error monitor
 --------------------
 
-Release 1.0 runs with the offset, echo and FFE loops held after training, so
-firmware needs a measure of the slicer error in operation to decide when to
-refresh them and to report link quality. ECO 1 adds it: the unit ``u_mse``
-(``rxdsp_mse``) averages the squared slicer error over a window and returns
-the mean with the status transfer, where ``STAT_MSE`` shows it. The window is
+In operation the offset, echo and FFE loops are held after training, so
+firmware needs a measure of the slicer error to decide when to refresh them
+and to report link quality. The unit ``u_mse`` (``rxdsp_mse``) averages the
+squared slicer error over a window and returns the mean with the status
+transfer, where ``STAT_MSE`` shows it. The window is
 ``N = 2^(12+W)`` cycles, with ``W`` in ``CTRL.MSE_WINDOW`` (0 to 7, so 4,096 to
 524,288 cycles or 33 us to 4.2 ms).
 
@@ -471,40 +473,39 @@ Implementation
 ~~~~~~~~~~~~~~
 
 ``u_mse`` sits beside the ``ERR`` registers of ``u_dfe``, off the decision loop
-and the timing-recovery path. Each ``ERR`` net gains one load. A lane
-multiplexer, the clip and a registered magnitude form the first stage, the
-square the second, and a 31-bit accumulator the third. The last cycle of a
+and the timing-recovery path, and each ``ERR`` net has it as one more load. A
+lane multiplexer, the clip and a registered magnitude form the first stage,
+the square the second, and a 31-bit accumulator the third. The last cycle of a
 window is decided a cycle ahead. ``MEAN`` is taken from the accumulator's sum
 through a shift by ``8+W``. Only the 24-bit result travels to ``u_regs``,
-through a new slice of the status holding register. Three new paths cross the
-block in one cycle: the 24-bit result into the holding slice (south to north),
-the clk_dsp copy of ``W`` from ``u_regs.u_dsp`` into ``u_mse`` (3 bits, north to
-south), and ``RUN`` into the enables of ``u_count_gate`` and ``u_sum_gate``. The
-gate enables are checked against a clock that arrives early by the gate's own
-buffers, so they have less time than a flop path of the same length. The ECO's
-run record gives the setup slack of all three.
+through its own slice of the status holding register.
 
-=========================== ===== =========================================
-register group              flops clock gate and enable
-=========================== ===== =========================================
-lane, start, count, last,      28 ``u_mse.u_count_gate``, ``RUN``
+Three of the monitor's paths cross the block in one cycle: the 24-bit result
+into the holding slice (south to north), the clk_dsp copy of ``W`` from
+``u_regs.u_dsp`` into ``u_mse`` (3 bits, north to south), and ``RUN`` into the
+enables of ``u_count_gate`` and ``u_sum_gate``. The gate enables are checked
+against a clock that arrives early by the gate's own buffers, so they have
+less time than a flop path of the same length. In release 1.1 the three had
+at least 4.2 ns of setup slack at the slow corner (run record ECO 1 sign-off,
+section Paths across the block).
+
+=============================== ===== ===================================================
+register group                  flops clock gate and enable
+=============================== ===== ===================================================
+lane, start, count, last,          28 ``u_mse.u_count_gate``, ``RUN``
 latched ``W``
-magnitude, square, sum         49 ``u_mse.u_sum_gate``, ``RUN``
-``MEAN``, ``WINDOWS``          24 ``u_mse.u_result_gate``, window end
-status holding slice           24 ``u_regs.u_dsp.u_mse_hold_gate``, status load
-pclk ``STAT_MSE``              24 ``u_regs.u_status_mse_gate``, status take
-``CTRL.MSE_WINDOW``, pclk       3 existing ``u_regs.u_ctrl_gate``
-``CTRL.MSE_WINDOW``, clk_dsp    3 existing ``u_regs.u_dsp.u_ctrl_gate``
-=========================== ===== =========================================
+magnitude, square, sum             49 ``u_mse.u_sum_gate``, ``RUN``
+``MEAN``, ``WINDOWS``              24 ``u_mse.u_result_gate``, window end
+status holding slice               24 ``u_regs.u_dsp.u_mse_hold_gate``, status load
+pclk ``STAT_MSE``                  24 ``u_regs.u_status_mse_gate``, status take
+``CTRL.MSE_WINDOW``, pclk           3 ``u_regs.u_ctrl_gate``, with the rest of ``CTRL``
+``CTRL.MSE_WINDOW``, clk_dsp        3 ``u_regs.u_dsp.u_ctrl_gate``, with the rest of ``CTRL``
+=============================== ===== ===================================================
 
-The counter and accumulator gates share an enable and stay two cells, so that
-no gate drives more than 64 flops. The 128 new clk_dsp flops go into chains 0
-to 6 and the 27 pclk flops into chain 7, so no chain mixes clocks and no
-lock-up latch is needed. ``scan_in`` and ``scan_out`` keep their pins and the
-chain count stays eight.
-
-The change is made on the routed database of release 1.0 (section ECO 1
-layout), not by a new layout.
+The counter and accumulator gates share an enable but stay two cells, so that
+no gate drives more than 64 flops. The monitor's 128 clk_dsp flops are
+stitched into chains 0 to 6 and its 27 pclk flops into chain 7, like every
+other flop of their clock.
 
 Clocks, resets and crossings
 ----------------------------
@@ -675,7 +676,8 @@ northeast         SRAM column, flush with the north and east core edges: two
                   both face a shared channel of about 60 um that holds the
                   write, read-data and multiplexing registers of the capture
 southwest         ``u_adc_front``, ``u_dfe`` and ``u_timing`` beside the AFE
-                  pins and the clock corner
+                  pins and the clock corner, and ``u_mse`` beside the ``ERR``
+                  registers of ``u_dfe``
 south centre      ``u_ffe``
 southeast         ``u_demap`` and the RS output registers at the south end of
                   the east edge, below the SRAM column
@@ -816,56 +818,10 @@ registers. Minimum input and output delays are 0 ns, so the ADC inputs need
 about 1.7 ns of hold padding at the fast corner, which still leaves about 2 ns
 of setup slack.
 
-ECO 1 layout
-------------
+History
+-------
 
-ECO 1 is made on the routed database of release 1.0, which ``make`` still
-rebuilds byte for byte, because the release's RTL, testbench, scripts and
-constraints are left as they are. The RTL and test changes are patches in
-``eco/eco1/``, applied to a copy under ``build/``. The copy is synthesized with
-the release's synthesis script. Every register of the release keeps its name,
-and the netlist change is derived against the routed release netlist by the
-router's own netlist comparison. The scripted ECO stage (``flow/eco1/``) then
-takes these steps and saves a database after each:
-
-#. Netlist. The resynthesized netlist first gets the release's scan flops and
-   chains, so that it differs from the release only in function. The routed
-   database takes it on: registers, macros and ports get the signals of the
-   new netlist, cells that still serve stay, and new cells come in.
-#. Placement. Fill cells are taken out and every release cell is locked.
-   New registers and gates start beside the release cells they belong with:
-   the monitor beside the ``ERR`` registers that feed it, and each new slice
-   or field beside its release siblings. Each group fills the free space
-   nearest its siblings as one patch, in name order, at 60% of a 25.2 um bin
-   with release and new cells together, so the bits of a register sit
-   together. The logic between them settles at the centre of its data
-   neighbours, and everything is legalized into free sites.
-#. Clock. Each new gate drives one strong buffer and leaf buffers of at most
-   eight flops, as the release's gates do. It hangs on a release branch with
-   a spare load, chosen so that the branch's arrival plus the gate's own
-   delay meets the median arrival at the release's flops of that clock.
-#. Scan. Each clock's new flops are cut into one run for each of its chains
-   in a serpentine walk over their places. Each chain's run is sized from its
-   release length, so that the chains of a clock end within one flop of each
-   other (the 469-flop chains take 18, two 468-flop chains take 19 and two
-   take 18, giving 5 x 487 and 2 x 486). Each run goes into the link of its
-   chain where it adds the least wire, and takes over that link's driver. The
-   27 pclk flops go into chain 7 (643 to 670 flops).
-#. Repair. Slew, capacitance, fanout, setup and hold are repaired on new cells
-   and on nets whose pins changed. Every other release cell and net is held
-   with dont_touch and locked, because the repairs otherwise make room for a
-   buffer by moving its neighbours.
-#. Route. Every net whose pins changed loses its old wires and is routed again
-   within the incremental global route, then in detail.
-#. Routed repair. The repairs before routing see estimated wires, and on the
-   monitor's adder the sign-off extraction read 0.26 ns less slack than that
-   estimate. With the routed wires extracted, new cells and changed nets are
-   repaired again to a setup margin of 0.35 ns, with the release held as
-   before. Fill cells are then placed again, and the final stage writes the
-   DEF, netlist and GDS.
-
-The free area east of ``u_dfe`` is about 140,000 um2, and the ECO was planned
-at under 1,500 cells (about 26,000 um2 at most), which takes the netlist-basis
-utilization from 54.0% to about 55.1%. The ECO added 1,083 cells and removed
-nine, 18,830 um2 of cells in all, and the final utilization went from 57.1%
-to 58.0% (``runs/13_eco1_signoff.rst``).
+Release 1.0 (commit 5a02cb3) had no slicer-error monitor. Release 1.1 (commit
+ecb4db6) added it as a scripted ECO on the routed database of release 1.0, and
+the run records ECO 1 layout and ECO 1 sign-off describe how it was built and
+signed off.

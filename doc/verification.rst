@@ -6,10 +6,10 @@ ports from a channel model and an APB master, and compares every output port
 in every cycle with a reference model (tb/rxdsp_model.sv) written from the
 specification and the interface specification alone. The model has the ports
 of the block and implements the datapath, the adaptation loops, the framing,
-the capture buffer, the register block, the walker, the three four-phase
-handshakes and the reset synchronizers register by register, so it predicts
-each port cycle-exactly. A second instance of the model, fed the unperturbed
-samples, serves the latency measurement.
+the capture buffer, the slicer-error monitor, the register block, the walker,
+the three four-phase handshakes and the reset synchronizers register by
+register, so it predicts each port cycle-exactly. A second instance of the
+model, fed the unperturbed samples, serves the latency measurement.
 
 Clocks and stimulus
 -------------------
@@ -31,6 +31,8 @@ The channel model works in ADC LSB:
   clk_dsp reset release
 * a DC offset of 2 LSB, noise of -1, 0 or +1 LSB from ``$urandom``, and 8-bit
   clipping
+* a DC step per lane (``lane_step``), 2 LSB a lane in the monitor runs and 0
+  elsewhere
 
 The APB master stays within APB3 but is otherwise hostile. Reads carry
 random ``apb_pwdata``. While ``apb_psel`` is low, ``apb_paddr`` (a register
@@ -87,7 +89,8 @@ plusargs               review      checks
                                    cursors 1, 2 and 3 with every tap seeded away from its trained
                                    value and ``STAT_FFEk`` read twice 300 cycles apart (the cursor
                                    tap and the taps ahead of it keep their seeds, every tap after
-                                   the cursor has moved)
+                                   the cursor has moved), ``CTRL`` with W from 7 down to 0 read
+                                   back
 +test=preset           DR-3        presetn asserted at 14 points of a configuration transfer in
                                    mid-traffic, each followed by an access in the first pclk cycle
                                    after the reset, the defaults replayed, coefficients kept
@@ -118,10 +121,27 @@ plusargs               review      checks
                                    with loads, every status register read after each step
 +test=sweep +seed=2                the same with the other KP and KI values and other random steps
 +test=cases                        the stored cases of the Python model, replayed pin for pin (below)
++test=mse_window       ER-1        W = 2 taken at edge c+1 of a window (applies to it), W = 1 taken at
+                                   edge c+2 of a later window (waits for the next), W = 3 to 7
+                                   written and read back, windows of W = 0 and 2 timed, then presetn
+                                   alone with windows counted and a ``STAT_MSE`` read in the first
+                                   pclk cycle after it (0), ``CTRL`` back at 0x11F
++test=mse_rules                    presetn held for 4,500 cycles after rst_dsp_n (``RUN`` at 0 for
+                                   more than a window), a window with every loop frozen and the level
+                                   seed at 511 (every decision 0, most errors clipped), a ``CTRL``
+                                   write in mid-window, rst_dsp_n alone in a window of W = 1 with a
+                                   ``STAT_MSE`` read in the first pclk cycle after it, the walker's
+                                   W = 1 in the first window after ``RUN``, the timing loop frozen
+                                   alone, presetn alone in mid-window with a read in the first pclk
+                                   cycle after it (the running window keeps W = 1, the next takes the
+                                   walker's 0), and a status load on the edge at which that window
+                                   ends
 ====================== =========== ==================================================================
 
-Every read-out of the status registers also reads back ``CTRL``, ``GAIN``,
-``FRAME`` and ``ECHO_SEL``.
+The twelve runs are the most that sign-off takes. Three long runs of the
+monitor are made outside it (section Slicer-error monitor). Every read-out of
+the status registers, ``STAT_MSE`` included, also reads back ``CTRL``,
+``GAIN``, ``FRAME`` and ``ECHO_SEL``.
 
 The echo residual limit is 16 (in ``W`` units, a quarter of an ``x`` LSB, so
 two ADC LSB) on every tap. The link checks allow no bit error over their
@@ -138,38 +158,61 @@ perturbed samples to the first cycle in which the design's
 Results
 -------
 
-On the RTL (``rtl/*.sv`` with the clock gate and SRAM models of the PDK), every run
-passes in Verilator, in Verilator from a random initial state
-(``--x-initial unique``, ``+verilator+rand+reset+2``) and in the four-state
-simulator. Times are Verilator's, without the build, from one sign-off bench
-check on a shared machine.
+On the RTL (``rtl/*.sv`` with the clock gate and SRAM models of the PDK) every
+run passes in Verilator. Times are Verilator's, without the build, one run at a
+time on a busy machine with other simulations beside it.
 
 ==================== ========= ======== ========
 run                  cycles    seconds  result
 ==================== ========= ======== ========
-workload             10,466    0.8      pass
-echo                 15,586    1.3      pass
-config               16,651    1.1      pass
-preset               19,588    1.5      pass
-dsp_reset            36,653    2.9      pass
-capture              21,568    1.5      pass
-framing              20,531    1.8      pass
-sweep, seed 1        29,844    2.4      pass
-sweep, seed 2        29,164    2.5      pass
-cases                266,840   10.9     pass
+workload             10,498    0.81     pass
+echo                 15,586    1.23     pass
+config               16,751    0.92     pass
+preset               19,706    1.28     pass
+dsp_reset            36,821    2.92     pass
+capture              21,568    1.40     pass
+framing              20,536    1.70     pass
+sweep, seed 1        33,846    2.78     pass
+sweep, seed 2        32,099    2.64     pass
+cases                325,245   19.45    pass
+mse_window           26,583    2.11     pass
+mse_rules            25,358    1.39     pass
+sign-off runs                  38.6
+mse_sizes            1,020,718 94.6     pass
+mse_wrap             1,053,486 96.2     pass
+cases, mse_long      2,061,140 107.7    pass
 ==================== ========= ======== ========
 
-================================ ============
+``mse_window``, ``mse_rules``, ``config`` and the three long runs also pass in
+the four-state simulator. Before the monitor, the ten runs of the time passed
+in Verilator from a random initial state (``--x-initial unique``,
+``+verilator+rand+reset+2``) and in the four-state simulator as well.
+
+================================ ==============
 figure                           value
-================================ ============
+================================ ==============
 ``rs_bits_per_cycle``            9.000
 ``tr_latency_cycles``            8
-RTL lines reached                983 of 987
-RTL branches reached             346 of 350
-================================ ============
+RTL lines reached                1,040 of 1,044
+RTL branches reached             374 of 379
+================================ ==============
+
+Coverage is sign-off's (run record ECO 1 sign-off). The one branch of the
+monitor that it misses is the wrap of ``WINDOWS`` from 255 to 1, which only
+``mse_wrap`` and ``mse_long`` reach. Without the monitor the bench reached 983
+of 987 lines and 346 of 350 branches.
+
+The monitor made the bench 27% longer. On the same RTL and machine the bench
+before the monitor, with its ten runs, took 30.3 s, and the twelve runs take
+38.6 s. ``mse_noise`` and
+``mse_reset`` add 58,405 cycles (3.9 s) to ``cases``, and the two new runs
+3.5 s. The extra ``STAT_MSE`` read moves each run's random stream, so
+``sweep`` draws other steps and runs longer. In sign-off the bench took 47.1 s
+(run record ECO 1 sign-off), above the 40 s that sign-off asks for, and this
+is still open.
 
 A code mutant of the timing loop (the integrator term shifted by 3 instead of
-4) failed eight of the nine runs.
+4) failed eight of the nine runs that the bench then had.
 
 Mutation check
 --------------
@@ -186,7 +229,9 @@ these checks were added:
 * ``FRAME`` read back after reads and idle cycles with random ``apb_pwdata``
   (a ``FRAME`` enable that did not wait for a write)
 
-Two of the 30 survive. Neither can change any port while the inputs keep to
+Two of the 30 survive, the same two with and without the monitor, and the
+three mutants drawn in ``u_mse`` were caught or proved equivalent. Neither
+survivor can change any port while the inputs keep to
 the interface specification, so no run can catch them:
 
 ============================================ ===============================================
@@ -327,6 +372,9 @@ steady      222,785  the same AFE with the far end 150 ppm fast, start-up from 2
                      configuration (see Operating configuration)
 =========== ======== =============================================================
 
+Two more stored cases, ``mse_noise`` and ``mse_reset``, and the long case
+``mse_long`` exercise the slicer-error monitor (section Slicer-error monitor).
+
 The run ``+test=cases`` reads each case in turn, starts it on a multiple of
 40 ns so that both clocks keep the phases the model used, and drives the
 clk_dsp pins 1 ns and the APB pins 2 ns after their edges. Every case begins
@@ -361,7 +409,7 @@ It passes with no mismatch in Verilator (10.9 s for the run, of which about
 7.5 s are ``steady``, and 26.8 s for all ten runs in the sign-off bench check),
 from a random initial state, and in the four-state simulator (9.1 s). With
 it, sign-off's coverage (983 of 987 lines, 346 of 350 branches) and mutants
-(28 of 30, 20 of 20 control) are unchanged.
+(28 of 30, 20 of 20 control) were unchanged.
 
 Two checks were seen to fail on bad input. With one ``apb_prdata`` value in
 ``link/apb_out.hex`` and one ``rs_symbol`` value in ``sweep/dsp_out.hex`` edited in a copy of the cases,
@@ -749,79 +797,103 @@ The checks were seen to fail on bad input:
       Files tests/cases/steady/dsp_in.hex and build/cases-check/steady/dsp_in.hex differ
       cases: committed cases differ from the generator (make cases rewrites them)
 
-Not checked
------------
+Slicer-error monitor
+--------------------
 
-* ``scan_out``, ``scan_en``, ``scan_mode`` and ``scan_in``: the runs hold the
-  scan inputs at 0, and after stitching ``scan_out`` shows a chain's last flop.
-  The scan shift test covers them.
-* ``apb_prdata`` and ``apb_pslverr`` outside the completing cycle, and
-  ``apb_pready`` outside an access phase, which the interface specification
-  leaves open.
-* The timing loop's lock is checked in four stored cases, a pull-in, a
-  phase step, a far end 200 ppm slow and, over a long stretch, one 150 ppm
-  fast, in the Python model's closed loop, and the replay holds the RTL to
-  the same phase code. The testbench's
-  own channel still ignores the phase code. Not checked are AFE delays other
-  than 2 cycles, other pulses than the cases use, and gains other than the
-  reset gains in closed loop (section Timing-loop lock lists those we tried
-  outside the cases).
-* An AFE that repeats or skips a sample at the code's wrap. The block has no
-  input that marks one, so the integration notes (section AFE) exclude such
-  an AFE, and no case models it.
-* The operating configuration in a changing channel. The case ``steady``
-  holds the channel fixed apart from its frequency offset, so it shows the
-  walk of the running loops over 1.2 million decisions, but not how the DFE
-  follows a change of level or postcursors. The refresh of the held offset
-  and echo (integration notes, section Operating configuration) is in no
-  case. Error rates below about one in a million decisions, cursors other
-  than 1 (at cursor 0 the FFE's tap 3 lies beyond the DFE's reach), other
-  pulses, and the testbench's own channel in this configuration are not
-  checked either. The case's remaining errors come from ADC clipping, which
-  the AFE's gain must settle.
-* The refused capture read in the cycle after the last capture write. The
-  specification refuses it, since the last word is still on its way to its
-  SRAM, and so does the RTL. The model refuses only at edges at which the
-  capture writes, and the bench reads well inside a capture, so the two agree
-  on every read the bench makes but that one cycle is not compared.
-* The phase drift of review case R2-2 was shown once, not in a stored case:
-  with the FFE loop running, a copy of the model that adapts tap 0 drifts
-  through the whole UI and the model holds lock (section Timing-loop lock).
-  The two lock cases hold the FFE loop, because its post-cursor taps
-  random-walk against ``H1`` and leave decision errors, so the bench checks
-  only the rule that prevents the drift (the taps at and ahead of the cursor
-  hold their seeds).
+Models
+~~~~~~
 
-ECO 1: slicer-error monitor
----------------------------
+Both models and the monitor's tests were written from the specification
+(section Slicer-error monitor) and the interface specification, without the
+monitor's RTL. The SystemVerilog model holds the monitor on clk_dsp, register
+by register:
 
-Python model
+* a lane counter that is 0 in the first cycle in which ``RUN`` is 1 and steps
+  through 0 to 5 in every later cycle, selecting one lane of ``ERR``
+* the sample ``min(|e|, 63)``, squared and added to a 64-bit sum
+* a window position counter, with W taken from the clk_dsp copy of
+  ``CTRL[23:21]`` in the window's second cycle and kept to the window's end
+* a two-stage end pipeline, so that ``MEAN = floor(S / 2^(8+W))`` and
+  ``WINDOWS`` (1 to 255, then 1) change together at edge c+N+2
+* nothing runs while ``RUN`` is 0, and clk_dsp reset clears all of it
+
+The status holding register has a slot for ``{WINDOWS, MEAN}``. It is loaded
+at the same edges as every other slot, copied by the status take and read as
+``STAT_MSE`` at 0x138, and presetn clears it with the other status registers.
+The pclk ``CTRL`` keeps bits 23:21 (write mask 0x00FF_131F), so the field
+reads back and travels with every ``CTRL`` transfer and walker item.
+
+The Python model's monitor (``model/monitor.py``) runs inside its clk_dsp side
+in the same way, and the model's status registers carry the pair with the
+other status fields. We take "the edge on which a window ends" to be the edge
+at which ``MEAN`` and ``WINDOWS`` change, ``c + N + 2``, so a status holding
+register loaded at that edge carries the previous pair. With the monitor in
+the model, the eight earlier cases were written again and compared with
+``diff -r``, and every file was identical. None of them writes ``CTRL[23:21]``
+or reads 0x138.
+
+Bench
+~~~~~
+
+Every status read-out reads ``STAT_MSE``, so each run compares the monitor
+with the model, and ``config`` writes ``CTRL`` with W from 7 down to 0 and
+reads each back. In the monitor runs the channel's ``lane_step`` makes the six
+lanes' errors differ, so a lane taken out of turn changes ``MEAN``.
+
+A follower watches the model at every falling edge of clk_dsp and checks each
+window that ends:
+
+* its length against 2^(12+W), with W the value that the bench wrote before
+  the window's second cycle. A window that starts within 40 cycles after an
+  ordinary write or the walker's ``CTRL`` item is not judged, since the bench
+  does not know the edge that takes it.
+* ``WINDOWS`` against the number of windows since clk_dsp reset, wrapping
+  from 255 to 1
+* that a status load at the edge on which the window ends carries the
+  previous window's pair
+
+The design is held to the model by the ``STAT_MSE`` reads. Around a window's
+end the bench reads back to back from 40 or 60 cycles before the model's
+result edge to as many after it.
+
+A ``CTRL`` write is taken at the third clk_dsp edge after the pclk edge at
+which it completes. With our clocks only two clk_dsp edges in five can be
+reached, so the bench aims a write only at a window whose edge c+1 or c+2 is
+one of them. The follower checks that the model took each aimed write at its
+edge.
+
+``mse_window`` and ``mse_rules`` run in the sign-off bench (section Runs).
+``mse_rules`` covers W = 1 there, so every bit of W except bit 2 is timed in
+sign-off. We tried presetn at positions 4,000 to 4,014 of its window in
+``mse_rules``. Only 4,013 and 4,014 put a status load on the result edge of
+the next window, and the run uses 4,015, which does too. The run fails if no
+status load falls on a result edge, so a change of the bench that moves it
+shows. In ``mse_rules`` the clipped window reads ``MEAN`` = 42,724 against
+2,346 and 2,272 for the trained ones. In ``mse_window`` the trained windows
+read 1,353 to 1,372 and the first, which holds the start-up, 4,425.
+
+Long runs
+~~~~~~~~~
+
+Windows of W = 3 to 7 and the wrap of the count take about a million cycles
+each, and ``mse_long`` two million, against about 35,000 for a whole sign-off
+run, so three runs stay outside the sign-off bench:
+
+========================== ========== ======================================================
+plusargs                   review     checks
+========================== ========== ======================================================
++test=mse_sizes            ER-1       one window at each of W = 3 to 7
++test=mse_wrap             ER-5       257 windows at W = 0, the count from 255 to 1
++test=cases +case=mse_long ER-1, ER-5 the Python model's ``mse_long``, W = 1 to 7 and the wrap
+========================== ========== ======================================================
+
+``make long-runs`` runs the three on the RTL, the synthesized netlist and the
+final netlist side by side, and passes only when each simulation exits with
+status 0 and ends with ``BENCH PASS``. ``make signoff`` runs it after the
+sign-off command, followed by the model check with ``mse_long``.
+
+Stored cases
 ~~~~~~~~~~~~
-
-The monitor is in ``model/monitor.py`` and runs on clk_dsp inside the
-model's clk_dsp side. In every cycle ``k`` with ``RUN`` = 1 it takes lane
-``(k - r) mod 6`` of ``ERR@k``, clips the magnitude to 63 and adds its
-square to the window's sum. It latches ``W`` from the clk_dsp copy of
-``CTRL`` in the window's second cycle, ends the window after ``2^(12+W)``
-cycles and starts the next at once. ``MEAN`` = ``S >> (8+W)`` and
-``WINDOWS`` (1 to 255, then 1) change together at edge ``c + N + 2``. The
-status holding register and the pclk status registers carry the pair with
-the other status fields, and ``STAT_MSE`` reads it at 0x138. ``CTRL``
-takes bits 23:21 on both sides, so the walker and the readback carry them
-with the rest of the register.
-
-The release cases are unchanged. The eight were written again by
-``python3 model/channel.py --out build-model/release link dsp_reset preset
-sweep lock relock drift steady`` with the monitor in the model and compared
-with ``diff -r``, and every file was identical. No release case writes
-``CTRL[23:21]`` or reads 0x138.
-
-We take "the edge on which a window ends" to be the edge at which ``MEAN``
-and ``WINDOWS`` change, ``c + N + 2``. A status holding register loaded at
-that edge carries the previous pair.
-
-New stored cases
-~~~~~~~~~~~~~~~~
 
 The monitor cases use the testbench's channel with more noise: the centred sum
 of 12 one-bit terms (3 LSB^2) or of 8 three-bit terms (42 LSB^2), drawn from
@@ -857,13 +929,15 @@ case          cycles    size    seconds contents
 ============= ========= ======= ======= ==================================================
 
 Sizes are of the five files, and the times are those of
-``python3 model/channel.py --out build-model/<folder> <case>`` on a loaded
-machine. ``mse_noise`` and ``mse_reset`` are stored in ``tests/cases/``.
-``mse_long`` is too large to store, so ``make`` writes it under
-``build/eco1/cases/`` whenever the model changes. ``mse_long`` holds the longest needs at once. A window at W = 7 is
-524,288 cycles, and the wrap needs 256 windows since the last clk_dsp reset.
-Seven of those are the windows at W = 1 to 7, so the case has the least
-number of cycles that shows both, 2,060,288 from the first ``RUN`` cycle.
+``python3 model/channel.py --out build-model/<folder> <case>`` on a loaded machine.
+``mse_noise`` and ``mse_reset`` are stored in ``tests/cases/`` and replayed by
+``+test=cases`` with the other eight. ``mse_long`` is too large to store, so
+``make`` writes it under ``build/cases-long/`` whenever the model changes.
+``mse_long`` holds the longest needs at once. A window at W = 7 is 524,288
+cycles, and the wrap needs 256 windows since the last clk_dsp reset. Seven of
+those are the windows at W = 1 to 7, so the case has the least number of
+cycles that shows both, 2,060,288 from the first ``RUN`` cycle. The three
+cases match the Python model's files and the SystemVerilog model pin for pin.
 
 The generator fails, and writes nothing for a case, unless the case shows its
 events. In every case each result must lie exactly ``N + 2`` edges after the
@@ -917,8 +991,8 @@ own noise. It runs the model at both noise levels with W = 2 (16,384 cycles)
 for five windows, leaves out the first because it holds the start-up, and
 also reads every ``STAT_MSE`` value out of the stored ``mse_noise``, and out
 of ``mse_long`` where ``--long-case`` names the folder that ``make`` wrote it
-to (``make mse-check-long``). Without that option it prints that it left
-``mse_long`` out. It exits with status 1 on any miss, a missing case file or a
+to (``make mse-check-long``). Without that option, as ``make mse-check`` runs
+it in CI, it prints that it left ``mse_long`` out. It exits with status 1 on any miss, a missing case file or a
 short run.
 
 The expected mean, in 1/16 ``y^2``, is 16 times the sum of:
@@ -990,185 +1064,16 @@ check ended with exit status 1::
     FAIL noisy: mean of the windows 1339.2 outside 2698.1 +- 162.5
     mse check: FAIL
 
-Run before ``mse_long`` was stored, it also failed on the missing file::
+Run before ``mse_long`` was written, it also failed on the missing file::
 
     FAIL mse_long: [Errno 2] No such file or directory: '.../tests/cases/mse_long/apb_in.hex'
 
-Not run or not checked
-~~~~~~~~~~~~~~~~~~~~~~
+Bench checks seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The new cases have not been replayed on the RTL or against the
-  SystemVerilog model, since the monitor's RTL and the testbench are patched
-  separately. Their replay needs room for 2,061,030 clk_dsp rows and
-  824,412 pclk rows, and about 19 ms of simulated time with the release cases.
-* A ``CTRL`` write taken exactly at edge ``c + 1`` or ``c + 2`` of a window, the
-  boundary of the rule that takes ``W`` from the window's second cycle. The
-  writes in the cases are taken well inside a window.
-* A status load one edge after a result edge (see above), and windows at W
-  other than 0 that end on a load edge.
-* The frozen timing loop and a channel that changes during a window.
-* ``mse_long`` is not stored, since it holds 67 MB. ``make`` writes it under
-  ``build/eco1/cases/`` (about 850 s), ``make cases-check`` leaves it out,
-  and ``make mse-check`` says that it left it out. ``make signoff`` replays it
-  and runs ``make mse-check-long`` on its reads.
-
-ECO 1 testbench
----------------
-
-The slicer-error monitor of ECO 1 is checked by the same testbench, changed by
-``eco/eco1/tb.patch``. ``make eco1-src`` applies it, with the RTL patch, to a
-copy under ``build/eco1/src``, and ``eco/eco1/design.json`` runs that copy.
-The locked ``tb/`` stays as release 1.0 ran it. Both the model and the tests
-were written from the specification (section Slicer-error monitor) and the
-interface specification, without the RTL patch.
-
-Model
-~~~~~
-
-The SystemVerilog model gains the monitor on clk_dsp, register by register:
-
-* a lane counter that is 0 in the first cycle in which ``RUN`` is 1 and steps
-  through 0 to 5 in every later cycle, selecting one lane of ``ERR``
-* the sample ``min(|e|, 63)``, squared and added to a 64-bit sum
-* a window position counter, with W taken from the clk_dsp copy of
-  ``CTRL[23:21]`` in the window's second cycle and kept to the window's end
-* a two-stage end pipeline, so that ``MEAN = floor(S / 2^(8+W))`` and
-  ``WINDOWS`` (1 to 255, then 1) change together at edge c+N+2
-* nothing runs while ``RUN`` is 0, and clk_dsp reset clears all of it
-
-The status holding register gains a slot for ``{WINDOWS, MEAN}``. It is
-loaded at the same edges as every other slot, copied by the status take and
-read as ``STAT_MSE`` at 0x138, and presetn clears it with the other status
-registers. The pclk ``CTRL`` keeps bits 23:21 (write mask 0x00FF_131F), so the
-field reads back and travels with every ``CTRL`` transfer and walker item.
-
-Bench
-~~~~~
-
-Every status read-out now reads ``STAT_MSE`` too, so each run compares the
-monitor with the model, and ``config`` writes ``CTRL`` with W from 7 down to 0
-and reads each back. The channel can add a DC step per lane (``lane_step``, 2
-LSB a lane in the monitor runs, 0 elsewhere). The six lanes' errors then
-differ, and a lane taken out of turn changes ``MEAN``.
-
-A follower watches the model at every falling edge of clk_dsp and checks each
-window that ends:
-
-* its length against 2^(12+W), with W the value that the bench wrote before
-  the window's second cycle. A window that starts within 40 cycles after an
-  ordinary write or the walker's ``CTRL`` item is not judged, since the bench
-  does not know the edge that takes it.
-* ``WINDOWS`` against the number of windows since clk_dsp reset, wrapping
-  from 255 to 1
-* that a status load at the edge on which the window ends carries the
-  previous window's pair
-
-The design is held to the model by the ``STAT_MSE`` reads. Around a window's
-end the bench reads back to back from 40 or 60 cycles before the model's
-result edge to as many after it.
-
-A ``CTRL`` write is taken at the third clk_dsp edge after the pclk edge at
-which it completes. With our clocks only two clk_dsp edges in five can be
-reached, so the bench aims a write only at a window whose edge c+1 or c+2 is
-one of them. The follower checks that the model took each aimed write at its
-edge.
-
-Runs
-~~~~
-
-The sign-off bench has twelve runs, the most that sign-off takes: the
-release's ten and two new ones.
-
-========================== ========= ========== ======================================================
-plusargs                   sign-off  review     checks
-========================== ========= ========== ======================================================
-+test=mse_window           yes       ER-1       W = 2 taken at edge c+1 of a window (applies to it),
-                                                W = 1 taken at edge c+2 of a later window (waits for
-                                                the next), W = 3 to 7 written and read back, windows of
-                                                W = 0 and 2 timed, then presetn alone with windows
-                                                counted and a ``STAT_MSE`` read in the first pclk cycle
-                                                after it (0), ``CTRL`` back at 0x11F
-+test=mse_rules            yes                  presetn held for 4,500 cycles after rst_dsp_n (``RUN``
-                                                at 0 for more than a window), a window with every loop
-                                                frozen and the level seed at 511 (every decision 0,
-                                                most errors clipped), a ``CTRL`` write in mid-window,
-                                                rst_dsp_n alone in a window of W = 1 with a
-                                                ``STAT_MSE`` read in the first pclk cycle after it, the
-                                                walker's W = 1 in the first window after ``RUN``, the
-                                                timing loop frozen alone, presetn alone in mid-window
-                                                with a read in the first pclk cycle after it (the
-                                                running window keeps W = 1, the next takes the walker's
-                                                0), and a status load on the edge at which that window
-                                                ends
-+test=cases                yes                  the release's eight cases, then ``mse_noise`` and
-                                                ``mse_reset`` of the Python model
-+test=mse_sizes            no        ER-1       one window at each of W = 3 to 7
-+test=mse_wrap             no        ER-5       257 windows at W = 0, the count from 255 to 1
-+test=cases +case=mse_long no        ER-1, ER-5 the Python model's ``mse_long``, W = 1 to 7 and the wrap
-========================== ========= ========== ======================================================
-
-The windows of W = 3 to 7 and the wrap take about a million cycles each, and
-``mse_long`` two million, against about 35,000 for a whole sign-off run, so
-they are run by hand. ``mse_rules`` covers W = 1 in sign-off, so every bit of
-W except bit 2 is timed there.
-
-We tried presetn at positions 4,000 to 4,014 of its window in ``mse_rules``.
-Only 4,013 and 4,014 put a status load on the result edge of the next window,
-and the run uses 4,015, which does too. The run fails if no status load falls
-on a result edge, so a change of the bench that moves it shows.
-
-Results
-~~~~~~~
-
-All runs pass on the patched RTL in Verilator, and ``mse_window``,
-``mse_rules``, ``config``, ``mse_sizes``, ``mse_wrap`` and the replay of
-``mse_long`` also pass in the four-state simulator. Every ``STAT_MSE`` read
-matched the model, and the three new cases matched the Python model's files
-and the SystemVerilog model pin for pin. The times are Verilator's, without
-the build, one run at a time on a busy machine with other simulations
-beside it. The release column is the release's own bench on the same patched
-RTL, where ``config`` fails on its two reads of 0x138, which its model does
-not know.
-
-==================== ========= ========== ======== ========
-run                  cycles    release s  ECO s    result
-==================== ========= ========== ======== ========
-workload             10,498    0.75       0.81     pass
-echo                 15,586    1.23       1.23     pass
-config               16,751    0.86       0.92     pass
-preset               19,706    1.27       1.28     pass
-dsp_reset            36,821    2.86       2.92     pass
-capture              21,568    1.55       1.40     pass
-framing              20,536    1.62       1.70     pass
-sweep, seed 1        33,846    2.15       2.78     pass
-sweep, seed 2        32,099    2.45       2.64     pass
-cases                325,245   15.56      19.45    pass
-mse_window           26,583               2.11     pass
-mse_rules            25,358               1.39     pass
-sign-off runs                  30.3       38.6
-mse_sizes            1,020,718            94.6     pass
-mse_wrap             1,053,486            96.2     pass
-cases, mse_long      2,061,140            107.7    pass
-==================== ========= ========== ======== ========
-
-The twelve sign-off runs take 27% longer than the release's ten. The new
-cases ``mse_noise`` and ``mse_reset`` add 58,405 cycles (3.9 s) to ``cases``,
-and the two new runs 3.5 s. The extra ``STAT_MSE`` read moves each run's
-random stream, so ``sweep`` draws other steps and runs longer. Scaled to the
-release's 36.8 s in sign-off, the bench would take about 47 s, above the 40 s
-that sign-off asks for.
-
-In ``mse_rules`` the clipped window reads ``MEAN`` = 42,724 against 2,346
-and 2,272 for the trained ones, and one status load falls on a result edge.
-In ``mse_window`` the trained windows read 1,353 to 1,372 and the first,
-which holds the start-up, 4,425.
-
-Seen to fail
-~~~~~~~~~~~~
-
-Each check of the new bench was seen to fail on a bad input. We built a copy
-of the bench and model under ``build/`` in which a plusarg switches in one
-fault at a time, and ran it on the patched RTL in the four-state simulator
+Each of the monitor's bench checks was seen to fail on a bad input. We built a
+copy of the bench and model under ``build/`` in which a plusarg switches in
+one fault at a time, and ran it on the RTL in the four-state simulator
 (``mse_wrap`` in Verilator):
 
 ==================================================== ============ ===========================================
@@ -1206,14 +1111,67 @@ form of ``mse_window`` had no presetn, and ``mse_rules`` applies presetn while
 ``STAT_MSE`` through presetn passed both. The presetn step at the end of
 ``mse_window`` was added for it.
 
-Not run
-~~~~~~~
+Not checked
+-----------
 
-* Windows of W = 3 to 7 and the count's wrap are in the by-hand runs only, so
-  a sign-off mutant in the decode of bit 2 of W or in the wrap survives.
+* ``scan_out``, ``scan_en``, ``scan_mode`` and ``scan_in``: the runs hold the
+  scan inputs at 0, and after stitching ``scan_out`` shows a chain's last flop.
+  The scan shift test covers them.
+* ``apb_prdata`` and ``apb_pslverr`` outside the completing cycle, and
+  ``apb_pready`` outside an access phase, which the interface specification
+  leaves open.
+* The timing loop's lock is checked in four stored cases, a pull-in, a
+  phase step, a far end 200 ppm slow and, over a long stretch, one 150 ppm
+  fast, in the Python model's closed loop, and the replay holds the RTL to
+  the same phase code. The testbench's
+  own channel still ignores the phase code. Not checked are AFE delays other
+  than 2 cycles, other pulses than the cases use, and gains other than the
+  reset gains in closed loop (section Timing-loop lock lists those we tried
+  outside the cases).
+* An AFE that repeats or skips a sample at the code's wrap. The block has no
+  input that marks one, so the integration notes (section AFE) exclude such
+  an AFE, and no case models it.
+* The operating configuration in a changing channel. The case ``steady``
+  holds the channel fixed apart from its frequency offset, so it shows the
+  walk of the running loops over 1.2 million decisions, but not how the DFE
+  follows a change of level or postcursors. The refresh of the held offset
+  and echo (integration notes, section Operating configuration) is in no
+  case. Error rates below about one in a million decisions, cursors other
+  than 1 (at cursor 0 the FFE's tap 3 lies beyond the DFE's reach), other
+  pulses, and the testbench's own channel in this configuration are not
+  checked either. The case's remaining errors come from ADC clipping, which
+  the AFE's gain must settle.
+* The refused capture read in the cycle after the last capture write. The
+  specification refuses it, since the last word is still on its way to its
+  SRAM, and so does the RTL. The model refuses only at edges at which the
+  capture writes, and the bench reads well inside a capture, so the two agree
+  on every read the bench makes but that one cycle is not compared.
+* The phase drift of review case R2-2 was shown once, not in a stored case:
+  with the FFE loop running, a copy of the model that adapts tap 0 drifts
+  through the whole UI and the model holds lock (section Timing-loop lock).
+  The two lock cases hold the FFE loop, because its post-cursor taps
+  random-walk against ``H1`` and leave decision errors, so the bench checks
+  only the rule that prevents the drift (the taps at and ahead of the cursor
+  hold their seeds).
+* The long runs of the monitor (windows of W = 3 to 7, the count's wrap and
+  ``mse_long``) are outside the sign-off bench. Sign-off's gate-level runs,
+  coverage and mutants do not see them, so a sign-off mutant in the decode of
+  bit 2 of W or in the wrap survives, and the wrap is a branch that sign-off's
+  coverage misses. ``make long-runs`` runs them on the RTL and both netlists.
+* ``mse_long`` is not stored, since it holds 67 MB. ``make`` writes it under
+  ``build/cases-long/`` (about 850 s), ``make cases-check`` leaves it out, and
+  ``make mse-check`` says that it left it out.
+* The monitor cases and the model check hold the DFE. With the DFE running, as
+  in the operating configuration, an earlier version of ``mse_noise`` read
+  about 0.25 dB higher (section Model check), and the decision-directed bias
+  of 0.2 dB at 12 dB given for firmware is the specification's figure, not
+  measured.
 * A ``CTRL`` write taken at edge c of a window. The aimed writes at c+1 and
-  c+2 land on windows whose W in force is 0.
-* The mean against the channel's own noise (ER-3 and ER-4). That is the Python
-  model's check, and the testbench's channel is not built for it.
-* Coverage, mutants and the gate-level runs of the ECO bench, which sign-off
-  runs. In the four-state simulator we ran only the new runs and ``config``.
+  c+2 land on windows whose W in force is 0, and the writes in the cases are
+  taken well inside a window.
+* A status load one edge after a result edge, and windows at W other than 0
+  that end on a load edge, in the cases.
+* A channel that changes during a window, and the frozen timing loop in the
+  cases (``mse_rules`` has it on the testbench's channel).
+* The mean against the testbench channel's own noise (ER-3 and ER-4). That is
+  the Python model's check, and the testbench's channel is not built for it.
