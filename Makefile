@@ -229,6 +229,33 @@ decision-loop: $(FINAL_DB)
 	  $(PNR_RUN) scripts/decision_loop_report.tcl > $(CHECK_DIR)/decision_loop.log 2>&1; status=$$?; \
 	  grep -h '^decision loop' $(CHECK_DIR)/decision_loop.log | tail -n 5; exit $$status
 
+# POWER AND CLOCK TREE FIGURES
+# power-table sums the sign-off run's per-instance power by class and, for registers, by unit.
+# clock-tree counts the tree's buffers by level and the sinks of each leaf. power-estimate prices a
+# layout before routing with the activity of the last sign-off run, to rank layouts against each
+# other; sign-off's own power check is the figure.
+ESTIMATE_LAYOUT   ?= $(PNR_DIR)/3_cts.odb
+ESTIMATE_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+
+power-table:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/power_table.py $(SIGNOFF_OUT)/power/instances.tsv --json $(CHECK_DIR)/power_table.json \
+	  --label $(notdir $(SIGNOFF_OUT)) | tee $(CHECK_DIR)/power_table.txt
+
+clock-tree: $(FINAL_DB)
+	@mkdir -p $(CHECK_DIR)
+	@TREE_LAYOUT=$(FINAL_DB) TREE_REPORT=$(CHECK_DIR)/clock_tree.txt \
+	  $(PNR_RUN) scripts/clock_tree_stats.tcl > $(CHECK_DIR)/clock_tree.log 2>&1; status=$$?; \
+	  cat $(CHECK_DIR)/clock_tree.txt; tail -n 1 $(CHECK_DIR)/clock_tree.log; exit $$status
+
+power-estimate: $(ESTIMATE_LAYOUT)
+	@mkdir -p $(CHECK_DIR)
+	@ESTIMATE_LAYOUT=$(ESTIMATE_LAYOUT) ESTIMATE_ACTIVITY=$(ESTIMATE_ACTIVITY) ESTIMATE_TABLE=$(CHECK_DIR)/estimate.tsv \
+	  $(PNR_RUN) scripts/power_estimate.tcl > $(CHECK_DIR)/estimate.log 2>&1 || { tail -5 $(CHECK_DIR)/estimate.log; exit 1; }
+	python3 scripts/power_table.py $(CHECK_DIR)/estimate.tsv --label "estimate of $(ESTIMATE_LAYOUT)"
+
+.PHONY: power-table clock-tree power-estimate
+
 # HAND-OFF VIEWS
 # One session a corner, so that each Liberty view carries its own corner's delays. The constraints
 # of each mode and corner follow, with the port budgets resolved against that corner's clock tree.
