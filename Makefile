@@ -182,6 +182,20 @@ $(LONG_CASES_DIR)/mse_long/length.hex: $(LONG_CASES_DIR)/cases.sum
 
 .PHONY: cases cases-check mse-check mse-check-long
 
+# RELEASE 1.1 INTERFACE
+# The frozen check of sign-off compares the final layout's ports, pins, pin order and outline with
+# release 1.1's. The committed start file keeps only the outline, rows, pins and macros of the final
+# DEF that commit ecb4db6 builds (make eco1 there, build/eco1/pnr/6_final.def); this target writes
+# it again from such a DEF.
+RELEASE_11_DEF ?=
+
+release-1.1-interface:
+	@test -f "$(RELEASE_11_DEF)" || { echo "release-1.1-interface: set RELEASE_11_DEF to the final DEF of ecb4db6"; exit 1; }
+	python3 scripts/interface_def.py $(RELEASE_11_DEF) signoff/release_1_1_interface.def \
+	  --note "Interface of release 1.1 (commit ecb4db6): written by scripts/interface_def.py from that commit's final DEF of ECO 1; do not edit."
+
+.PHONY: release-1.1-interface
+
 # CI
 # Synthesis through global placement, then the placed design is checked in every mode: no
 # unconstrained endpoint, no constraint that matches nothing, legal macros and connected supplies.

@@ -1,0 +1,11 @@
+include = ["signoff/rxdsp.limits.toml", "signoff/rxdsp_common.toml"]
+name = "rxdsp-opconfig"
+
+# OPERATING CONFIGURATION
+# The stored case steady trains the link and writes CTRL[4:0] = 0x07 at 177.8 us. Power is taken
+# over the next 800 us of it (100,000 cycles), with the offset, echo and FFE loops held. It is a
+# second workload for the power check alone, and no limit applies to it.
+[power]
+workload = "test=cases +case=steady"
+from_ns = 178000
+to_ns = 978000
