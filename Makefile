@@ -182,6 +182,20 @@ $(LONG_CASES_DIR)/mse_long/length.hex: $(LONG_CASES_DIR)/cases.sum
 
 .PHONY: cases cases-check mse-check mse-check-long
 
+# RELEASE 1.1 INTERFACE
+# The frozen check of sign-off compares the final layout's ports, pins, pin order and outline with
+# release 1.1's. The committed start file keeps only the outline, rows, pins and macros of the final
+# DEF that commit ecb4db6 builds (make eco1 there, build/eco1/pnr/6_final.def); this target writes
+# it again from such a DEF.
+RELEASE_11_DEF ?=
+
+release-1.1-interface:
+	@test -f "$(RELEASE_11_DEF)" || { echo "release-1.1-interface: set RELEASE_11_DEF to the final DEF of ecb4db6"; exit 1; }
+	python3 scripts/interface_def.py $(RELEASE_11_DEF) signoff/release_1_1_interface.def \
+	  --note "Interface of release 1.1 (commit ecb4db6): written by scripts/interface_def.py from that commit's final DEF of ECO 1; do not edit."
+
+.PHONY: release-1.1-interface
+
 # CI
 # Synthesis through global placement, then the placed design is checked in every mode: no
 # unconstrained endpoint, no constraint that matches nothing, legal macros and connected supplies.
@@ -228,6 +242,33 @@ decision-loop: $(FINAL_DB)
 	@LOOP_LAYOUT=$(FINAL_DB) LOOP_SPEF=$(SIGNOFF_SPEF) LOOP_REPORT=$(CHECK_DIR)/decision_loop.rpt \
 	  $(PNR_RUN) scripts/decision_loop_report.tcl > $(CHECK_DIR)/decision_loop.log 2>&1; status=$$?; \
 	  grep -h '^decision loop' $(CHECK_DIR)/decision_loop.log | tail -n 5; exit $$status
+
+# POWER AND CLOCK TREE FIGURES
+# power-table sums the sign-off run's per-instance power by class and, for registers, by unit.
+# clock-tree counts the tree's buffers by level and the sinks of each leaf. power-estimate prices a
+# layout before routing with the activity of the last sign-off run, to rank layouts against each
+# other; sign-off's own power check is the figure.
+ESTIMATE_LAYOUT   ?= $(PNR_DIR)/3_cts.odb
+ESTIMATE_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+
+power-table:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/power_table.py $(SIGNOFF_OUT)/power/instances.tsv --json $(CHECK_DIR)/power_table.json \
+	  --label $(notdir $(SIGNOFF_OUT)) | tee $(CHECK_DIR)/power_table.txt
+
+clock-tree: $(FINAL_DB)
+	@mkdir -p $(CHECK_DIR)
+	@TREE_LAYOUT=$(FINAL_DB) TREE_REPORT=$(CHECK_DIR)/clock_tree.txt \
+	  $(PNR_RUN) scripts/clock_tree_stats.tcl > $(CHECK_DIR)/clock_tree.log 2>&1; status=$$?; \
+	  cat $(CHECK_DIR)/clock_tree.txt; tail -n 1 $(CHECK_DIR)/clock_tree.log; exit $$status
+
+power-estimate: $(ESTIMATE_LAYOUT)
+	@mkdir -p $(CHECK_DIR)
+	@ESTIMATE_LAYOUT=$(ESTIMATE_LAYOUT) ESTIMATE_ACTIVITY=$(ESTIMATE_ACTIVITY) ESTIMATE_TABLE=$(CHECK_DIR)/estimate.tsv \
+	  $(PNR_RUN) scripts/power_estimate.tcl > $(CHECK_DIR)/estimate.log 2>&1 || { tail -5 $(CHECK_DIR)/estimate.log; exit 1; }
+	python3 scripts/power_table.py $(CHECK_DIR)/estimate.tsv --label "estimate of $(ESTIMATE_LAYOUT)"
+
+.PHONY: power-table clock-tree power-estimate
 
 # HAND-OFF VIEWS
 # One session a corner, so that each Liberty view carries its own corner's delays. The constraints
