@@ -204,6 +204,23 @@ $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v $(PNR_DIR)/scan_chains.txt: $(PNR_DI
 include tools/checks.mk
 include tools/equivalence.mk
 
+# RELEASE 1.1
+# Release 1.1 is commit ecb4db6 with ECO 1's RTL patch applied. The power revision keeps its
+# function, so the echo unit bench and the unit equivalence proofs compare against it.
+RELEASE_COMMIT  := ecb4db6
+RELEASE_DIR     := build/release-1.1
+
+$(RELEASE_DIR)/rtl.done: Makefile
+	@rm -rf $(RELEASE_DIR)
+	@mkdir -p $(RELEASE_DIR)
+	git archive $(RELEASE_COMMIT) rtl eco/eco1/rtl.patch | tar -x -C $(RELEASE_DIR)
+	cd $(RELEASE_DIR) && GIT_CEILING_DIRECTORIES=$$(cd .. && pwd -P) git apply eco/eco1/rtl.patch
+	@test -f $(RELEASE_DIR)/rtl/rxdsp_mse.sv
+	@touch $@
+
+include tests/echo_unit/echo_unit.mk
+include tools/unit_equivalence.mk
+
 # PLACED DESIGN
 floorplan-check: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt
 	python3 scripts/check_floorplan.py $(PNR_DIR)/2_place.def --chains $(PNR_DIR)/scan_chains.txt
