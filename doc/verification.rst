@@ -1217,3 +1217,142 @@ Not run
   model's check, and the testbench's channel is not built for it.
 * Coverage, mutants and the gate-level runs of the ECO bench, which sign-off
   runs. In the four-state simulator we ran only the new runs and ``config``.
+
+Power revision: echo canceller against release 1.1
+--------------------------------------------------
+
+The power revision replaces the echo canceller's shifted transmit delay line
+with a circular buffer and keeps every other unit as it was. Release 1.1 is
+commit ecb4db6 with ECO 1's RTL patch applied, which ``make`` extracts under
+``build/release-1.1/``. Two checks hold the working tree to it.
+
+Echo unit bench
+~~~~~~~~~~~~~~~
+
+``make echo-unit`` runs ``tests/echo_unit/echo_unit_tb.sv``. The release's
+``rxdsp_echo`` is copied from the release commit with its package and clock
+gate wrapper, renamed with a ``_release`` suffix, and runs beside the
+``rxdsp_echo`` of the working tree. Both get the same inputs, which change 1 ns
+after each rising edge, and ``tx_q``, ``echo_estimate``, ``coef_selected`` and
+``tx_invalid_count`` are compared at every falling edge, in reset too.
+
+=================== ===========================================================
+input               stimulus
+=================== ===========================================================
+``tx_copy``         random words, so code 10 appears in a quarter of the lanes,
+                    and one word in 16 with code 10 in every lane
+``echo_delay``      held for 1 to 8 cycles or up to 400, changed in every cycle
+                    for up to 96 cycles, or stepped through all 32 values up
+                    and back down
+``rst_n``           none in the first 50,000 cycles, so that
+                    ``STAT_TX_INVALID`` saturates, then one reset in about
+                    3,000 cycles, asserted between edges for 1 to 6 rising
+                    edges and released 1 ns after one; a quarter end before any
+                    edge. The delay changes at three releases in four and
+                    again in the next cycle
+``run``, ``freeze`` segments of up to 2,000 cycles with ``run`` 1 in seven of
+                    eight and ``freeze`` 1 in one of six, and ``freeze``
+                    flipped alone in one cycle in 64
+``gain``,           drawn anew for each segment, ``cursor`` in one segment in
+``cursor``          four
+``load``, ``seed``  a load in one cycle in 600, a new seed in one in 300
+``echo_select``     0 to 31 in every cycle, so taps 16 to 31 read 0
+``errors``          each lane 0 in one cycle in four, otherwise random
+``scan_en``         0
+=================== ===========================================================
+
+The bench draws its numbers from a generator of its own, so a seed gives the
+same run in every simulator. It passes only when no output differed, every
+delay from 0 to 31 was seen out of reset, a reset ran, the read-back
+coefficient moved, and the invalid count saturated (in runs of 100,000
+cycles or more). ``ECHO_UNIT_SEED`` and ``ECHO_UNIT_CYCLES`` (1 and 300,000)
+set the run, and ``ECHO_UNIT_RTL`` names another file for the unit under
+test.
+
+==================================== ======== ========== ===================
+unit under test                      seeds    seconds    result
+==================================== ======== ========== ===================
+working tree (release 1.1's text)    1        6.1        pass
+circular buffer, power-echo b8aafb6  1 to 5   5.0 to 6.9 pass
+the same in Verilator 5.046          1        6.0        pass, same counts
+==================================== ======== ========== ===================
+
+With seed 1 the bench printed::
+
+    echo unit: seed 1, 300000 cycles, 85 resets, 191221 delay changes (47 at a reset release, 64 one cycle after)
+    echo unit: delays seen 11111111111111111111111111111111, 475 loads, 2506 coefficient moves seen at the readback, 14155 cycles with the invalid count saturated
+    echo unit: PASS
+
+Verilator cannot read the PDK's clock gate model, which is built on a UDP,
+so that run used a latch model of ``sg13g2_slgcp_1`` written for it under
+``build/``. It took 19 s to build.
+
+The bench was seen to fail on four copies under ``build/``, each with one
+change. In each the simulator ended with exit status 1 after
+``echo unit: FAIL``.
+
+===================================================== ========== =============
+change                                                first      cycles with a
+                                                      mismatch   mismatch
+===================================================== ========== =============
+release's line, select ``echo_delay + 1``             22         291,970
+circular buffer, select ``P - B`` for ``P + 1 - B``   22         290,171
+circular buffer, pointer wrapping after slot 28       35         280,062
+circular buffer, slots reset to 010101                12         37,447
+===================================================== ========== =============
+
+For the select one short, the log began::
+
+    echo unit: mismatch in cycle 22 (delay 6, rst_n 1)
+    echo unit:   coef_selected    040, release fc0 (select 1)
+
+Unit equivalence
+~~~~~~~~~~~~~~~~
+
+``make unit-equivalence`` proves every module but ``rxdsp_echo`` equal to
+its release 1.1 version. Synthesis builds the release module alone, and the
+equivalence checker proves the head RTL and the release RTL each equal to
+that netlist, so the two texts are equal through it. The units that a module
+instantiates are black boxes on both sides, except the clock gate, SRAM and
+synchronizer wrappers, which are read in whole and also have proofs of their
+own. The top is proved with every unit boxed, so its connections to
+``rxdsp_echo`` are compared at the box pins. Units with a reset are compared
+from a reset held for 4 cycles, as in the block's own proof. The clock gate
+and SRAM wrappers hold no register and are compared register by register.
+``rxdsp_pkg`` holds no logic: the target says whether its text is the
+release's, and the units that import it show any change that matters.
+
+============================ ========= ==================================
+RTL                          seconds   result
+============================ ========= ==================================
+working tree                 65        14 of 14 proved
+power-echo b8aafb6           69        14 of 14 proved
+============================ ========= ==================================
+
+``rxdsp_ffe`` takes about half of the time (32 to 36 s), ``rxdsp_timing``
+and ``rxdsp_dfe`` 6 to 9 s each, the rest 1 to 5 s.
+
+It was seen to fail on two copies of ``rtl/`` under ``build/`` with one change
+each (``UNIT_EQ_RTL``), and ended with exit status 2 from make:
+
+* ``rxdsp_demap`` with ``fill + start_bit > 4'd10`` for ``>=``::
+
+      unit equivalence: rxdsp_demap NOT PROVED, head RTL against the release netlist: NOT-EQUIVALENT (exit 1), first at PO: rs_symbol[0] (index 0) (2 s)
+      unit equivalence: 13 proved, 1 not proved (82 s)
+
+* ``rxdsp`` with ``u_echo.freeze`` taken from ``freeze[2]`` for ``freeze[1]``::
+
+      unit equivalence: rxdsp NOT PROVED, head RTL against the release netlist: NOT-EQUIVALENT (exit 1), first at PO: u_echo.freeze (index 0) (2 s)
+      unit equivalence: 13 proved, 1 not proved (81 s)
+
+Not checked
+~~~~~~~~~~~
+
+* The echo unit bench runs on RTL only. The netlists of the power revision
+  are left to the locked testbench and the stored cases.
+* Scan: ``scan_en`` is 0 throughout the bench. The unit proofs leave it free.
+* The unit proofs start from reset and do not judge glitches on clocks and
+  resets. Clock and reset inputs are found by their names, so a unit with a
+  clock or reset of another name needs that name added.
+* A module that is new in the working tree fails ``unit-equivalence`` as not
+  in release 1.1, also when only ``rxdsp_echo`` instantiates it.
