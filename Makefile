@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/activity.mk
 
 TOP         := rxdsp
 SYNTH_DIR   ?= build/synth
@@ -64,9 +65,12 @@ $(1): $(PNR_DIR)/$(5)
 endef
 
 $(eval $(call stage,floorplan,flow/1_floorplan.tcl,$(SYNTH_NETLIST),flow/scan_swap.tcl,1_floorplan.odb))
-$(eval $(call stage,place,flow/2_place.tcl,$(PNR_DIR)/1_floorplan.odb,flow/scan_stitch.tcl,2_place.odb))
-$(eval $(call stage,cts,flow/3_cts.tcl,$(PNR_DIR)/2_place.odb,,3_cts.odb))
-$(eval $(call stage,groute,flow/4_groute.tcl,$(PNR_DIR)/3_cts.odb,,4_groute.odb))
+$(eval $(call stage,place,flow/2_place.tcl,$(PNR_DIR)/1_floorplan.odb,flow/scan_stitch.tcl $(POWER_TEST_VCD) $(POWER_TEST_HOOK),2_place.odb))
+$(eval $(call stage,cts,flow/3_cts.tcl,$(PNR_DIR)/2_place.odb,$(POWER_TEST_VCD) $(POWER_TEST_HOOK),3_cts.odb))
+$(eval $(call stage,groute,flow/4_groute.tcl,$(PNR_DIR)/3_cts.odb,$(POWER_TEST_VCD) $(POWER_TEST_HOOK),4_groute.odb))
+
+# The stages that repair price power with the workload's activity.
+$(STAMP_DIR)/place.sum $(STAMP_DIR)/cts.sum $(STAMP_DIR)/groute.sum: $(POWER_TEST_VCD)
 $(eval $(call stage,route,flow/5_route.tcl,$(PNR_DIR)/4_groute.odb,,5_route.odb))
 
 # ECO
@@ -381,15 +385,32 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_ARGS   ?= --release
 
-# The release: its sign-off, the own checks, the long monitor runs with the model check that reads
+# The release: its sign-off, the own checks, the power table and the clock tree's figures, the
+# power of the operating configuration, the long monitor runs with the model check that reads
 # mse_long, and the hand-off views with their checks.
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory power-table
+	$(MAKE) --no-print-directory clock-tree
+	$(MAKE) --no-print-directory opconfig-power
 	$(MAKE) --no-print-directory long-runs
 	$(MAKE) --no-print-directory mse-check-long
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory handoff-check
+
+# OPERATING CONFIGURATION
+# Sign-off's power check alone, on the stored case steady from CTRL[4:0] = 0x07 on, in a folder of
+# its own. No limit applies; the figure is recorded beside the workload's.
+OPCONFIG_CONFIG := signoff/$(TOP)_opconfig.toml
+OPCONFIG_OUT    ?= build/signoff/$(TOP)-opconfig
+
+opconfig-power: final
+	signoff run $(OPCONFIG_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(OPCONFIG_OUT)
+	python3 scripts/power_table.py $(OPCONFIG_OUT)/power/instances.tsv --label operating-configuration \
+	  --json $(OPCONFIG_OUT)/power_table.json
+
+.PHONY: opconfig-power
 
 own-checks:
 	@passed=0; failed=0; for step in scan-shift control-x clock-report decision-loop; do \
@@ -400,7 +421,8 @@ own-checks:
 # CI
 # Sign-off's function checks, the flow through global placement with its constraint checks, the
 # early sign-off on the placed design, the floorplan and scan targets, equivalence of the placed
-# netlist with the RTL, scan shift on it, and unknown control outputs.
+# netlist with the RTL, scan shift on it, unknown control outputs, and the echo canceller and every
+# other unit against release 1.1.
 CI_OUT := build/signoff/ci
 
 ci-function:
@@ -412,7 +434,8 @@ ci-early: $(PNR_DIR)/2_place.def
 ci-scan: $(PNR_DIR)/2_place.v $(PNR_DIR)/scan_chains.txt
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_DIR)/2_place.v
 
-CI_STEPS := cases-check mse-check ci-function ci-flow ci-early floorplan-check equivalence ci-scan control-x
+CI_STEPS := cases-check mse-check ci-function ci-flow ci-early floorplan-check equivalence ci-scan control-x \
+            echo-unit unit-equivalence
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

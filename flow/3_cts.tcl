@@ -7,6 +7,9 @@ source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# WORKLOAD ACTIVITY
+source $::env(POWER_TEST_HOOK)
+
 # CLOCK TREE
 estimate_parasitics -placement
 clock_tree_synthesis {*}$cts_args

@@ -7,6 +7,9 @@ read_sdc $sdc
 source $rc_script
 set_dont_use $dont_use_cells
 
+# WORKLOAD ACTIVITY
+source $::env(POWER_TEST_HOOK)
+
 # GLOBAL ROUTE
 # Metal2 loses most of its tracks to the cells' pins, and the reserve shrinks with height.
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -78,8 +78,10 @@ set tie_separation 5.0
 # CLOCK TREE
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+# Leaves take up to 8 sinks, the fanout limit. A cluster diameter of 300 um lets them fill, where
+# 60 um left about four sinks a leaf.
 set cts_args [list -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 300 \
   {*}$::env(PNR_CTS_ARGS)]
 
 # REPAIR
