@@ -110,6 +110,14 @@ and ECO 1 layout, and the monitor's rows of the interface) against the plan,
 the released design and the patched RTL, and found ER-6 onwards. Each later row
 gives its failing case and the change that was made.
 
+The ECO's own targets that the last column names (``eco1-long-runs``,
+``eco1-own-checks``, ``eco1-paths``) belong to release 1.1, commit ecb4db6.
+Since ECO 1 was folded into the sources, the same runs cover the monitor at
+the head on the block's own RTL and netlists: ``make long-runs`` for the long
+runs and ``make own-checks`` for scan shift and the clock report. The paths
+report of ER-8 stands as recorded in the run record ECO 1 sign-off, since
+release 1.2 is a full layout in which those paths are ordinary ones.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 28 7 30 29

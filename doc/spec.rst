@@ -104,6 +104,16 @@ transmit word ``b@k``, the six symbols presented in port cycle
 cycle earlier, so ``b@k`` can be selected ahead of time. The delayed symbol
 stream is ``bsym(6k + i)`` = lane ``i`` of ``b@k``.
 
+``TX_Q`` is a register of its own. The 30 older words sit in a circular
+buffer that is written one word a cycle: slot ``P`` (the write pointer, 0 to
+29) takes ``TX_Q`` at the end of the cycle, so slot ``(P - j) mod 30`` holds
+``TX_Q@(k-j)``. A delay of 0 selects the port, 1 selects ``TX_Q``, and 2 or
+more selects slot ``(P + 1 - B) mod 30``. Each word is clocked only in its
+write cycle, through two clock gates of six flops, and its data inputs are
+gated by the same write, because a flop whose clock is stopped still draws
+power on every change of its data input. The buffer resets to zero, as the
+shifted line of releases 1.0 and 1.1 did, so both read alike from reset on.
+
 Front end (stages 1 and 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -783,10 +793,20 @@ layout. That leaves about 1 ns of the 2.7 ns limit, so the trunk is kept as
 the fallback and was not built. Skew must stay within 0.6 ns. Every clock gate
 drives at most 64 flops and no gate is deeper than one level.
 
+From release 1.2 the leaves are filled toward their 8 sinks. A 60 um cluster
+left about four sinks a leaf, and the leaves' switching and their buffers
+were 15% of the block's power. The clusters now span up to 300 um, and the
+tree aims at 0.22 ns of clock slew at the slow corner (set in the layout
+constraints) instead of 0.15 ns. Sign-off holds register clock pins to 150 ps
+at the typical corner, which is about 200 ps at the slow one, and the tree
+reaches about three quarters of its aim. The SRAMs sit on leaves of their own
+and keep their clock slew under 0.1 ns. The run record Power revision gives
+the buffers by level and the sinks per leaf of each try.
+
 SRAM read data (6.45 to 6.48 ns after ``A_CLK`` at the slow corner, 6.8 ns with
 derate, setup 0.32 ns) is registered in the channel beside the pins, within one
 leaf buffer of the macros' clock pins. That leaves about 0.6 ns before skew.
-``A_CLK`` slew is kept under about 0.15 ns since address hold grows with it,
+``A_CLK`` slew is kept under about 0.1 ns since address hold grows with it,
 and hold padding into the macros is sized for 1.2 ns.
 
 Timing budgets
