@@ -213,3 +213,47 @@ Checked and found sound in the second round:
   buffers, we estimate the ECO at about 800 cells and 16,000 um2, inside the
   stated 1,500 cells and 26,000 um2. The netlist-basis utilization goes from
   54.0% to about 54.7%.
+
+Power revision review
+---------------------
+
+The power revision (release 1.2) was reviewed in one round by a reviewer who
+had no part in it, against the requirements, the plan, the locked limits, the
+sign-off command's help and the released design. Each row gives the failing
+case, the change that was made to the plan, and the test or run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR-1
+     - The clock-tree lever asked for leaves of 16 to 24 sinks. The kit's Liberty and the environment constraints limit every output to a fanout of 8, clock nets included, and sign-off's electrical check holds clocks to it, so every such leaf fails.
+     - high
+     - Leaves stay at 8 sinks or fewer, and are filled toward that: clusters over 300 um instead of 60 um, and a tree slew aim of 0.22 ns instead of 0.15 ns (specification, Clock tree).
+     - Sign-off's electrical check in runs 18 and 19. The clock buffers by level and the sinks per leaf of every try, before and after, in the run records Power revision: the tries and Release 1.2 (``make clock-tree``).
+   * - PR-2
+     - Glitch work and gating of held loops were counted toward ``power_mw``. Sign-off's power check counts no glitches, the workload runs with every loop adapting, and a held loop already stops its coefficient clock, so neither moves the figure.
+     - high
+     - Neither is part of the saving. Both would count only in the operating configuration, and neither was done.
+     - The operating configuration's power before and after (``make opconfig-power``, stored case ``steady`` from ``CTRL[4:0]`` = 0x07), in the run record Release 1.2.
+   * - PR-3
+     - The listed levers could not reach the target: 4.3 mW was needed, the tree and repair gave at most 4.0 mW, the repair lever's premise was wrong (the setup margin was already 0), and the breakdown was release 1.0's.
+     - high
+     - The echo transmit delay line became a circular buffer written one word a cycle. The repair lever asked where the 4,300 rebuffer cells come from. The breakdown was taken again from sign-off's own table on the same workload.
+     - The power table by class and by register unit (``make power-table``) of release 1.1, of the folded RTL (run 16), of each try (the run record Power revision: the tries) and of the release (runs 18 and 19).
+   * - PR-4
+     - Hold repair capped near the skew fails hold. The ADC inputs, timed from the clock pin with a minimum input delay of 0, need about 1.7 ns of padding set by the insertion delay, and the SRAM data and address pins need 1.05 to 1.22 ns set by the macro.
+     - medium
+     - Hold repair pads each endpoint to its own requirement with the flow's 0.10 ns margin, as before. The lower insertion delay of the new tree cut the padding of the ADC inputs, and it counts in the clock-tree lever.
+     - Sign-off's hold at the fast corner in both modes in runs 18 and 19, and the hold and delay cells with their power at each try.
+   * - PR-5
+     - The plan said releases 1.0 and 1.1 stay buildable from tags, but the project had no tags, and at those commits ``make signoff`` now fails the lock, since the locked testbench and limits have moved on.
+     - medium
+     - Releases are named by commit (5a02cb3, ecb4db6). ``make`` at those commits rebuilds their GDS and views, and runs 11 and 14 stand as their sign-off record, made against the lock of their time.
+     - Run record 15: release 1.1 rebuilt from ecb4db6 into an empty build folder, both final DEFs byte for byte those of run 14.

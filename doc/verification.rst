@@ -1233,6 +1233,7 @@ unit under test                      seeds    seconds    result
 working tree (release 1.1's text)    1        6.1        pass
 circular buffer, power-echo b8aafb6  1 to 5   5.0 to 6.9 pass
 the same in Verilator 5.046          1        6.0        pass, same counts
+with gated write data, d9f6ad7       1        7.8        pass
 ==================================== ======== ========== ===================
 
 With seed 1 the bench printed::
@@ -1285,6 +1286,7 @@ RTL                          seconds   result
 ============================ ========= ==================================
 working tree                 65        14 of 14 proved
 power-echo b8aafb6           69        14 of 14 proved
+d9f6ad7                      78        14 of 14 proved
 ============================ ========= ==================================
 
 ``rxdsp_ffe`` takes about half of the time (32 to 36 s), ``rxdsp_timing``
@@ -1314,3 +1316,24 @@ Not checked
   clock or reset of another name needs that name added.
 * A module that is new in the working tree fails ``unit-equivalence`` as not
   in release 1.1, also when only ``rxdsp_echo`` instantiates it.
+* The write data of each buffer word is ANDed with the word's write, only to
+  save power (specification, Transmit copy). With that enable held at 1 the
+  word takes the same value, since its clock runs only in its write cycle, so
+  a mutant there cannot be seen at any port or in the unit bench. Sign-off
+  draws its mutants at random over all modules, and such a draw would stand
+  as a survivor.
+
+Power figures
+~~~~~~~~~~~~~
+
+Sign-off's power check gives the workload's figure (``test=workload``, every
+loop adapting). ``make opconfig-power`` runs the same check alone with
+``signoff/rxdsp_opconfig.toml``, whose workload is the stored case ``steady``
+(``+test=cases +case=steady``) counted from 178.0 to 978.0 us. ``CTRL`` is
+written 0x107 at 177.8 us in that case, so the window holds 100,000 cycles of
+the operating configuration, with the offset, echo and FFE loops held. No
+limit applies to it. ``make power-table`` sums the per-instance table of
+either run by class and, for registers, by unit (``scripts/power_table.py``).
+That script stops with exit status 1 on a row that is not a number or a cell
+that fits no class, and was seen to do both on edited copies of a table.
+
