@@ -37,13 +37,20 @@ run commit     stage reached          setup WNS TNS    hold      GR        DRC  
                both levels                                                          um2 of cells
                (``--release``, clean
                checkout)
+15  ecb4db6    release 1.1 rebuilt    n/a       n/a    n/a       n/a       n/a      n/a            ``15_release_1_1_rebuild.rst``
+               to its final DEFs
+16  b45106b    whole sign-off: FAIL   +0.605    0      +0.077    0         0        57.7%, 645,484 ``16_power_baseline.rst``
+               (power goal, record),                                                um2 of cells
+               power baseline
+17  d9f6ad7    power tries, to GDS    n/a       n/a    n/a       n/a       n/a      n/a            ``17_power_tries.rst``
+               and sign-off power
+18  28e2fc6    whole sign-off: PASS   +0.278    0      +0.090    0         0        58.1%, 653,302 ``18_power_signoff.rst``
+               (``--record``)                                                       um2 of cells
 === ========== ====================== ========= ====== ========= ========= ======== ============== ============================
 
-``signoff.csv`` holds the figures of run 10 for ``rxdsp``, written by ``make
-signoff SIGNOFF_ARGS=--record``, and those of run 13 for ``rxdsp_eco1``. The
-release runs 11 and 14 compared their figures with them and found every one
-within its bound. ``excerpts/`` holds short excerpts of run 11's reports,
-copied from ``build/signoff/rxdsp/`` and ``build/checks/``, and, under names
-that start with ``eco1_``, of run 14's reports of ECO 1, copied from
-``build/signoff/rxdsp_eco1/``, ``build/eco1/checks/`` and the target's
-output.
+``signoff.csv`` holds the figures of run 18 for ``rxdsp``, written by ``make
+signoff SIGNOFF_ARGS=--record``. Runs 10 and 13 wrote it for releases 1.0 and
+1.1, whose commits keep their own copies. ``excerpts/`` holds short excerpts
+of the release runs' reports, copied from ``build/signoff/rxdsp/`` and
+``build/checks/``. Those whose names start with ``eco1_`` are release 1.1's,
+from run 14.
