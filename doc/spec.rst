@@ -696,11 +696,12 @@ north centre      ``u_regs``, under the APB and scan pins
 ================= ===========================================================
 
 The units are not fenced, and the placer departs from this table where the
-data flow pulls harder than the pins. In the final layout (README picture)
-``u_echo`` covers the west and southwest, ``u_ffe`` the centre, ``u_dfe`` the
-south centre to southeast and ``u_timing`` lies beside the SRAM column. The
-AFE pins still meet ``u_adc_front`` and ``u_echo`` at the southwest, and no
-path between units has failed timing, so the departure was kept.
+data flow pulls harder than the pins. In the layout of release 1.2 (README
+picture), which placement priced for power as well, ``u_echo`` fills the
+south, ``u_ffe`` the west centre and ``u_dfe`` the northwest, with
+``u_timing`` and ``u_adc_front`` between them and ``u_mse`` north of centre.
+The AFE pins still meet ``u_adc_front`` and ``u_echo`` at the southwest, and
+no path between units has failed timing, so the departure was kept.
 
 Macros keep a halo of 20 um on their outer sides and about 2 um on the pin
 side, so each channel holds about 12 rows. The column is about 805 x 925 um:
@@ -838,10 +839,37 @@ registers. Minimum input and output delays are 0 ns, so the ADC inputs need
 about 1.7 ns of hold padding at the fast corner, which still leaves about 2 ns
 of setup slack.
 
+Power
+-----
+
+Power is judged on the sign-off workload (the testbench's ``workload`` run,
+every loop adapting) at the typical corner with extracted parasitics, and
+must stay at or below 38.7 mW, 10% under release 1.1's 43.0 mW. Glitches are
+not counted. The operating configuration (``CTRL[4:0]`` = 0x07, stored case
+``steady``) is measured the same way with no limit.
+
+Registers clocked in every cycle dominate, at about 7.5 uW each in the
+datapath, followed by the datapath logic and the clock tree. Three measures
+serve the goal:
+
+* The transmit buffer is written one word a cycle through its own clock gates,
+  with gated write data (section Transmit copy).
+* The tree fills its leaves toward eight sinks (section Clock tree).
+* Placement, the tree and timing repair price power with the workload's port
+  activity, a window of 2,050 cycles of training from the ``workload`` run on
+  the RTL, and setup repair gives slack beyond its target back for area and
+  power.
+
+Gating the held loops further and restructuring arithmetic for glitches do
+not move the workload's figure, since a held loop already stops its
+coefficient clock and glitches are not counted, so neither was done.
+
 History
 -------
 
 Release 1.0 (commit 5a02cb3) had no slicer-error monitor. Release 1.1 (commit
 ecb4db6) added it as a scripted ECO on the routed database of release 1.0, and
 the run records ECO 1 layout and ECO 1 sign-off describe how it was built and
-signed off.
+signed off. Release 1.2 is the power revision, laid out afresh from the
+folded RTL (run records Power baseline, Power revision: the tries, and Power
+revision: whole sign-off).
