@@ -24,6 +24,36 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# PORT BUFFERS
+# Placement buffered the tx_copy inputs next to their loads in u_echo, 0.5 mm from the pins, and
+# that buffer then served as the port buffer. A long net behind a pin breaks the hand-off model,
+# which lumps that net into one capacitance, so every input's single buffer goes back beside its
+# pin and is kept there.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved_buffers 0
+foreach port [get_ports -quiet * -filter "direction == input"] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match "sg13g2_buf_*" [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - 2000, ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 4000, ([$pin yMin] + [$pin yMax]) / 2))}]
+  lassign [$buffer getLocation] old_x old_y
+  if {abs($old_x - $x) + abs($old_y - $y) > 50000} {
+    $buffer setLocation $x $y
+    set_dont_touch [get_cells [$buffer getName]]
+    incr moved_buffers
+  }
+}
+puts "port buffers: $moved_buffers moved back to their pins"
 detailed_placement
 check_placement
 
