@@ -482,8 +482,61 @@ nothing changed at the pins. The figures below compare the run records Release
 Release 1.2
 -----------
 
-Release 1.2 is the power revision of the block, and its figures for the chip
-top follow in its run record.
+Release 1.2 is the power revision of release 1.1. The function and the
+registers are release 1.1's, and the block was laid out afresh from the RTL,
+so every cell moved, but the interface did not. The figures below compare
+run 14 of release 1.1 with the release run of 1.2 (the run records Release
+1.1 and Release 1.2), and the views of each.
+
+* Outline, pins, pin layers and order, and the supply straps are those of
+  release 1.1. Sign-off's frozen check holds ports, pin shapes, pin order and
+  the die and core outline to release 1.1's final DEF and found no change, and
+  the LEF check of the views gives the same edges, layers and supply stripes.
+* Power on the workload fell from 43.0 to 38.0 mW, and in the operating
+  configuration (stored case ``steady``) from 40.3 to 35.5 mW. The static IR
+  drop went from 0.076% and 0.084% to 0.070% and 0.078% (VDD and VSS).
+* The clock tree is shallower. The clock latencies of the flat layout under
+  the hand-off SDC, in ns:
+
+  =============== ============ ============ ============ ============
+  clock latency   1.1, slow    1.2, slow    1.1, fast    1.2, fast
+  =============== ============ ============ ============ ============
+  clk_dsp early   1.274        1.058        0.538        0.473
+  clk_dsp late    1.947        1.598        0.832        0.722
+  pclk early      0.953        0.850        0.397        0.353
+  pclk late       1.204        1.089        0.515        0.467
+  =============== ============ ============ ============ ============
+
+* The Liberty models change, and the top must time against those of 1.2.
+  Every port group moved by more than 20 ps at the slow corner, since the
+  block's units were placed anew. The worst slack of each group, flat under
+  the hand-off SDC, in ns:
+
+  ================ ============ ============ ============ ============
+  group            setup, slow  setup, slow  hold, fast   hold, fast
+                   1.1          1.2          1.1          1.2
+  ================ ============ ============ ============ ============
+  afe_adc_data     2.590        2.773        0.271        0.268
+  afe_phase_code   1.384        1.181        0.986        1.008
+  tx_copy          1.732        0.896        0.110        0.249
+  rs               2.603        2.894        0.139        0.056
+  apb_in           5.030        2.116        0.075        0.095
+  apb_out          9.151        9.296        0.089        0.111
+  scan_in          3.942        4.445        0.080        0.098
+  scan_out         2.676        3.409        0.111        0.125
+  ================ ============ ============ ============ ============
+
+  ``tx_copy`` setup fell because ``u_echo`` now lies in the south while its
+  pins stay in the north edge. ``apb_in`` setup fell because setup repair
+  now gives slack beyond its target back for power and area, and the read
+  multiplexer's path from ``apb_paddr`` to the holding register, which had
+  5 ns to spare, was built of small cells. Both keep over 0.8 ns at the slow
+  corner. ``rs`` hold at the fast corner fell to 56 ps, which the
+  top's hold repair must respect on its side of the RS interface. The
+  hand-off SDC of 1.2 gives the port budgets against its own mean arrivals
+  (section Hand-off constraints).
+* Firmware sees no change: the registers, their reset values and the
+  monitor are release 1.1's.
 
 Not checked
 -----------

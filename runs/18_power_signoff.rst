@@ -15,6 +15,14 @@ during the run changed only documents and records.
     figures: ... power_mw=38.009 period_ns=8 setup_slack_ns=0.27825 hold_slack_ns=0.089589 ...
     own checks: 4 passed, 0 failed
 
+The release target then failed at its last step. The power table, the tree's
+figures, the operating configuration's power, the long monitor runs (9 of 9)
+and the model check with ``mse_long`` passed, the views were written and the
+SDC check passed, but the view check did not::
+
+    tx_copy                hold       0.6872     0.7133    +0.0261   0.0250  FAIL
+    view check slow_1p08V_125C: FAIL, 1 of 20 figures differ, worst difference 0.0729 ns
+
 The goals check held ``power_mw`` to the locked 38.7 mW, and the frozen check
 found 0 changes of ports, pins, pin order and outline against release 1.1's
 interface file. The RTL check took 31 minutes and proved all but 218 of
@@ -79,3 +87,42 @@ The tree of clk_dsp has 679 buffers in 8 levels (1, 1, 1, 3, 14, 66, 326,
 267), with 201 of its 590 leaves at 8 sinks. 75 of its buffers sit under the
 circular buffer's 60 clock gates and switch once in 30 cycles. pclk has 173
 buffers in 5 levels.
+
+The view check
+--------------
+
+The slow-corner model of ``tx_copy`` showed 26 ps more hold slack and 23 ps
+less setup slack than the flat layout, against a tolerance of 25 ps that had
+been derived from at most 16 ps in run 10 (integration notes, Checks of the
+views). Each ``tx_copy`` pin drove one buffer 0.5 mm away in ``u_echo``,
+which now lies in the south while its pins are in the north edge. Timing-driven
+placement had inserted that buffer next to the loads before the port buffers
+were added, and ``buffer_ports`` took it as the port's buffer. The model lumps
+the routed net behind a pin into one capacitance, which misjudges the top's
+driver on a 0.5 mm net by more than on the short nets that release 1.1 had at
+every pin. Run 16's layout has the same buffers, so the cause is the folded
+RTL's placement, not a power setting.
+
+Commit 1b7b284 moves every input's single buffer that lies over 50 um from
+its pin back beside it after the tree's repairs, and keeps it there
+(specification, Floorplan). The 12 ``tx_copy`` buffers moved, and no port
+net now reaches a cell over 50 um away. The tree and everything placed before
+it are unchanged. The new layout, priced by sign-off's power, slack, clocks
+and electrical checks and then checked by its views:
+
+================================ ================ ================
+figure                           run 18           with the port
+                                                  buffers moved
+================================ ================ ================
+power on the workload            38.009 mW        38.022 mW
+setup slack, slow corner         +0.278 ns        +0.547 ns
+hold slack, fast corner          +0.090 ns        +0.083 ns
+view check, slow corner          FAIL (tx_copy)   PASS, 20 figures
+================================ ================ ================
+
+The worst setup path is the same in both, from ``u_regs.u_dsp.cursor[0]``
+to an echo coefficient. Repair after the tree took another course once the 12
+buffers had moved, and that path gained 0.27 ns. ``runs/signoff.csv`` was renewed from the checks that
+give those figures (``--only power,slack,placement,routing,constrained,exceptions
+--record``), and the release run 19 signs off this layout whole.
+
