@@ -491,10 +491,13 @@ run 14 of release 1.1 with the release run of 1.2 (the run records Release
 * Outline, pins, pin layers and order, and the supply straps are those of
   release 1.1. Sign-off's frozen check holds ports, pin shapes, pin order and
   the die and core outline to release 1.1's final DEF and found no change, and
-  the LEF check of the views gives the same edges, layers and supply stripes.
+  the LEF of 1.2 equals that of 1.1 in every line but the pins' antenna
+  figures, which follow the new wires behind the pins.
 * Power on the workload fell from 43.0 to 38.0 mW, and in the operating
   configuration (stored case ``steady``) from 40.3 to 35.5 mW. The static IR
-  drop went from 0.076% and 0.084% to 0.070% and 0.078% (VDD and VSS).
+  drop went from 0.076% and 0.084% to 0.152% and 0.102% (VDD and VSS). The
+  worst points are the ``tx_copy`` input buffers, which now sit beside their
+  pins at the northwest corner of the core, at the end of the rails.
 * The clock tree is shallower. The clock latencies of the flat layout under
   the hand-off SDC, in ns:
 

@@ -703,6 +703,14 @@ south, ``u_ffe`` the west centre and ``u_dfe`` the northwest, with
 The AFE pins still meet ``u_adc_front`` and ``u_echo`` at the southwest, and
 no path between units has failed timing, so the departure was kept.
 
+Every input port drives one buffer beside its pin. The hand-off model lumps
+the net behind each pin into one capacitance, which holds only for a short
+net. Timing-driven placement may buffer an input next to its loads before the
+port buffers are added, and that buffer then stands as the port's, so after
+the tree's repairs every input's single buffer that lies over 50 um from its
+pin is moved back beside it and kept there. In release 1.2 this moved the 12
+``tx_copy`` buffers from ``u_echo``, 0.5 mm to the south.
+
 Macros keep a halo of 20 um on their outer sides and about 2 um on the pin
 side, so each channel holds about 12 rows. The column is about 805 x 925 um:
 four macros of 191.34 um, two channels of 60 um and 40 um between the pairs.

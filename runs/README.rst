@@ -45,12 +45,18 @@ run commit     stage reached          setup WNS TNS    hold      GR        DRC  
 17  d9f6ad7    power tries, to GDS    n/a       n/a    n/a       n/a       n/a      n/a            ``17_power_tries.rst``
                and sign-off power
 18  28e2fc6    whole sign-off: PASS   +0.278    0      +0.090    0         0        58.1%, 653,302 ``18_power_signoff.rst``
-               (``--record``)                                                       um2 of cells
+               (``--record``), view                                                 um2 of cells
+               check FAIL
+19  7916783    release 1.2: PASS      +0.547    0      +0.083    0         0        58.0%, 650,657 ``19_release_1_2.rst``
+               (``--release``, clean                                                um2 of cells
+               checkout)
 === ========== ====================== ========= ====== ========= ========= ======== ============== ============================
 
 ``signoff.csv`` holds the figures of run 18 for ``rxdsp``, written by ``make
-signoff SIGNOFF_ARGS=--record``. Runs 10 and 13 wrote it for releases 1.0 and
-1.1, whose commits keep their own copies. ``excerpts/`` holds short excerpts
+signoff SIGNOFF_ARGS=--record``, with the power, slack, area, wire and
+endpoint figures written again from the layout of commit 1b7b284 (run record
+18, The view check). Run 19 compared its figures with them. Runs 10 and 13
+wrote the file for releases 1.0 and 1.1, whose commits keep their own copies. ``excerpts/`` holds short excerpts
 of the release runs' reports, copied from ``build/signoff/rxdsp/`` and
 ``build/checks/``. Those whose names start with ``eco1_`` are release 1.1's,
 from run 14.
