@@ -1,9 +1,31 @@
+# LEVELS
+# rxdsp is release 1.2's layout. rxdsp_compact lays the same synthesized netlist out in the compact
+# outline, with spare cells. Each level has its own layout settings, sign-off configuration and
+# layout, sign-off, check and view folders, so that neither overwrites the other's results.
+LEVELS      := rxdsp rxdsp_compact
+LEVEL       ?= rxdsp
+ifeq ($(LEVEL),rxdsp)
+PNR_DIR        ?= build/pnr
+LEVEL_SETTINGS :=
+SIGNOFF_OUT    ?= build/signoff/rxdsp
+CHECK_DIR      ?= build/checks
+VIEW_DIR       ?= build/views
+else ifeq ($(LEVEL),rxdsp_compact)
+PNR_DIR        ?= build/pnr-compact
+LEVEL_SETTINGS := flow/rxdsp_compact.tcl flow/spares.tcl
+SIGNOFF_OUT    ?= build/signoff/rxdsp_compact
+CHECK_DIR      ?= build/checks-compact
+VIEW_DIR       ?= build/views-compact
+else
+$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+endif
+export LAYOUT_LEVEL_SETTINGS := $(firstword $(LEVEL_SETTINGS))
+
 include tools/tools.mk
 include tools/activity.mk
 
 TOP         := rxdsp
 SYNTH_DIR   ?= build/synth
-PNR_DIR     ?= build/pnr
 STAMP_DIR    = $(PNR_DIR)/stamps
 LOG_DIR      = $(PNR_DIR)/logs
 SYNTH_SDC   := constraints/func.sdc
@@ -47,7 +69,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
 synth: $(SYNTH_NETLIST)
 
 # LAYOUT
-FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/tracks.tcl flow/reports.tcl $(SDC_FILES) tools/tools.mk
+FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/tracks.tcl flow/reports.tcl $(SDC_FILES) tools/tools.mk \
+              $(LEVEL_SETTINGS)
 
 # stage name, script, previous result, hook script, result
 define stage
@@ -117,15 +140,19 @@ $(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.gds
 # mse_long replayed pin for pin, mse_sizes (a window at each W from 3 to 7) and mse_wrap (257
 # windows at W = 0). Each runs on the RTL, the synthesized netlist and the final netlist, all side
 # by side. A run passes only when the simulator exits 0 and the bench's last line is BENCH PASS.
-LONG_DIR        := build/checks/long
+LONG_DIR        := $(CHECK_DIR)/long
 LONG_CASES_DIR  := build/cases-long
 LONG_BENCH       = tb/rxdsp_model.sv tb/rxdsp_tb.sv
 LONG_RUNS       := mse_long:+test=cases,+case=mse_long,+cases_dir=$(LONG_CASES_DIR)/ \
                    mse_sizes:+test=mse_sizes mse_wrap:+test=mse_wrap
 
+# The RTL and the synthesized netlist are the same for both levels, so the compact level runs only
+# its final netlist.
+LONG_DESIGNS    := $(if $(filter rxdsp_compact,$(LEVEL)),final,rtl synth final)
+
 long-runs: $(LONG_CASES_DIR)/mse_long/length.hex $(PNR_DIR)/6_final.v $(SYNTH_NETLIST)
 	@mkdir -p $(LONG_DIR)
-	@for run in $(LONG_RUNS); do for design in rtl synth final; do \
+	@for run in $(LONG_RUNS); do for design in $(LONG_DESIGNS); do \
 	  case $$design in \
 	    rtl) sources="$(SOURCES)";; \
 	    synth) sources="$(SYNTH_NETLIST)";; \
@@ -135,7 +162,7 @@ long-runs: $(LONG_CASES_DIR)/mse_long/length.hex $(PNR_DIR)/6_final.v $(SYNTH_NE
 	  $(SIM_CHECK) --top rxdsp_tb $(LONG_BENCH) $$sources $(CELL_MODELS) $$arguments +period_ns=8 \
 	    > $(LONG_DIR)/$${name}_$$design.log 2>&1 & \
 	done; done; wait
-	@failed=0; for run in $(LONG_RUNS); do for design in rtl synth final; do \
+	@failed=0; for run in $(LONG_RUNS); do for design in $(LONG_DESIGNS); do \
 	  name=$${run%%:*}; log=$(LONG_DIR)/$${name}_$$design.log; \
 	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "long run: $$name on $$design passed"; \
@@ -241,14 +268,14 @@ include tools/unit_equivalence.mk
 
 # PLACED DESIGN
 floorplan-check: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt
-	python3 scripts/check_floorplan.py $(PNR_DIR)/2_place.def --chains $(PNR_DIR)/scan_chains.txt
+	python3 scripts/check_floorplan.py $(PNR_DIR)/2_place.def --chains $(PNR_DIR)/scan_chains.txt \
+	  --level $(LEVEL) --settings flow/settings.tcl $(firstword $(LEVEL_SETTINGS))
 
 # CLOCK TREE AND DECISION LOOP
 # Both read the final layout at the slow corner, with the sign-off run's slow-corner parasitics when
 # they exist and the layout's own extraction otherwise.
 LAYOUT_DIR   ?= $(PNR_DIR)
 FINAL_DB     ?= $(LAYOUT_DIR)/6_final.odb
-SIGNOFF_OUT  ?= build/signoff/rxdsp
 SIGNOFF_SPEF ?= $(wildcard $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
 
 clock-report: $(FINAL_DB)
@@ -294,7 +321,6 @@ power-estimate: $(ESTIMATE_LAYOUT)
 # HAND-OFF VIEWS
 # One session a corner, so that each Liberty view carries its own corner's delays. The constraints
 # of each mode and corner follow, with the port budgets resolved against that corner's clock tree.
-VIEW_DIR     ?= build/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES   := func shift
 
@@ -381,29 +407,61 @@ handoff-check:
 # against the specification's limits, and the decision-loop report.
 # A release run leaves nothing open and holds the figures to runs/signoff.csv. After a change that
 # moves them, SIGNOFF_ARGS=--record renews that file.
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_ARGS   ?= --release
 
-# The release: its sign-off, the own checks, the power table and the clock tree's figures, the
-# power of the operating configuration, the long monitor runs with the model check that reads
-# mse_long, and the hand-off views with their checks.
-signoff: final
+# The release: each level in turn (one whole sign-off at a time) with its sign-off, the own checks,
+# the power table and the clock tree's figures, the power of the operating configuration, the long
+# monitor runs, and the hand-off views with their checks. rxdsp's final DEF must also be release
+# 1.2's, byte for byte.
+signoff:
+	$(MAKE) --no-print-directory LEVEL=rxdsp signoff-level
+	$(MAKE) --no-print-directory LEVEL=rxdsp_compact signoff-level
+
+signoff-level: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory power-table
 	$(MAKE) --no-print-directory clock-tree
 	$(MAKE) --no-print-directory opconfig-power
 	$(MAKE) --no-print-directory long-runs
-	$(MAKE) --no-print-directory mse-check-long
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory handoff-check
+ifeq ($(LEVEL),rxdsp)
+	$(MAKE) --no-print-directory mse-check-long
+	$(MAKE) --no-print-directory release-1.2-digest
+endif
+
+# RELEASE 1.2 DIGEST
+# rxdsp is release 1.2's layout. Its final DEF from a clean build must equal run 19's (the release
+# run of 1.2, commit 7916783), byte for byte.
+RELEASE_12_DEF_SHA256 := fdb63a45d3ff150e760948e376b756c9ad465bfcfa8b666bfebff866b1b5899d
+DIGEST_DEF            ?= build/pnr/6_final.def
+
+release-1.2-digest:
+	@test -f $(DIGEST_DEF) || { echo "release 1.2 digest: $(DIGEST_DEF) is missing"; exit 1; }
+	@sum=$$(sha256sum $(DIGEST_DEF) | cut -d' ' -f1); \
+	  if [ "$$sum" = "$(RELEASE_12_DEF_SHA256)" ]; then echo "release 1.2 digest: $(DIGEST_DEF) equals run 19's"; \
+	  else echo "release 1.2 digest: FAIL, $(DIGEST_DEF) has $$sum, run 19 had $(RELEASE_12_DEF_SHA256)"; exit 1; fi
+
+.PHONY: signoff signoff-level release-1.2-digest
+
+# THE KIT'S EXTRA DRC RULES
+# A release run of over 10,000 cells leaves them out of drc. Each level has a variant configuration
+# with extra_rules = true, run once on its final GDS with drc alone, in a folder of its own.
+EXTRA_RULES_OUT ?= build/signoff/$(LEVEL)-extra-rules
+
+extra-rules: final
+	signoff run signoff/$(LEVEL)_extra_rules.toml --only drc -j $(SIGNOFF_JOBS) --out $(EXTRA_RULES_OUT)
+
+.PHONY: extra-rules
 
 # OPERATING CONFIGURATION
 # Sign-off's power check alone, on the stored case steady from CTRL[4:0] = 0x07 on, in a folder of
 # its own. No limit applies; the figure is recorded beside the workload's.
-OPCONFIG_CONFIG := signoff/$(TOP)_opconfig.toml
-OPCONFIG_OUT    ?= build/signoff/$(TOP)-opconfig
+OPCONFIG_CONFIG := signoff/$(LEVEL)_opconfig.toml
+OPCONFIG_OUT    ?= build/signoff/$(LEVEL)-opconfig
 
 opconfig-power: final
 	signoff run $(OPCONFIG_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(OPCONFIG_OUT)
@@ -413,7 +471,7 @@ opconfig-power: final
 .PHONY: opconfig-power
 
 own-checks:
-	@passed=0; failed=0; for step in scan-shift control-x clock-report decision-loop; do \
+	@passed=0; failed=0; for step in floorplan-check scan-shift control-x clock-report decision-loop; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "check: $$step passed"; \
 	  else failed=$$((failed+1)); echo "check: $$step FAILED"; fi; \
 	done; echo "own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
@@ -423,7 +481,7 @@ own-checks:
 # early sign-off on the placed design, the floorplan and scan targets, equivalence of the placed
 # netlist with the RTL, scan shift on it, unknown control outputs, and the echo canceller and every
 # other unit against release 1.1.
-CI_OUT := build/signoff/ci
+CI_OUT := build/signoff/ci$(if $(filter rxdsp_compact,$(LEVEL)),-compact)
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)
@@ -435,7 +493,11 @@ ci-scan: $(PNR_DIR)/2_place.v $(PNR_DIR)/scan_chains.txt
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_DIR)/2_place.v
 
 CI_STEPS := cases-check mse-check ci-function ci-flow ci-early floorplan-check equivalence ci-scan control-x \
-            echo-unit unit-equivalence
+            echo-unit unit-equivalence compact-ci-flow compact-ci-early compact-floorplan-check compact-ci-scan
+
+# A step of the compact level, from the same synthesized netlist.
+compact-%:
+	$(MAKE) --no-print-directory LEVEL=rxdsp_compact $*
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

@@ -13,6 +13,12 @@ source $::env(POWER_TEST_HOOK)
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven
 
+# SPARE CELLS
+# A level with spare cells places them now, on a fixed grid, so that the stitch takes their flops.
+if {[llength $spare_cells]} {
+  source flow/spares.tcl
+}
+
 # SCAN STITCH
 # The chains are ordered by location, so they are stitched once the cells have their places and
 # the placement is then refined around the new connections.

@@ -93,3 +93,14 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# SPARE CELLS
+# None at this level; a level that has them lists its groups' cells and grid in its own settings.
+set spare_cells {}
+
+# LEVEL
+# A derivative level sets its own outline, pins, grid, placement and spare cells in a file of its
+# own, read last.
+if {[info exists ::env(LAYOUT_LEVEL_SETTINGS)] && $::env(LAYOUT_LEVEL_SETTINGS) ne ""} {
+  source $::env(LAYOUT_LEVEL_SETTINGS)
+}

@@ -8,8 +8,12 @@ import sys
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # TARGETS
-CORE = (1674.72, 1288.98)  # fixed at RTL freeze
-UTILIZATION_LIMIT = 0.58
+# Each level's core outline and utilization bound, as the specification gives them: rxdsp's was
+# fixed at RTL freeze, rxdsp_compact's is the compact derivative's (section "Compact derivative").
+LEVELS = {
+    "rxdsp": {"core": (1674.72, 1288.98), "utilization_limit": 0.58},
+    "rxdsp_compact": {"core": (1528.32, 1175.58), "utilization_limit": 0.70},
+}
 CHANNEL = (60.0, 6.0)  # pin side to pin side within a pair
 PAIR_GAP = (40.0, 6.0)  # between the two pairs
 HALO_OUTER = 20.0
@@ -163,13 +167,15 @@ def read_def(path):
     return design
 
 
-def read_settings(path):
+def read_settings(paths):
+    """The flow's settings, the level's file last, as the flow reads them."""
     settings = {}
-    with open(path) as stream:
-        for line in stream:
-            match = re.match(r"\s*set\s+(\w+)\s+([^\s;#]+)", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as stream:
+            for line in stream:
+                match = re.match(r"\s*set\s+(\w+)\s+([^\s;#]+)", line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -245,6 +251,10 @@ def check_design(args, failures):
     ])
     design = read_def(args.def_file)
     settings = read_settings(args.settings)
+    level = LEVELS[args.level]
+    CORE = level["core"]
+    UTILIZATION_LIMIT = level["utilization_limit"]
+    print(f"level {args.level}: core {CORE[0]} x {CORE[1]} um, utilization at most {UTILIZATION_LIMIT:.0%}")
 
     # CORE
     core_x0 = min(row[0] for row in design["rows"])
@@ -260,7 +270,7 @@ def check_design(args, failures):
     # OUTLINE
     width, height = core_x1 - core_x0, core_y1 - core_y0
     failures.check(abs(width - CORE[0]) < 0.01 and abs(height - CORE[1]) < 0.01,
-                   f"core {width:.2f} x {height:.2f} um, fixed outline {CORE[0]} x {CORE[1]} um")
+                   f"core {width:.2f} x {height:.2f} um, {args.level} outline {CORE[0]} x {CORE[1]} um")
     for key, value in (("core_width", CORE[0]), ("core_height", CORE[1]),
                        ("utilization_limit", UTILIZATION_LIMIT)):
         setting = float(settings.get(key, "nan"))
@@ -461,7 +471,10 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets of a placed DEF")
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--chains", required=True, help="chain report of the scan stitch")
-    parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"],
+                        help="flow settings, then the level's own, as the flow reads them")
+    parser.add_argument("--level", choices=sorted(LEVELS), default="rxdsp",
+                        help="the level whose outline and utilization bound apply")
     args = parser.parse_args()
 
     failures = Failures()

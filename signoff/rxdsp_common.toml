@@ -3,20 +3,9 @@ patience = 3
 
 [files]
 synth = "build/synth/rxdsp.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# INTERFACE OF RELEASE 1.1
-# The chip top was built against release 1.1's LEF, so ports, pin shapes and layers, pin order and
-# the die and core outline stay as they were. The start file keeps only the outline, rows and pins
-# of release 1.1's final DEF.
-[frozen]
-start = "signoff/release_1_1_interface.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the chip top takes release 1.2 with no change: its floorplan reserved this outline and its wires meet these pins"
 
 # MODES
 [[mode]]
@@ -87,6 +76,3 @@ reason = "four-phase request and acknowledge levels, each through a two-flop syn
 scheme = "qualified"
 from = ["u_regs.hold_index", "u_regs.hold_data", "u_regs.u_dsp.g_status_hold[*].hold", "u_regs.u_dsp.status_hold_mse", "u_regs.capture_address", "u_regs.u_dsp.read_return"]
 reason = "holding registers that stay stable while the request or acknowledge that qualifies them is up"
-
-[decks]
-extra_rules = false

@@ -9,3 +9,7 @@ name = "rxdsp-opconfig"
 workload = "test=cases +case=steady"
 from_ns = 178000
 to_ns = 978000
+
+[files]
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"

@@ -1,0 +1,39 @@
+# LEVEL rxdsp_compact
+# Release 1.2's netlist in the compact outline of the specification's section "Compact derivative".
+# Read after flow/settings.tcl; whatever is not set here is release 1.2's.
+
+# FLOORPLAN
+# 1.3:1 east-west with release 1.2's core-to-die margins: a die of 1,547.52 x 1,190.70 um
+# (1,842,632 um2). The netlist fills about 66% of the core at the floorplan.
+set core_width 1528.32 ;# 3,184 sites
+set core_height 1175.58 ;# 311 rows
+set utilization_limit 0.70
+
+# POWER GRID
+# Release 1.2's layers, widths and rules. TopMetal1 keeps its 75.6 um pitch a net; 41 straps, 21 of
+# one net and 20 of the other, are centred on the core so that both ends of every Metal1 rail lie
+# 8.16 um from a strap.
+set tm1_offset 8.16
+
+# PLACEMENT
+set place_density 0.62
+
+# SPARE CELLS
+# Groups on a grid over the standard-cell area, about 1% of the logic cells. Each group holds the
+# gates below, inputs tied and outputs open, dont_touch and outside the chains, and two scan flops
+# on clk_dsp behind a clock gate whose enable is tied low and whose test enable is scan_en; the
+# flops are stitched into the chains like every other flop.
+set spare_cells {
+  nand2_a sg13g2_nand2_1 nand2_b sg13g2_nand2_1 nor2_a sg13g2_nor2_1 nor2_b sg13g2_nor2_1
+  inv1_a sg13g2_inv_1 inv1_b sg13g2_inv_1 inv4 sg13g2_inv_4 mux2 sg13g2_mux2_1 ao21 sg13g2_a21o_1
+  buf2 sg13g2_buf_2 buf8 sg13g2_buf_8
+}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_flops_per_group 2
+set spare_clock_gate sg13g2_slgcp_1
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+# Group centres: a grid of 8 columns by 6 rows over the core, keeping those that fall on rows
+# outside the SRAM column and its halo.
+set spare_grid_columns 8
+set spare_grid_rows 6
