@@ -241,6 +241,36 @@ ci-flow: $(PNR_DIR)/2_place.odb
 	  grep -q "^check: $$sdc passed" $$log || status=1; \
 	done; exit $$status
 
+# PINS AGAINST RELEASE 1.2
+# Every signal pin keeps its name, layer, edge, offset from the southwest die corner and shape of
+# release 1.2 (whose pins are release 1.1's), so that the chip top's wiring carries over to either
+# level. The supply straps are counted with their pitch.
+INTERFACE_DEF ?= signoff/release_1_1_interface.def
+
+pin-compare: $(PNR_DIR)/6_final.def
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/pin_compare.py $(INTERFACE_DEF) $(PNR_DIR)/6_final.def --table $(CHECK_DIR)/pin_compare.tsv \
+	  > $(CHECK_DIR)/pin_compare.txt 2>&1; status=$$?; cat $(CHECK_DIR)/pin_compare.txt; exit $$status
+
+# CONGESTION MAP
+# The gcells that the global route's last pass left above the adjusted capacity, on the outline.
+congestion-map: $(PNR_DIR)/2_place.def
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/congestion_map.py $(PNR_DIR)/reports/4_groute_congestion_final.rpt $(PNR_DIR)/2_place.def \
+	  --out $(CHECK_DIR)/congestion_map.png --title "$(LEVEL) global route" > $(CHECK_DIR)/congestion_map.txt 2>&1; \
+	  status=$$?; cat $(CHECK_DIR)/congestion_map.txt; exit $$status
+
+.PHONY: pin-compare congestion-map
+
+# GLOBAL ROUTE BY LAYER
+# The first global route of the clock-tree database again, with each layer's demand and congestion.
+groute-layers: $(PNR_DIR)/3_cts.odb
+	@mkdir -p $(CHECK_DIR)
+	$(PNR_RUN) scripts/groute_layers.tcl > $(CHECK_DIR)/groute_layers.log 2>&1 || { tail -5 $(CHECK_DIR)/groute_layers.log; exit 1; }
+	@echo "groute-layers: $(CHECK_DIR)/groute_layers.log"
+
+.PHONY: groute-layers
+
 # PLACED DATABASE VIEWS
 # The placement stage writes its DEF, netlist and chain report beside the database.
 $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/2_place.odb
@@ -471,7 +501,7 @@ opconfig-power: final
 .PHONY: opconfig-power
 
 own-checks:
-	@passed=0; failed=0; for step in floorplan-check scan-shift control-x clock-report decision-loop; do \
+	@passed=0; failed=0; for step in floorplan-check pin-compare scan-shift control-x clock-report decision-loop; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "check: $$step passed"; \
 	  else failed=$$((failed+1)); echo "check: $$step FAILED"; fi; \
 	done; echo "own checks: $$passed passed, $$failed failed"; test $$failed -eq 0

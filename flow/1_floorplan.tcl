@@ -189,7 +189,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset \
-  -extend_to_boundary
+  {*}[expr {$tm1_spacing eq "" ? {} : [list -spacing $tm1_spacing]}] -extend_to_boundary
 add_pdn_stripe -grid core -layer Metal5 -width $m5_width -pitch $m5_pitch -offset $m5_offset \
   -spacing $m5_spacing
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

@@ -10,10 +10,12 @@ set core_height 1175.58 ;# 311 rows
 set utilization_limit 0.70
 
 # POWER GRID
-# Release 1.2's layers, widths and rules. TopMetal1 keeps its 75.6 um pitch a net; 41 straps, 21 of
-# one net and 20 of the other, are centred on the core so that both ends of every Metal1 rail lie
-# 8.16 um from a strap.
+# Release 1.2's layers, widths and rules, with TopMetal1 at 75.6 um a net. Release 1.2 alternates
+# the nets every 37.8 um, which leaves the rail ends of one net up to 74 um from a strap of their
+# own; its worst drop was at such an end. Here each VSS strap has its VDD strap 5 um to the east,
+# and the 21 pairs are centred on the core, so that every rail end lies within 13.2 um of its net.
 set tm1_offset 8.16
+set tm1_spacing 2.80
 
 # PLACEMENT
 set place_density 0.62

@@ -63,6 +63,7 @@ set rail_width 0.44
 set tm1_width 2.20
 set tm1_pitch 75.60
 set tm1_offset 13.60
+set tm1_spacing {} ;# VDD and VSS alternate
 set m5_width 2.00
 set m5_pitch 151.20 ;# 40 rows
 set m5_offset 32.13 ;# VSS strap midway between the rails of rows 8 and 9

@@ -126,8 +126,8 @@ for {set j 0} {$j < $spare_grid_rows} {incr j} {
     set gate [odb::dbInst_create $spare_block [spare_master $spare_clock_gate] ${group}_clock_gate]
     set gated [odb::dbNet_create $spare_block ${group}_clock]
     spare_connect $gate CLK $clock_net
-    spare_connect $gate GATE $low
-    spare_connect $gate SCE $scan_enable
+    spare_connect $gate GATE $scan_enable
+    spare_connect $gate SCE $low
     spare_connect $gate GCLK $gated
     dict incr spare_count $spare_clock_gate
     set upper [list $gate]
