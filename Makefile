@@ -173,8 +173,14 @@ long-runs: $(LONG_CASES_DIR)/mse_long/length.hex $(PNR_DIR)/6_final.v $(SYNTH_NE
 
 # The README's picture shows the floorplan without routing: the SRAM column, each unit's cells in
 # its own colour, the pins by group and the clock root, drawn from the final DEF.
-doc/layout.png: $(PNR_DIR)/6_final.def scripts/layout_picture.py
+LAYOUT_PICTURE := doc/layout$(if $(filter rxdsp_compact,$(LEVEL)),_compact).png
+
+$(LAYOUT_PICTURE): $(PNR_DIR)/6_final.def scripts/layout_picture.py
 	python3 scripts/layout_picture.py $(PNR_DIR)/6_final.def --lef $(GDS_LEFS) --out $@
+
+layout-picture: $(LAYOUT_PICTURE)
+
+.PHONY: layout-picture
 
 # STORED CASES
 # The replay run of the testbench reads these. cases-check regenerates them under build/ and fails
@@ -260,7 +266,14 @@ congestion-map: $(PNR_DIR)/2_place.def
 	  --out $(CHECK_DIR)/congestion_map.png --title "$(LEVEL) global route" > $(CHECK_DIR)/congestion_map.txt 2>&1; \
 	  status=$$?; cat $(CHECK_DIR)/congestion_map.txt; exit $$status
 
-.PHONY: pin-compare congestion-map
+# LAYOUT FIGURES
+# Outline, utilization, local density outside the SRAM column and its halo, and spare cells.
+layout-figures: $(PNR_DIR)/6_final.def
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/layout_figures.py $(PNR_DIR)/6_final.def > $(CHECK_DIR)/layout_figures.txt; status=$$?; \
+	  cat $(CHECK_DIR)/layout_figures.txt; exit $$status
+
+.PHONY: pin-compare congestion-map layout-figures
 
 # GLOBAL ROUTE BY LAYER
 # The first global route of the clock-tree database again, with each layer's demand and congestion.

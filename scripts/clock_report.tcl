@@ -54,11 +54,28 @@ foreach clock {clk_dsp pclk} {
     incr failed
     continue
   }
+  # Spare flops sit behind a clock gate that case analysis holds shut in this mode, so their clock
+  # pins have no arrival. Any other register without one is a fault.
   set registers {}
+  set stopped {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne $sram_master} {
-      lappend registers [get_property $pin arrival_max_rise]
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} {
+      continue
     }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "-INF" || $arrival eq "-inf" || $arrival < -1e9} {
+      lappend stopped [get_full_name $pin]
+      continue
+    }
+    lappend registers $arrival
+  }
+  set unexpected [lsearch -all -inline -not -glob $stopped spare_*]
+  if {[llength $stopped]} {
+    puts "clock report: $clock, [llength $stopped] register clock pins stopped in this mode, [llength $unexpected] of them not spare flops"
+  }
+  if {[llength $unexpected]} {
+    puts "clock report: $clock stops at [lrange $unexpected 0 4]"
+    incr failed
   }
   set macros {}
   foreach cell [get_cells -quiet -filter "ref_name == $sram_master" *] {

@@ -24,6 +24,9 @@ UNITS = [
 ]
 OPTIONAL_UNITS = {"u_mse"}  # from ECO 1 on
 NO_UNIT = (178, 178, 178)
+SPARE = (215, 40, 215)
+SPARE_GROUP = len(UNITS) + 1
+SPARE_NAME = re.compile(r"\\?spare_\d+_")
 UNIT_PREFIX = re.compile(r"\\?(u_[A-Za-z0-9_]+)[./]")
 SYNTHESIS_NAME = re.compile(r"(_\d+_(_eco\d+)?|eco\d+)$")  # synthesis, and the ECO's netlist change
 LEFT_OUT = re.compile(r"sg13g2_(fill|decap)\w*$")  # not drawn
@@ -329,7 +332,9 @@ def classify(layout, macros):
             srams.append((name, box, pin_edge(box, pins)))
             continue
         prefix = UNIT_PREFIX.match(name)
-        if component["source"] in ("TIMING", "DIST") or NEVER_UNIT.match(master):
+        if SPARE_NAME.match(name):
+            group = SPARE_GROUP
+        elif component["source"] in ("TIMING", "DIST") or NEVER_UNIT.match(master):
             group = None
         elif prefix:
             if prefix.group(1) not in unit_index:
@@ -370,7 +375,7 @@ def resolve_by_nets(layout, cells):
             votes = {}
             for other in neighbours.get(name, ()):
                 group = cells[other][1]
-                if isinstance(group, int):
+                if isinstance(group, int) and group != SPARE_GROUP:
                     votes[group] = votes.get(group, 0) + 1
             if votes:
                 decided[name] = max(votes, key=lambda group: (votes[group], -group))
@@ -501,7 +506,7 @@ def draw(layout, sites, cells, srams, width):
     canvas.fill(*core_box, CORE_FILL)
 
     # standard cells by area in each pixel
-    groups = len(UNITS) + 1
+    groups = len(UNITS) + 2
     area = array.array("f", bytes(4 * groups * width * height))
     for box, group in cells.values():
         layer = (len(UNITS) if group is None else group) * width * height
@@ -512,7 +517,7 @@ def draw(layout, sites, cells, srams, width):
             base = layer + row * width
             for column in range(int(x0), min(math.ceil(x1), width)):
                 area[base + column] += cover_y * (min(x1, column + 1) - max(x0, column))
-    colours = [colour for _, colour in UNITS] + [NO_UNIT]
+    colours = [colour for _, colour in UNITS] + [NO_UNIT, SPARE]
     plane = width * height
     smoothed = [box_sum(area[group * plane:(group + 1) * plane], width, height, core_box)
                 for group in range(groups)]
@@ -589,6 +594,8 @@ def draw(layout, sites, cells, srams, width):
     entries = [("cell", colour, name) for name, colour in UNITS]
     entries += [("cell", NO_UNIT, "tree, repair, tie"), ("macro", MACRO_FILL, "SRAM, pin side"),
                 ("root", OUTLINE, f"{CLOCK_PIN} root buffer")]
+    if any(group == SPARE_GROUP for _, group in cells.values()):
+        entries.append(("cell", SPARE, "spare cells"))
     slots = math.ceil(len(entries) / LEGEND_COLUMNS) * LEGEND_COLUMNS
     entries += [None] * (slots - len(entries))
     entries += [("pin", colour, label) for label, _, colour in PIN_GROUPS]
@@ -639,8 +646,9 @@ def main():
         stream.write(image)
     os.replace(temporary, args.out)
     without = sum(1 for _, group in cells.values() if group is None)
+    spares = sum(1 for _, group in cells.values() if group == SPARE_GROUP)
     print(f"layout picture: {len(cells)} cells and {len(srams)} macros, {named} named by unit, "
-          f"{len(cells) - named - without} by their nets, {without} without unit "
+          f"{len(cells) - named - without - spares} by their nets, {spares} spare, {without} without unit "
           f"({unresolved} unnamed cells reach no unit)")
     print(f"layout picture: wrote {args.out}, {canvas.width} x {canvas.height} px, {len(image)} bytes")
 

@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import HALO_OUTER, PHYSICAL, SRAM, read_def, read_lef_sizes  # noqa: E402
+
+SPARE_PREFIX = "spare_"
+
+
+def figures(def_file):
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    sizes = read_lef_sizes([
+        os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+        os.path.join(kit, "sg13g2_sram", "lef", f"{SRAM}.lef"),
+    ])
+    design = read_def(def_file)
+    row_height = sizes["sg13g2_inv_1"][1]
+    core_x0 = min(row[0] for row in design["rows"])
+    core_y0 = min(row[1] for row in design["rows"])
+    core_x1 = max(row[2] for row in design["rows"])
+    core_y1 = max(row[1] + row[3] * row_height for row in design["rows"])
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+
+    # SRAM column with its outer halo
+    macros = []
+    for name, (master, place) in design["components"].items():
+        if master == SRAM:
+            if place is None:
+                raise ValueError(f"macro {name} is not placed")
+            width, height = sizes[SRAM]
+            macros.append((place[0], place[1], place[0] + width, place[1] + height))
+    if len(macros) != 4:
+        raise ValueError(f"{len(macros)} SRAM macros, 4 expected")
+    column = (min(m[0] for m in macros) - HALO_OUTER, min(m[1] for m in macros) - HALO_OUTER,
+              core_x1, core_y1)
+
+    cell_area = macro_area = outside_area = 0.0
+    counts = collections.Counter()
+    spares = collections.Counter()
+    for name, (master, place) in design["components"].items():
+        if PHYSICAL.match(master):
+            continue
+        if master not in sizes:
+            raise ValueError(f"component {name} of unknown master {master}")
+        width, height = sizes[master]
+        if master == SRAM:
+            macro_area += width * height
+            continue
+        cell_area += width * height
+        counts["cells"] += 1
+        if name.replace("\\", "").startswith(SPARE_PREFIX):
+            spares[master] += 1
+        if place is None:
+            raise ValueError(f"component {name} is not placed")
+        x, y = place[0] + width / 2, place[1] + height / 2
+        if not (column[0] <= x <= column[2] and column[1] <= y <= column[3]):
+            outside_area += width * height
+
+    core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
+    column_area = (column[2] - column[0]) * (column[3] - column[1])
+    return {
+        "die_um": (die_x1 - die_x0, die_y1 - die_y0),
+        "die_area_um2": (die_x1 - die_x0) * (die_y1 - die_y0),
+        "core_um": (core_x1 - core_x0, core_y1 - core_y0),
+        "core_area_um2": core_area,
+        "cells": counts["cells"],
+        "cell_area_um2": cell_area,
+        "utilization": (cell_area + macro_area) / core_area,
+        "column_um": column,
+        "outside_area_um2": core_area - column_area,
+        "outside_cell_area_um2": outside_area,
+        "outside_density": outside_area / (core_area - column_area),
+        "spares": dict(spares),
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Outline, utilization, local density and spare cells of a DEF")
+    parser.add_argument("def_file")
+    args = parser.parse_args()
+    try:
+        result = figures(args.def_file)
+    except (OSError, ValueError, KeyError) as error:
+        print(f"layout figures: FAIL {error}")
+        return 1
+    print(f"layout figures: {args.def_file}")
+    print("die              {:.2f} x {:.2f} um, {:,.0f} um2".format(*result["die_um"], result["die_area_um2"]))
+    print("core             {:.2f} x {:.2f} um, {:,.0f} um2".format(*result["core_um"], result["core_area_um2"]))
+    print(f"cells            {result['cells']:,} (fill, decap and antenna cells left out), "
+          f"{result['cell_area_um2']:,.0f} um2")
+    print(f"utilization      {result['utilization']:.1%} with the SRAMs")
+    x0, y0, x1, y1 = result["column_um"]
+    print(f"column and halo  x {x0:.2f} to {x1:.2f}, y {y0:.2f} to {y1:.2f} um")
+    print(f"outside column   {result['outside_cell_area_um2']:,.0f} um2 of cells in "
+          f"{result['outside_area_um2']:,.0f} um2, local density {result['outside_density']:.1%}")
+    spares = result["spares"]
+    print(f"spare cells      {sum(spares.values())}" + "".join(
+        f", {master} {count}" for master, count in sorted(spares.items())))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
