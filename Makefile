@@ -4,22 +4,30 @@
 # layout, sign-off, check and view folders, so that neither overwrites the other's results.
 LEVELS      := rxdsp rxdsp_compact
 LEVEL       ?= rxdsp
-ifeq ($(LEVEL),rxdsp)
-PNR_DIR        ?= build/pnr
-LEVEL_SETTINGS :=
-SIGNOFF_OUT    ?= build/signoff/rxdsp
-CHECK_DIR      ?= build/checks
-VIEW_DIR       ?= build/views
-else ifeq ($(LEVEL),rxdsp_compact)
-PNR_DIR        ?= build/pnr-compact
-LEVEL_SETTINGS := flow/rxdsp_compact.tcl flow/spares.tcl
-SIGNOFF_OUT    ?= build/signoff/rxdsp_compact
-CHECK_DIR      ?= build/checks-compact
-VIEW_DIR       ?= build/views-compact
-else
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL), not one of $(LEVELS))
 endif
+
+PNR_DIR_rxdsp                := build/pnr
+SIGNOFF_OUT_rxdsp            := build/signoff/rxdsp
+CHECK_DIR_rxdsp              := build/checks
+VIEW_DIR_rxdsp               := build/views
+LEVEL_SETTINGS_rxdsp         :=
+PNR_DIR_rxdsp_compact        := build/pnr-compact
+SIGNOFF_OUT_rxdsp_compact    := build/signoff/rxdsp_compact
+CHECK_DIR_rxdsp_compact      := build/checks-compact
+VIEW_DIR_rxdsp_compact       := build/views-compact
+LEVEL_SETTINGS_rxdsp_compact := flow/rxdsp_compact.tcl flow/spares.tcl
+
+# A folder given on the command line wins. One in the environment does not, since a make of the
+# other level may have exported it.
+LEVEL_FOLDERS := PNR_DIR SIGNOFF_OUT CHECK_DIR VIEW_DIR
+$(foreach folder,$(LEVEL_FOLDERS),$(if $(filter command line,$(origin $(folder))),,$(eval $(folder) := $($(folder)_$(LEVEL)))))
+LEVEL_SETTINGS := $(LEVEL_SETTINGS_$(LEVEL))
 export LAYOUT_LEVEL_SETTINGS := $(firstword $(LEVEL_SETTINGS))
+
+# A make of another level, with that level's folders.
+level_make = $(MAKE) --no-print-directory LEVEL=$(1) $(foreach folder,$(LEVEL_FOLDERS),$(folder)=$($(folder)_$(1)))
 
 include tools/tools.mk
 include tools/activity.mk
@@ -238,14 +246,23 @@ release-1.1-interface:
 # unconstrained endpoint, no constraint that matches nothing, legal macros and connected supplies.
 UNMATCHED := STA-0(349|350|351|352|355|363|366|367|471)
 
+# Every endpoint must be timed in some sign-off mode, as sign-off asks, and the flow's own
+# constraints, which leave the scan enable free, must time every endpoint.
 ci-flow: $(PNR_DIR)/2_place.odb
 	@status=0; for sdc in $(MODE_SDC); do \
-	  log=$(LOG_DIR)/check_$$(basename $$sdc .sdc).log; \
-	  CHECK_SDC=$$sdc $(PNR_RUN) flow/check_placed.tcl > $$log 2>&1 || status=1; \
+	  mode=$$(basename $$sdc .sdc); log=$(LOG_DIR)/check_$$mode.log; \
+	  CHECK_SDC=$$sdc CHECK_UNCONSTRAINED=$(LOG_DIR)/unconstrained_$$mode.txt \
+	    $(PNR_RUN) flow/check_placed.tcl > $$log 2>&1 || status=1; \
 	  grep -h "^check:" $$log; \
 	  if grep -E "$(UNMATCHED)" $$log; then echo "check: FAIL $$sdc names objects that do not exist"; status=1; fi; \
 	  grep -q "^check: $$sdc passed" $$log || status=1; \
-	done; exit $$status
+	done; \
+	untimed=$$(comm -12 $(LOG_DIR)/unconstrained_func.txt $(LOG_DIR)/unconstrained_shift.txt | wc -l); \
+	if [ "$$untimed" -ne 0 ]; then echo "check: FAIL $$untimed endpoints are timed in neither mode"; \
+	  comm -12 $(LOG_DIR)/unconstrained_func.txt $(LOG_DIR)/unconstrained_shift.txt | head -5; status=1; fi; \
+	if [ -s $(LOG_DIR)/unconstrained_layout.txt ]; then \
+	  echo "check: FAIL the flow's constraints leave endpoints unconstrained"; status=1; fi; \
+	exit $$status
 
 # PINS AGAINST RELEASE 1.2
 # Every signal pin keeps its name, layer, edge, offset from the southwest die corner and shape of
@@ -459,8 +476,8 @@ SIGNOFF_ARGS   ?= --release
 # monitor runs, and the hand-off views with their checks. rxdsp's final DEF must also be release
 # 1.2's, byte for byte.
 signoff:
-	$(MAKE) --no-print-directory LEVEL=rxdsp signoff-level
-	$(MAKE) --no-print-directory LEVEL=rxdsp_compact signoff-level
+	$(call level_make,rxdsp) signoff-level
+	$(call level_make,rxdsp_compact) signoff-level
 
 signoff-level: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
@@ -540,7 +557,7 @@ CI_STEPS := cases-check mse-check ci-function ci-flow ci-early floorplan-check e
 
 # A step of the compact level, from the same synthesized netlist.
 compact-%:
-	$(MAKE) --no-print-directory LEVEL=rxdsp_compact $*
+	$(call level_make,rxdsp_compact) $*
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

@@ -13,13 +13,43 @@ proc fail {text} {
 }
 
 # CONSTRAINTS
-# Names that match nothing are caught from the log of this run by the make target.
+# Names that match nothing are caught from the log of this run by the make target, and so is an
+# endpoint that no sign-off mode times: the unconstrained endpoints of each mode are written to a
+# file. Spare flops sit behind a clock gate that the functional mode holds shut, so their scan hops
+# are timed in shift alone.
 with_output_to_variable setup_text { check_setup -unconstrained_endpoints -verbose }
+set reported 0
+set endpoints {}
+set spare_endpoints 0
 foreach line [split $setup_text \n] {
-  if {[regexp {There are (\d+) unconstrained endpoints} $line -> count] && $count > 0} {
-    fail "$::env(CHECK_SDC): $count unconstrained endpoints"
+  if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $line -> count]} {
+    set reported $count
+    continue
+  }
+  set pin_name [string trim $line]
+  if {$pin_name eq ""} continue
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  if {$slash < 0 || $inst eq "NULL"} {
+    fail "$::env(CHECK_SDC): cannot read the unconstrained endpoint '$pin_name'"
+    continue
+  }
+  lappend endpoints $pin_name
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {[string match spare_* [$inst getName]] ||
+      ($driver ne "NULL" && [string match spare_* [[$driver getInst] getName]])} {
+    incr spare_endpoints
   }
 }
+if {$reported != [llength $endpoints]} {
+  fail "$::env(CHECK_SDC): $reported unconstrained endpoints reported, [llength $endpoints] read"
+}
+set stream [open $::env(CHECK_UNCONSTRAINED) w]
+foreach pin_name [lsort $endpoints] { puts $stream $pin_name }
+close $stream
+puts "check: $::env(CHECK_SDC): [llength $endpoints] unconstrained endpoints, $spare_endpoints of them at spare flops"
 
 # MACROS
 set core [$block getCoreArea]

@@ -153,6 +153,7 @@ for {set j 0} {$j < $spare_grid_rows} {incr j} {
   }
 }
 if {$spare_groups == 0} { error "spares: no grid point left for a group" }
+global_connect
 set spare_report [open $::reports/spares.rpt w]
 puts $spare_report "spare groups $spare_groups"
 dict for {master count} $spare_count { puts $spare_report "$master $count" }
