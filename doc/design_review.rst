@@ -257,3 +257,46 @@ it.
      - medium
      - Releases are named by commit (5a02cb3, ecb4db6). ``make`` at those commits rebuilds their GDS and views, and runs 11 and 14 stand as their sign-off record, made against the lock of their time.
      - Run record 15: release 1.1 rebuilt from ecb4db6 into an empty build folder, both final DEFs byte for byte those of run 14.
+
+Compact derivative review
+-------------------------
+
+The plan for the compact derivative (release 1.3) was reviewed in one round
+against the requirements, the plan, the locked limits, the sign-off command's
+help and release 1.2's project files. Each row gives the failing case, the
+change that was made to the plan, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - The shared sign-off file held both levels' settings and also ``rxdsp``'s layout files, its frozen interface and ``extra_rules = false``. Included files cannot override each other, so a compact configuration either ends in a configuration error or signs off ``rxdsp``'s layout, and either fails the frozen check. The Makefile's single layout, sign-off and view folders would let the compact layout overwrite ``rxdsp``'s DEF.
+     - high
+     - ``signoff/rxdsp_common.toml`` keeps only what both levels share. ``[files]`` def and gds, ``[frozen]`` and ``[decks]`` are in each level's own file. ``make LEVEL=rxdsp_compact`` selects the compact settings and its own ``build/pnr-compact``, sign-off, check and view folders.
+     - The release run of both levels (run record Release 1.3), with ``rxdsp``'s final DEF digest equal to run 19's (``make release-1.2-digest``, seen to fail on an edited copy in run 20).
+   * - CR-2
+     - The plan claimed every limit of ``rxdsp`` at about 66% starting utilization, where the floorplan script and the CI floorplan check stop above 58%.
+     - high
+     - The compact level's own bound of 70% is derived in the specification (section Compact derivative). The floorplan stop reads each level's setting, and the floorplan check holds each level to its own outline and bound from ``--level``. Utilization stays out of the locked limits.
+     - The CI floorplan check on both levels (``floorplan-check``, ``compact-floorplan-check``). Run 20 shows the check fail on each level's layout under the other level's bound, and the floorplan stop fail on the compact netlist with ``rxdsp``'s 58%.
+   * - CR-3
+     - Local density was given over an area that counted the column's south halo, and the fallback of using the rest of the die-area goal is empty (7,368 um2, one row or 12 site columns).
+     - high
+     - Figures corrected in the specification. The first layout is the example outline with the spares through global route, judged on overflow by layer, the congestion map and the picture before routing. An overflow is fixed at its cause, and a goal missed after three well-founded attempts stays pending.
+     - Run record 20 (first compact layout): the router's usage and congestion by layer, the congestion map (``make congestion-map``) and the layout picture, before and after.
+   * - CR-4
+     - The extra DRC rules could not run as planned: a variant that includes the shared file and sets ``extra_rules = true`` ends in a configuration error, and one that leaves it out skips the rules with a note and still reads as a passed drc.
+     - medium
+     - ``[decks]`` left the shared file. ``signoff/rxdsp_extra_rules.toml`` and ``signoff/rxdsp_compact_extra_rules.toml`` set ``extra_rules = true`` under names of their own, and ``make extra-rules`` runs drc alone into its own folder.
+     - The extra-rules drc run of each level, with its log lines, in run record 21.
+   * - CR-5
+     - Spare flops outside the chains fail the floorplan check ("every scan flop is in a chain"), and plain spare flops would leave a register that no chain reaches once a metal fix uses it.
+     - medium
+     - Spare flops are scan flops on clk_dsp behind a spare clock gate, placed after the first global placement and stitched with the others. Only the spare gates and ties are dont_touch and outside the chains. The gate's enable is on ``scan_en`` and its test enable tied low, the reverse of the plan, because the timer takes a clock gate whose enable is tied low as stopped even when its test enable is high, and left the spare flops untimed in shift (run 20).
+     - The scan shift simulation through every chain of the compact layout (``make LEVEL=rxdsp_compact scan-shift``, in ``make signoff``), the CI scan check of the placed compact layout (``compact-ci-scan``) and the floorplan check's chain items.

@@ -541,6 +541,177 @@ run 14 of release 1.1 with the release run of 1.2 (the run records Release
 * Firmware sees no change: the registers, their reset values and the
   monitor are release 1.1's.
 
+Compact derivative
+------------------
+
+``rxdsp_compact`` is release 1.2's netlist in the smaller outline of the
+cost-down die (specification, Compact derivative). It has the same ports,
+function, registers, clocks and budgets as ``rxdsp``, and its views have the
+same file names and the same cell name (``rxdsp``), in ``build/views-compact/``.
+A chip takes one level or the other. The figures below come from the
+compact layout of commit d477180 and its sign-off run (run 21), against
+release 1.2's (run 19).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 1,547.52 x 1,190.70 um (1,842,632 um2) and the core 1,528.32 x
+1,175.58 um, with release 1.2's margins of 9.60 um east and west and 7.56 um
+north and south. Every signal pin keeps its edge, layer, shape and offset
+from the southwest die corner:
+
+================== ======= ======= ============================ ===============
+pins               edge    layer   position along the edge (um) across (um)
+================== ======= ======= ============================ ===============
+``clk_dsp``,       south   Metal2  19.20 to 336.00, as in 1.2   y = 0
+``afe_*``
+``tx_copy``, APB,  north   Metal2  11.52 to 597.12, as in 1.2   y = 1,190.70
+clocks and resets,                                              (1,304.10 in
+scan                                                            1.2)
+``rs_*``           east    Metal3  49.56 to 95.76, as in 1.2    x = 1,547.52
+                                                                (1,693.92 in
+                                                                1.2)
+================== ======= ======= ============================ ===============
+
+``make LEVEL=rxdsp_compact pin-compare`` holds the 182 signal pins of the
+final DEF to release 1.2's (names, layers, edges, offsets and shapes) and
+found no difference. The north row ends at 597.12 um, west of the SRAM
+column's halo at 733.4 um, and the RS pins lie below the column.
+
+Supply
+~~~~~~
+
+The supply pins are 42 TopMetal1 straps of 2.2 um over the full height, in
+21 pairs at a pitch of 75.6 um. In each pair the VSS strap is at x = 17.76 +
+75.6 k um and the VDD strap 5.0 um east of it, k = 0 to 20 (die coordinates).
+Release 1.2 alternates its 22 straps of each net every 37.8 um. The chip's
+TopMetal2 straps join the pairs where they cross, as for ``rxdsp``. The
+static IR drop on the workload, with ideal supplies at the straps, is 0.12%
+on VDD and 0.12% on VSS (0.152% and 0.102% in release 1.2). The worst points
+are in the top row at the west end of the core, at (44.88, 1,183.14) um on
+VDD and (42.24, 1,179.36) um on VSS, midway between the first two pairs.
+
+Clock latency and port timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact tree is 49 ps longer at the slow corner than release 1.2's,
+although its far corner is closer to the clock pin. The clock latencies of
+the flat layout under the hand-off SDC, in ns:
+
+=============== ============ ============ ============ ============
+clock latency   1.2, slow    compact,     1.2, fast    compact,
+                             slow                      fast
+=============== ============ ============ ============ ============
+clk_dsp early   1.058        1.161        0.473        0.513
+clk_dsp late    1.598        1.647        0.722        0.738
+pclk early      0.850        0.916        0.353        0.388
+pclk late       1.089        1.160        0.467        0.506
+=============== ============ ============ ============ ============
+
+The worst slack of each port group, flat under the hand-off SDC, in ns:
+
+================ ============ ============ ============ ============
+group            setup, slow  setup, slow  hold, fast   hold, fast
+                 1.2          compact      1.2          compact
+================ ============ ============ ============ ============
+afe_adc_data     2.773        2.657        0.268        0.293
+afe_phase_code   1.181        1.071        1.008        0.919
+tx_copy          0.896        0.791        0.249        0.313
+rs               2.894        2.548        0.056        0.219
+apb_in           2.116        2.558        0.095        0.102
+apb_out          9.296        9.288        0.111        0.096
+scan_in          4.445        3.357        0.098        0.139
+scan_out         3.409        2.602        0.125        0.159
+================ ============ ============ ============ ============
+
+``tx_copy`` keeps the least setup slack, 0.79 ns at the slow corner. The top
+must time against the compact level's own Liberty models and SDC, which
+differ from release 1.2's in every group.
+
+Power
+~~~~~
+
+The workload takes 38.56 mW (38.02 mW in release 1.2, goal at most
+38.7 mW), and the operating configuration (stored case ``steady``) 36.00 mW
+(35.50 mW in release 1.2). The spare clock gates take 0.06 mW of clock
+power and the gated spare flops 0.02 mW of leakage.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers hold 32 spare groups of 16 cells. Each group is two rows
+high and 42.72 um wide: the gates and the group's two ties in the lower row,
+the clock gate and two flops in the upper one. Every spare is placed and
+fixed, and its name starts with ``spare_NN_`` (NN is the group).
+
+===================================== ======= ===================================
+cell, name in the group               count   state
+===================================== ======= ===================================
+``sg13g2_nand2_1``, ``nand2_a``,      2       inputs on the group's ``_lo`` net,
+``nand2_b``                                   output open, dont_touch
+``sg13g2_nor2_1``, ``nor2_a``,        2       the same
+``nor2_b``
+``sg13g2_inv_1``, ``inv1_a``,         2       the same
+``inv1_b``
+``sg13g2_inv_4``, ``inv4``            1       the same
+``sg13g2_mux2_1``, ``mux2``           1       the same
+``sg13g2_a21o_1``, ``ao21``           1       the same
+``sg13g2_buf_2``, ``buf2``            1       the same
+``sg13g2_buf_8``, ``buf8``            1       the same
+``sg13g2_slgcp_1``, ``clock_gate``    1       ``CLK`` on the clk_dsp tree,
+                                              ``GATE`` on ``scan_en``, ``SCE``
+                                              on ``_lo``; drives ``_clock``
+``sg13g2_sdfrbpq_1``, ``flop0``,      2       clocked by ``_clock``, ``D`` on
+``flop1``                                     ``_lo``, ``RESET_B`` on ``_hi``,
+                                              ``SCE`` on ``scan_en``, in a
+                                              clk_dsp chain
+``sg13g2_tielo``, ``sg13g2_tiehi``,   1, 1    drive ``_lo`` and ``_hi``,
+``tie_lo``, ``tie_hi``                        dont_touch
+===================================== ======= ===================================
+
+The groups stand on a grid of 8 columns by 6 rows over the core, where a
+group fits outside the SRAMs and their halos. The positions are the groups'
+lower-left corners in die coordinates (``make LEVEL=rxdsp_compact
+layout-figures`` lists each group's box):
+
+================== =========================================== ==================
+groups             x (um)                                      y (um)
+================== =========================================== ==================
+00 to 03           81.12, 272.16, 463.20, 654.24               102.06
+04 to 07           845.28, 1,036.32, 1,227.36, 1,418.40        102.06, in the
+                                                               strip under the
+                                                               column
+08 to 11           81.12, 272.16, 463.20, 654.24               298.62
+12 to 15           the same                                    495.18
+16 to 19           845.28, 1,036.32, 1,227.36, 1,418.40        495.18, in the
+                                                               lower pair's
+                                                               channel
+20 to 23           81.12, 272.16, 463.20, 654.24               687.96
+24 to 27           the same                                    884.52
+28 to 31           the same                                    1,081.08
+================== =========================================== ==================
+
+A metal-only fix uses them in these steps:
+
+* Choose the nearest group with the cells the fix needs, and keep to the
+  gates of one group where the fix allows, so that its wires stay short.
+* On the routed database, disconnect each chosen gate's inputs from the
+  group's ``_lo`` net and connect them and its output to the fix's nets. An
+  input left unused stays on ``_lo``.
+* To take a flop into use, move ``scan_en`` from the clock gate's ``GATE``
+  to its ``SCE``, and put the clock enable on ``GATE``, or ``_hi`` for a
+  free-running clock. Connect ``D`` to the new logic and, if a reset is
+  needed, ``RESET_B`` to the reset net in place of ``_hi``. The flop stays in
+  its chain, so ``SCD`` and ``Q``'s scan load are not touched. Its ``Q`` may
+  drive new loads besides.
+* Route the changed nets incrementally, with the base layers fixed, write the
+  GDS again, and sign the level off whole. The scan shift simulation and the
+  floorplan check's chain items must pass again. The chains keep their
+  order, but the new logic changes what the flops capture, so the tester's
+  patterns are generated again.
+* A fix that needs more than a group holds, or cells that no group has,
+  needs a base-layer change.
+
 Not checked
 -----------
 

@@ -872,6 +872,141 @@ Gating the held loops further and restructuring arithmetic for glitches do
 not move the workload's figure, since a held loop already stops its
 coefficient clock and glitches are not counted, so neither was done.
 
+Compact derivative
+------------------
+
+A cost-down version of the PHY die reserves 16% less area for the receive
+DSP. The level ``rxdsp_compact`` lays release 1.2's synthesized netlist out in
+a smaller outline, with spare cells in the base layers for later metal-only
+fixes. The RTL, ``design.json``, the synthesized netlist and the testbench are
+the ones of ``rxdsp``, so the function is release 1.2's bit for bit. Both
+levels are built from one synthesis and signed off side by side, each with
+its own layout settings (``flow/rxdsp_compact.tcl`` is read after the shared
+``flow/settings.tcl``), sign-off configuration and build folders.
+
+Outline
+~~~~~~~
+
+The netlist fills 586,147 um2 with every flop counted at its scan twin's area,
+and the SRAMs add 600,410 um2, so 1,186,557 um2 in all. At about 66% starting
+utilization and 1.3:1 this asks for 1,528.8 x 1,176.0 um, which we round down
+to whole sites and rows. Release 1.2's margins of 20 sites and 2 rows are
+kept.
+
+============================ ==================================================
+item                         size
+============================ ==================================================
+core                         1,528.32 x 1,175.58 um (3,184 sites by 311 rows),
+                             1,796,666 um2
+die                          1,547.52 x 1,190.70 um, 1,842,632 um2
+goal                         at most 1,850,000 um2 of die
+utilization at the floorplan 66.0%
+utilization bound            70%, for the floorplan stop and the floorplan
+                             check
+============================ ==================================================
+
+The goal leaves 7,368 um2 of die beyond this outline, which is one row or 12
+site columns, so the outline cannot grow to relieve congestion. The bound of
+70% follows from the first layout: placement added port buffers, ties, electrical
+repairs and the spare cells and reached 68.8%, and the bound leaves 1.2
+points above that, as 58% does above the 56.8% that ``rxdsp`` places at.
+Utilization is not among the locked limits, since the sign-off command
+measures it over the bounding box of the cells.
+
+The SRAM column is release 1.2's, flush with the north and east core edges.
+With its halo it covers about 804 x 945 um, from x = 723.8 um to the east core
+edge and from y = 237.8 um to the north core edge (core coordinates), so it
+leaves a west part of 723.8 x 1,175.6 um and a strip of 804.5 x 230.2 um under
+the column. Outside the column and its halo there are about 1,036,000 um2 of
+rows for about 620,000 um2 of cells, a local density of about 60% where
+release 1.2 had about 44%.
+
+The units are not fenced, as in ``rxdsp``. We expect the same regions as in
+the table of the section Floorplan: the front end, timing recovery and DFE
+toward the AFE pins and the clock corner, ``u_regs`` under the APB pins,
+``u_demap`` and the RS output registers in the strip by the RS pins, and the
+capture registers in the channels.
+
+Pins
+~~~~
+
+Every signal pin keeps its edge, layer, shape and offset from the southwest
+die corner, so the AFE and PCS wiring of the chip top carries over. The south
+row (``clk_dsp``, ``afe_*``) is unchanged. The north row keeps its x offsets
+(11.52 to 597.12 um) and moves with the north edge to y = 1,190.70 um, and
+ends west of the column's halo at 733.4 um. The RS pins keep their offsets of
+49.56 to 95.76 um from the south end of the east edge, below the column.
+``make pin-compare`` holds each level's final DEF to release 1.2's pins.
+
+Power grid
+~~~~~~~~~~
+
+Layers, widths, via rules and the Metal5 straps are release 1.2's (section
+Power grid). TopMetal1 keeps its pitch of 75.6 um a net, but the two nets no
+longer alternate. In release 1.2 the straps alternate every 37.8 um, so the
+rails of one net end up to 74 um beyond the last strap of that net, and its
+worst static drop sat at such a rail end, at the ``tx_copy`` buffers in the
+northwest corner. In the compact level each VSS strap has its VDD strap
+5.0 um to the east (a gap of 2.8 um), and the 21 pairs are centred on the
+core, 8.16 um from its west edge. Every rail end then lies within 13.2 um of a
+strap of its own net, and the farthest point of a rail from its net stays
+37.8 um, as before. Each of the 21 straps of a net carries about 2.4 mA at
+50 mA a net, against 2.3 mA in release 1.2.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed in groups on a grid of 8 columns by 6 rows over the
+core. A grid point is kept when both rows of its group fit outside the SRAMs
+and their halos, which leaves 32 groups: 24 in the west part, 4 in the strip
+and 4 in the channel of the lower SRAM pair. A group holds two rows:
+
+============================== ===== ============================================
+cell                           count connection
+============================== ===== ============================================
+``sg13g2_nand2_1``             2     inputs to the group's tie-low net, output
+                                     open
+``sg13g2_nor2_1``              2     the same
+``sg13g2_inv_1``               2     the same
+``sg13g2_inv_4``               1     the same
+``sg13g2_mux2_1``              1     the same
+``sg13g2_a21o_1`` (AND-OR)     1     the same
+``sg13g2_buf_2``               1     the same
+``sg13g2_buf_8``               1     the same
+``sg13g2_slgcp_1``             1     ``CLK`` on clk_dsp, ``GATE`` on ``scan_en``,
+                                     ``SCE`` low
+``sg13g2_sdfrbpq_1``           2     clocked by the group's gate, ``D`` low,
+                                     ``RESET_B`` high, ``SCE`` on ``scan_en``,
+                                     stitched into a clk_dsp chain
+``sg13g2_tielo``,              1, 1  the group's ties
+``sg13g2_tiehi``
+============================== ===== ============================================
+
+The 32 groups hold 448 cells besides their 64 ties, 1.2% of the block's
+logic cells. They are placed after the first global placement and before
+the scan stitch, on legal sites, and fixed, so that the second placement moves
+the logic around them. The gates and ties are dont_touch and stay outside the
+chains. The flops are not dont_touch, because the tree builder must reach
+them through their gate, and they are stitched like every other flop, so a
+fix that takes one into use keeps full scan. The clock gate passes the clock
+only in shift, so the spare flops draw no clock power in function.
+
+The gate latches ``GATE`` or ``SCE``, so either pin can hold it open in
+shift. We put ``scan_en`` on ``GATE`` and tie ``SCE`` low, the reverse of
+the usual test connection, because the timer takes a clock gate whose
+``GATE`` is tied low as stopped whatever ``SCE`` is. With ``GATE`` tied low
+the spare flops were untimed in shift as well, and the 52 scan inputs that
+they drive were unconstrained in both modes (run 20). A metal fix that takes
+a group's flops into use moves ``scan_en`` to ``SCE`` and puts its enable on
+``GATE``.
+
+Clock tree
+~~~~~~~~~~
+
+The root stays at the southwest corner. The far corner of the column is about
+2.7 mm from the clock pin, against 2.96 mm in release 1.2, so the insertion
+delay should not grow. The tree settings are release 1.2's.
+
 History
 -------
 

@@ -1337,3 +1337,43 @@ either run by class and, for registers, by unit (``scripts/power_table.py``).
 That script stops with exit status 1 on a row that is not a number or a cell
 that fits no class, and was seen to do both on edited copies of a table.
 
+
+Compact derivative
+------------------
+
+``rxdsp_compact`` has the RTL, synthesized netlist and testbench of
+``rxdsp``, so the function checks (bench, coverage, mutants, RTL against the
+netlist) repeat those of ``rxdsp`` in its own sign-off run. What is new is the
+layout and the spare cells, which these checks cover:
+
+============================ ====================================================
+check                        what it holds on the compact level
+============================ ====================================================
+sign-off, whole              equivalence of the final netlist with the RTL
+                             (``scan_en`` and ``scan_mode`` at 0), the gate-level
+                             runs on the final netlist, timing in both modes with
+                             the spare flops timed in shift, and every layout
+                             check
+scan shift                   ``make LEVEL=rxdsp_compact scan-shift``: all eight
+                             chains of the final netlist, the 64 spare flops
+                             among them, shifted through and compared bit for bit
+unknown control outputs      the same bench on the compact level's synthesized
+                             netlist, which is ``rxdsp``'s
+floorplan check              outline, bound, SRAM column, grid, pins and chains of
+                             the placed layout, every spare flop in a chain
+pin comparison               the final DEF's signal pins against release 1.2's
+long monitor runs            ``mse_long``, ``mse_sizes`` and ``mse_wrap`` on the
+                             compact final netlist
+CI                           the placed compact layout: constraints in every mode,
+                             the early sign-off, the floorplan check and scan shift
+============================ ====================================================
+
+Not checked
+~~~~~~~~~~~
+
+* The spare gates have tied inputs and open outputs, so no simulation can see
+  them. Equivalence and the structure check take them as dead logic.
+* The spare flops take only scan data, and only in shift. Their capture of a
+  functional value and their reset are left to the metal fix that uses them.
+* The spare flops' functional timing is not judged, since the functional mode
+  holds their clock gate shut.
