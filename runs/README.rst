@@ -50,13 +50,27 @@ run commit     stage reached          setup WNS TNS    hold      GR        DRC  
 19  7916783    release 1.2: PASS      +0.547    0      +0.083    0         0        58.0%, 650,657 ``19_release_1_2.rst``
                (``--release``, clean                                                um2 of cells
                checkout)
+20  d477180    compact: first layout, +0.226 to 0      +0.102 to 0         0        70.0%, 657,925 ``20_compact_first_layout.rst``
+               whole sign-off FAIL    +0.129           +0.092                       um2 of cells
+               (constrained); second
+               layout
+21  9ced18c    compact whole          +0.129    0      +0.092    0         0        70.0%, 657,925 ``21_compact_signoff.rst``
+               sign-off: PASS                                                       um2 of cells
+               (``--record``), extra
+               DRC rules on both
+               levels
 === ========== ====================== ========= ====== ========= ========= ======== ============== ============================
 
 ``signoff.csv`` holds the figures of run 18 for ``rxdsp``, written by ``make
 signoff SIGNOFF_ARGS=--record``, with the power, slack, area, wire and
 endpoint figures written again from the layout of commit 1b7b284 (run record
 18, The view check). Run 19 compared its figures with them. Runs 10 and 13
-wrote the file for releases 1.0 and 1.1, whose commits keep their own copies. ``excerpts/`` holds short excerpts
-of the release runs' reports, copied from ``build/signoff/rxdsp/`` and
-``build/checks/``. Those whose names start with ``eco1_`` are release 1.1's,
-from run 14.
+wrote the file for releases 1.0 and 1.1, whose commits keep their own copies.
+The rows of ``rxdsp_compact`` were written by run 21 (``signoff run
+signoff/rxdsp_compact.toml --record``). ``excerpts/`` holds short excerpts of
+the release runs' reports, copied from ``build/signoff/rxdsp/`` and
+``build/checks/``, and for the compact level from
+``build/signoff/rxdsp_compact/`` and ``build/checks-compact/`` (names
+starting with ``compact_``). Those whose names start with ``eco1_`` are
+release 1.1's, from run 14. The congestion maps and the first compact
+layout picture come from run 20.
