@@ -15,3 +15,19 @@ rxdsp,setup_slack_ns,0.546763
 rxdsp,synth_cells,38121
 rxdsp,timed_endpoints,24934
 rxdsp,wire_length_um,2.32049e+06
+rxdsp_compact,bench_cycles,10498
+rxdsp_compact,bench_rs_bits_per_cycle,9
+rxdsp_compact,bench_tr_latency_cycles,8
+rxdsp_compact,cell_area_um2,657930
+rxdsp_compact,core_area_um2,1.79666e+06
+rxdsp_compact,die_area_um2,1.84263e+06
+rxdsp_compact,excepted_endpoints,11560
+rxdsp_compact,exceptions,10
+rxdsp_compact,hold_slack_ns,0.092005
+rxdsp_compact,max_delays_ns,68
+rxdsp_compact,period_ns,8
+rxdsp_compact,power_mw,38.5643
+rxdsp_compact,setup_slack_ns,0.128717
+rxdsp_compact,synth_cells,38121
+rxdsp_compact,timed_endpoints,24947
+rxdsp_compact,wire_length_um,2.39328e+06
