@@ -40,6 +40,7 @@ def figures(def_file):
     cell_area = macro_area = outside_area = 0.0
     counts = collections.Counter()
     spares = collections.Counter()
+    groups = {}
     for name, (master, place) in design["components"].items():
         if PHYSICAL.match(master):
             continue
@@ -51,10 +52,14 @@ def figures(def_file):
             continue
         cell_area += width * height
         counts["cells"] += 1
-        if name.replace("\\", "").startswith(SPARE_PREFIX):
-            spares[master] += 1
         if place is None:
             raise ValueError(f"component {name} is not placed")
+        if name.replace("\\", "").startswith(SPARE_PREFIX):
+            spares[master] += 1
+            group = name.replace("\\", "").split("_")[1]
+            box = groups.setdefault(group, [place[0], place[1], place[0] + width, place[1] + height])
+            box[:] = [min(box[0], place[0]), min(box[1], place[1]),
+                      max(box[2], place[0] + width), max(box[3], place[1] + height)]
         x, y = place[0] + width / 2, place[1] + height / 2
         if not (column[0] <= x <= column[2] and column[1] <= y <= column[3]):
             outside_area += width * height
@@ -74,7 +79,17 @@ def figures(def_file):
         "outside_cell_area_um2": outside_area,
         "outside_density": outside_area / (core_area - column_area),
         "spares": dict(spares),
+        "spare_groups": {group: (box, place_of(box, column)) for group, box in sorted(groups.items())},
     }
+
+
+def place_of(box, column):
+    x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    if x < column[0]:
+        return "west"
+    if y < column[1]:
+        return "strip under the column"
+    return "pair channel"
 
 
 def main():
@@ -99,6 +114,8 @@ def main():
     spares = result["spares"]
     print(f"spare cells      {sum(spares.values())}" + "".join(
         f", {master} {count}" for master, count in sorted(spares.items())))
+    for group, (box, where) in result["spare_groups"].items():
+        print(f"spare group {group}   x {box[0]:8.2f} to {box[2]:8.2f}, y {box[1]:8.2f} to {box[3]:8.2f} um, {where}")
     return 0
 
 
