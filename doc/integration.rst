@@ -26,10 +26,13 @@ view                            contents
                                 constraints)
 =============================== ==================================================
 
-Release 1.0 is commit 5a02cb3 and release 1.1 is commit ecb4db6.
-``make signoff`` at either commit rebuilds that release from a clean checkout,
-its GDS and views included. Their sign-off records are the run records Release 1.0
-and Release 1.1, made against the limits of their time.
+Release 1.0 is commit 5a02cb3, release 1.1 is commit ecb4db6, release 1.2 is
+commit 7916783 and release 1.3 is commit a345deb. ``make signoff`` at any of
+them rebuilds that release from a clean checkout, its GDS and views included.
+Their sign-off records are the run records Release 1.0, Release 1.1, Release
+1.2 and Release 1.3, made against the limits of their time. Release 1.3 holds
+both levels, and the compact level's views are in ``build/views-compact/``
+(section Compact derivative).
 
 Outline and pins
 ----------------
@@ -548,9 +551,10 @@ Compact derivative
 cost-down die (specification, Compact derivative). It has the same ports,
 function, registers, clocks and budgets as ``rxdsp``, and its views have the
 same file names and the same cell name (``rxdsp``), in ``build/views-compact/``.
-A chip takes one level or the other. The figures below come from the
-compact layout of commit d477180 and its sign-off run (run 21), against
-release 1.2's (run 19).
+A chip takes one level or the other. Release 1.3 (commit a345deb, run 22)
+holds both. The figures below come from the compact layout of commit d477180
+and its sign-off run (run 21), which the release run rebuilt byte for byte,
+against release 1.2's (run 19).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

@@ -1003,9 +1003,12 @@ a group's flops into use moves ``scan_en`` to ``SCE`` and puts its enable on
 Clock tree
 ~~~~~~~~~~
 
-The root stays at the southwest corner. The far corner of the column is about
-2.7 mm from the clock pin, against 2.96 mm in release 1.2, so the insertion
-delay should not grow. The tree settings are release 1.2's.
+The root stays at the southwest corner, and the tree settings are release
+1.2's. The far corner of the column is about 2.7 mm from the clock pin,
+against 2.96 mm in release 1.2, so we expected a shorter insertion delay. It
+came out 49 ps longer (1.647 ns at the slow corner, run 21), with the leaves
+less full than in release 1.2 (5.63 sinks a leaf on clk_dsp against 5.98),
+and well within the limit of 2.7 ns.
 
 History
 -------

@@ -59,6 +59,10 @@ run commit     stage reached          setup WNS TNS    hold      GR        DRC  
                (``--record``), extra
                DRC rules on both
                levels
+22  a345deb    release 1.3: PASS for  +0.547    0      +0.083    0         0        58.0% and      ``22_release_1_3.rst``
+               both levels            and       and    and                          70.0%
+               (``--release``, clean  +0.129    0      +0.092
+               checkout)
 === ========== ====================== ========= ====== ========= ========= ======== ============== ============================
 
 ``signoff.csv`` holds the figures of run 18 for ``rxdsp``, written by ``make
