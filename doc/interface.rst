@@ -1,8 +1,11 @@
 RXDSP interface
 ===============
 
-This is what is seen at the ports and registers of ``rxdsp``. The function
-behind them is in the specification, whose notation is used here.
+This is what is seen at the ports and registers of ``rxdsp`` and of its
+derived levels ``rxdsp_compact`` and ``rxdsp_compact_eco2``. They behave alike
+at the ports and registers except for the coding of ``afe_adc_data`` (section
+Input coding by level). The function behind them is in the specification,
+whose notation is used here.
 
 Ports
 -----
@@ -48,6 +51,35 @@ Port behaviour:
   low. All three are 0 while clk_dsp is in reset and until ``RUN`` is 1.
 * The AFE must present the first echo tap at least two cycles after the
   transmit symbol appears on ``tx_copy``.
+
+Input coding by level
+~~~~~~~~~~~~~~~~~~~~~
+
+For the level ``rxdsp_compact_eco2`` each lane of ``afe_adc_data`` is offset
+binary. The port, its budget of 3.2 ns from the clock pin and its pin are those
+of the other levels. Each lane's MSB is inverted on the way into the input
+register, so the input register, the capture buffer and every register read
+over APB stay two's complement at every level, and firmware is the same for
+all three.
+
+====================== ======= ===================
+level                  release ``afe_adc_data``
+====================== ======= ===================
+``rxdsp``              1.2     two's complement
+``rxdsp_compact``      1.3     two's complement
+``rxdsp_compact_eco2`` 1.4     offset binary
+====================== ======= ===================
+
+The codes of a lane, on the port and as captured:
+
+======= ================ ============= ==============
+value   two's complement offset binary capture buffer
+======= ================ ============= ==============
+-128    0x80             0x00          0x80
+-1      0xFF             0x7F          0xFF
+0       0x00             0x80          0x00
++127    0x7F             0xFF          0x7F
+======= ================ ============= ==============
 
 APB
 ---

@@ -1010,6 +1010,184 @@ came out 49 ps longer (1.647 ns at the slow corner, run 21), with the leaves
 less full than in release 1.2 (5.63 sinks a leaf on clk_dsp against 5.98),
 and well within the limit of 2.7 ns.
 
+ECO 2: offset-binary ADC samples
+--------------------------------
+
+The cost-down PHY die pairs the compact derivative with an AFE whose ADC codes
+each sample in offset binary, where 0x80 is zero, 0x00 is -128 and 0xFF is
++127. The level ``rxdsp_compact_eco2`` (release 1.4) takes these samples. The
+base layers of the compact derivative are fixed, so the level is built on the
+routed compact database of release 1.3 as a metal-only change, with the spare
+cells that were placed for such fixes. ``rxdsp`` and ``rxdsp_compact`` keep
+two's-complement inputs and stay exactly as released. The three levels are
+built and signed off side by side.
+
+Conversion
+~~~~~~~~~~
+
+An offset-binary code becomes the two's-complement code of the same value
+when its MSB is inverted. Each lane's MSB, ``afe_adc_data[8i+7]`` for i = 0
+to 5, is inverted ahead of the ADC input register ``adc_q`` (``ADC_Q`` in
+section Datapath). From ``adc_q`` on, the level sees exactly the values of
+release 1.3 for the same samples: offset and echo removal, the capture buffer as read
+over APB, every loop and the status registers. Firmware does not change.
+
+* The reset value of ``adc_q`` is unchanged.
+* The scan path of ``adc_q`` is unchanged. The inverter sits on the port side
+  of ``D``, and the flops keep their ``D`` and ``SCD`` wiring in shift.
+
+In the RTL the change is one line of ``rxdsp_adc_front``: ``adc_q`` loads
+``afe_adc_data`` with bits 7, 15, 23, 31, 39 and 47 inverted. ``rtl/`` and
+``tb/`` stay those of release 1.3, so the line is kept as a patch
+(``eco/eco2/rtl.patch``) that the build applies to a copy under ``build/``.
+That copy is synthesized with the release's synthesis script for the
+equivalence checks only.
+
+Levels
+~~~~~~
+
+====================== ====================== ====================== ========================
+item                   ``rxdsp``              ``rxdsp_compact``      ``rxdsp_compact_eco2``
+====================== ====================== ====================== ========================
+release                1.2                    1.3                    1.4
+die                    1,693.92 x 1,304.10 um 1,547.52 x 1,190.70 um as release 1.3
+RTL                    ``rtl/``               ``rtl/``               a copy of ``rtl/`` under
+                                                                     ``build/`` with
+                                                                     ``eco/eco2/rtl.patch``
+``afe_adc_data``       two's complement       two's complement       offset binary
+spare cells            none                   32 groups, all free    six inverters taken
+built by               synthesis and the      the same netlist, laid the ECO stage on
+                       layout flow            out in its own outline release 1.3's routed
+                                              and grid               compact database
+====================== ====================== ====================== ========================
+
+Netlist change
+~~~~~~~~~~~~~~
+
+Six spare inverters are taken into use. No cell is added, removed, moved or
+resized. For each MSB the output net of its port buffer is cut from its loads
+and connected to the input of a spare inverter, whose input leaves the
+group's tie-low net (``spare_NN_lo``). The inverter's output then drives the
+loads that were cut off.
+
+For each MSB we take the group nearest the path from its port buffer to its
+``adc_q`` flop. The MSB pins lie on the south edge in the west half, at
+x = 91.2 to 283.2 um from the southwest die corner, and groups 00 and 01 lie
+about 100 um north of them. The candidates are groups 00 to 03 (the south
+row) and 08 to 11 (the row above), whose places the integration notes give.
+
+================================== ==============================================
+cell                               used where
+================================== ==============================================
+``sg13g2_inv_1`` (``inv1_a``,      the new wires are short
+``inv1_b``)
+``sg13g2_inv_4`` (``inv4``)        the slew limit or the 3.2 ns input budget
+                                   needs the stronger drive
+``sg13g2_nand2_1`` or              fallback, with both inputs joined
+``sg13g2_nor2_1``
+================================== ==============================================
+
+The choice is made from the placed positions of port buffer and flop, and
+from release 1.3's congestion map. The south edge and the west mouths of the
+pair channels are that layout's hot spots, so a spare whose pins cannot be
+reached from free tracks is passed over for another group's. A metal-only
+change cannot resize, and a timing or slew miss is answered with another
+spare, never with a new cell. The groups and cells taken, and the spares left
+by kind, are listed in the run record and the integration notes.
+
+Layout
+~~~~~~
+
+The ECO stage starts from release 1.3's routed compact database, which make
+rebuilds, and first checks its final DEF digest against release 1.3's. There
+is no placement, buffering, resizing, diode or filler change, because each of
+them adds or moves a cell.
+
+Only the changed nets are routed, and every other net is held. An incremental
+detailed route of the whole database also moves neighbouring nets and clock
+trunks, whatever is marked fixed. In ECO 1 this left 1,867 nets with other
+wires and the decision loop 0.11 ns slower (run record ECO 1 sign-off). The
+stage therefore loads the DEF into a scratch session in which every unchanged
+net is special, with its shapes as special wiring. The changed nets are routed
+there, and their wiring is spliced into the patched DEF. Note that the
+reconnection must come after the incremental global route has started,
+because the router records only the nets changed after that. A database or
+DEF is saved after each step.
+
+A new wire into a spare input that breaks the antenna rule is fixed in metal,
+by the global router's jumpers (antenna repair with jumpers only) or by a
+route with a shorter low-layer segment. A diode is never used, since it is a
+cell. Metal5 is the top signal layer, so a violation on it is rerouted.
+
+At most 24 nets may be rerouted: the six port-buffer nets, the six inverter
+outputs, the tie-low nets of the groups used, and a few nets that the router
+must open. A held net that has to open is released alone and recorded. The
+stage writes the count of rerouted nets, taken from the spliced DEF.
+
+Sign-off
+~~~~~~~~
+
+The level has its own sign-off configuration and locked limits, which are
+those of ``rxdsp_compact``, and its own layout, sign-off and view folders under
+``build/``. Its design is the patched copy and its synthesized netlist is that
+copy's, so these two settings stand in each level's own configuration, not in
+the shared file. The equivalence check compares the final netlist with the
+patched copy's synthesized netlist, and the RTL checks read the patched RTL.
+
+The locked limits carry the die area and power goals of ``rxdsp_compact``,
+and the level's configuration adds the ECO's own goals. The frozen check
+starts from release 1.3's compact final DEF and holds:
+
+* the base layers, since the change is metal-only,
+* the clock tree, since the port budgets and hold of release 1.3 rest on its
+  arrivals,
+* the ports, pins, pin order and outline, since the cost-down die's top is
+  wired to them,
+* TopMetal1 and TopVia1, which carry only the supply grid.
+
+============================================ ======================
+goal                                         bound
+============================================ ======================
+cells added, removed, resized or moved       0 each
+nets rerouted                                at most 24
+die area                                     at most 1,850,000 um2
+power on the sign-off workload               at most 38.7 mW
+============================================ ======================
+
+Release 1.3 took 38.56 mW, so the six inverters and their wires have
+0.14 mW in hand.
+
+Masks
+~~~~~
+
+A layer-by-layer XOR of the ECO's GDS against release 1.3's compact GDS lists
+the layers that differ, which are the masks to be made again. Only metal and
+via layers may differ. The list from the run goes into the integration notes.
+To show that the comparison works, it is run once against a copy with one
+cell moved, and must fail there.
+
+Verification
+~~~~~~~~~~~~
+
+The model, the channel generator, the stored cases and the testbench's
+reference model stay two's complement. They describe the block from ``adc_q``
+on, and ``rxdsp`` and ``rxdsp_compact`` still replay them. Only the patched
+testbench (``eco/eco2/tb.patch``) converts, by inverting each lane's MSB on
+its way into the port of the design under test. Every case of release 1.3
+therefore replays on the patched RTL and on the level's netlists with the same
+expected outputs, and the unpatched testbench still runs on
+``rxdsp_compact``.
+
+The testbench already has the twelve runs that sign-off allows, so the
+directed check of the coding sits inside the patched capture run:
+
+* 0x00, 0x7F, 0x80 and 0xFF at the port on each lane in turn,
+* six distinct codes on the six lanes at once.
+
+Read from the capture buffer over APB, 0x00, 0x7F, 0x80 and 0xFF must come
+back as -128, -1, 0 and +127, each in the lane that carried it. A mutant that drops the
+inversion must fail this check.
+
 History
 -------
 
@@ -1018,4 +1196,9 @@ ecb4db6) added it as a scripted ECO on the routed database of release 1.0, and
 the run records ECO 1 layout and ECO 1 sign-off describe how it was built and
 signed off. Release 1.2 is the power revision, laid out afresh from the
 folded RTL (run records Power baseline, Power revision: the tries, and Power
-revision: whole sign-off).
+revision: whole sign-off). Release 1.3 (commit a345deb) added the compact
+derivative ``rxdsp_compact`` beside ``rxdsp`` (run records Compact
+derivative: the first layout, Compact derivative: whole sign-off and the
+extra DRC rules, and Release 1.3). Release 1.4 adds ``rxdsp_compact_eco2``,
+a metal-only change of release 1.3's compact layout for an AFE that codes its
+samples in offset binary (section ECO 2: offset-binary ADC samples).
