@@ -1,8 +1,10 @@
 # LEVELS
 # rxdsp is release 1.2's layout. rxdsp_compact lays the same synthesized netlist out in the compact
-# outline, with spare cells. Each level has its own layout settings, sign-off configuration and
-# layout, sign-off, check and view folders, so that neither overwrites the other's results.
-LEVELS      := rxdsp rxdsp_compact
+# outline, with spare cells. rxdsp_compact_eco2 is ECO 2, a metal-only change of rxdsp_compact's
+# routed layout for offset-binary ADC samples, from a patched copy of the RTL and testbench. Each
+# level has its own layout settings, sign-off configuration and layout, sign-off, check and view
+# folders, so that none overwrites another's results.
+LEVELS      := rxdsp rxdsp_compact rxdsp_compact_eco2
 LEVEL       ?= rxdsp
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL), not one of $(LEVELS))
@@ -18,6 +20,11 @@ SIGNOFF_OUT_rxdsp_compact    := build/signoff/rxdsp_compact
 CHECK_DIR_rxdsp_compact      := build/checks-compact
 VIEW_DIR_rxdsp_compact       := build/views-compact
 LEVEL_SETTINGS_rxdsp_compact := flow/rxdsp_compact.tcl flow/spares.tcl
+PNR_DIR_rxdsp_compact_eco2        := build/pnr-eco2
+SIGNOFF_OUT_rxdsp_compact_eco2    := build/signoff/rxdsp_compact_eco2
+CHECK_DIR_rxdsp_compact_eco2      := build/checks-eco2
+VIEW_DIR_rxdsp_compact_eco2       := build/views-eco2
+LEVEL_SETTINGS_rxdsp_compact_eco2 := flow/rxdsp_compact.tcl
 
 # A folder given on the command line wins. One in the environment does not, since a make of the
 # other level may have exported it.
@@ -31,17 +38,21 @@ level_make = $(MAKE) --no-print-directory LEVEL=$(1) $(foreach folder,$(LEVEL_FO
 
 include tools/tools.mk
 include tools/activity.mk
+include tools/eco2.mk
 
 TOP         := rxdsp
-SYNTH_DIR   ?= build/synth
+SYNTH_DIR   ?= build/synth$(if $(filter rxdsp_compact_eco2,$(LEVEL)),-eco2)
 STAMP_DIR    = $(PNR_DIR)/stamps
 LOG_DIR      = $(PNR_DIR)/logs
 SYNTH_SDC   := constraints/func.sdc
 MODE_SDC    := constraints/func.sdc constraints/shift.sdc constraints/layout.sdc
 SDC_FILES    = $(wildcard constraints/*.sdc)
 
-# The design's sources and resets come from design.json, else every file in rtl/.
-SOURCES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+# The design's sources and resets come from design.json, else every file in rtl/. ECO 2 takes the
+# same files from its patched copy under build/.
+ECO_COPY    := build/eco2
+SOURCES     ?= $(addprefix $(if $(filter rxdsp_compact_eco2,$(LEVEL)),$(ECO_COPY)/),\
+               $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv))
 RESETS      ?= rst_dsp_n presetn
 
 export PNR_DIR
@@ -61,7 +72,7 @@ endef
 # SYNTHESIS
 SYNTH_INPUTS = $(SOURCES) $(SYNTH_SDC) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 
-$(SYNTH_DIR)/synth.sum: FORCE
+$(SYNTH_DIR)/synth.sum: $(if $(filter rxdsp_compact_eco2,$(LEVEL)),$(ECO_COPY)/design.json) FORCE
 	$(call content_sum,$(SYNTH_INPUTS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
@@ -75,6 +86,25 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
 
 synth: $(SYNTH_NETLIST)
+
+# ECO 2 SOURCES
+# rtl/ and tb/ stay release 1.3's. ECO 2's patches are applied to a copy of both under build/, with a
+# design file that names the copy.
+$(ECO_COPY)/copy.sum: FORCE
+	$(call content_sum,$(sort $(wildcard rtl/*.sv tb/*.sv)) design.json eco/eco2/rtl.patch eco/eco2/tb.patch \
+	  scripts/eco_design.py)
+
+$(ECO_COPY)/design.json: $(ECO_COPY)/copy.sum
+	@rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb $@
+	@mkdir -p $(ECO_COPY)
+	@cp -r rtl tb $(ECO_COPY)/
+	@cd $(ECO_COPY) && for patch in rtl tb; do \
+	  GIT_CEILING_DIRECTORIES=$$(cd .. && pwd -P) git apply $(CURDIR)/eco/eco2/$$patch.patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(ECO_COPY)
+
+eco-copy: $(ECO_COPY)/design.json
+
+.PHONY: eco-copy
 
 # LAYOUT
 FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/tracks.tcl flow/reports.tcl $(SDC_FILES) tools/tools.mk \
@@ -121,6 +151,55 @@ GDS_CELLS   = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
               $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 GDS_MAP     = $(PLATFORM)/sg13g2.map
 
+ifeq ($(LEVEL),rxdsp_compact_eco2)
+# ECO 2
+# Release 1.3's compact layout is built first and held to its digest. The ECO session holds every
+# other net as special wiring, reconnects six spare inverters and routes only the nets it touched.
+# Their wiring is spliced into release 1.3's final DEF, which the final stage reads as its routed
+# database. The scan chains are release 1.3's.
+ECO_BASE_DIR := $(PNR_DIR_rxdsp_compact)
+
+eco-base:
+	@$(call level_make,rxdsp_compact) final release-1.3-digest
+
+$(STAMP_DIR)/final.sum: eco-base FORCE
+	$(call content_sum,$(ECO_BASE_DIR)/6_final.def $(ECO_BASE_DIR)/scan_chains.txt flow/eco2.tcl tools/eco2.mk \
+	  scripts/eco_splice.py flow/eco2_load.tcl flow/6_final.tcl flow/gds.py $(FLOW_COMMON))
+
+$(PNR_DIR)/5_eco2.odb: $(STAMP_DIR)/final.sum
+	@mkdir -p $(LOG_DIR) $(PNR_DIR)/reports
+	@echo "eco2: flow/eco2.tcl, scripts/eco_splice.py, flow/eco2_load.tcl"
+	@cp $(ECO_BASE_DIR)/scan_chains.txt $(PNR_DIR)/scan_chains.txt
+	@start=$$(date +%s); \
+	  ECO_BASE_DEF=$(ECO_BASE_DIR)/6_final.def $(PNR_RUN) flow/eco2.tcl > $(LOG_DIR)/eco2.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/eco2.log; exit 1; }; \
+	  python3 scripts/eco_splice.py $(ECO_BASE_DIR)/6_final.def $(PNR_DIR)/eco2_3_routed.def $(PNR_DIR)/5_eco2.def \
+	    --nets $(PNR_DIR)/reports/eco2.rpt --lef $(firstword $(GDS_LEFS)) > $(PNR_DIR)/reports/eco2_splice.rpt \
+	    || { cat $(PNR_DIR)/reports/eco2_splice.rpt; exit 1; }; \
+	  $(PNR_RUN) flow/eco2_load.tcl > $(LOG_DIR)/eco2_load.log 2>&1 || { tail -30 $(LOG_DIR)/eco2_load.log; exit 1; }; \
+	  echo "eco2 $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/times.txt
+	@head -n 1 $(PNR_DIR)/reports/eco2_splice.rpt
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/5_eco2.odb
+	@echo "final: flow/6_final.tcl from 5_eco2, flow/gds.py"
+	@start=$$(date +%s); \
+	  FINAL_FROM=5_eco2 $(PNR_RUN) flow/6_final.tcl > $(LOG_DIR)/final.log 2>&1 || { tail -30 $(LOG_DIR)/final.log; exit 1; }; \
+	  echo "final $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/times.txt
+	@$(MAKE) --no-print-directory eco2-ndr-check
+	$(KLAYOUT_RUN) -r flow/gds.py -rd def_file=$(PNR_DIR)/6_final.def -rd gds_file=$@ -rd map_file=$(GDS_MAP) \
+	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" > $(LOG_DIR)/gds.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/gds.log; exit 1)
+
+# New wires must keep the spacing of the clock tree's non-default rule, which the sign-off checks do
+# not judge.
+eco2-ndr-check:
+	@test -f $(LOG_DIR)/final.log || { echo "eco2: FAIL, no final log"; exit 1; }
+	@if grep -q "$(PNR_NDR_WARNING)" $(LOG_DIR)/final.log; then \
+	  echo "eco2: FAIL, new wires lie inside the spacing of a non-default rule ($(LOG_DIR)/final.log)"; exit 1; \
+	  else echo "eco2: no wire inside the spacing of a non-default rule"; fi
+
+.PHONY: eco-base eco2-ndr-check
+else
 $(STAMP_DIR)/final.sum: $(PNR_DIR)/5_route.odb FORCE
 	$(call content_sum,$(PNR_DIR)/5_route.odb flow/6_final.tcl flow/gds.py $(FLOW_COMMON))
 
@@ -132,6 +211,8 @@ $(PNR_DIR)/6_final.gds: $(STAMP_DIR)/final.sum
 	$(KLAYOUT_RUN) -r flow/gds.py -rd def_file=$(PNR_DIR)/6_final.def -rd gds_file=$@ -rd map_file=$(GDS_MAP) \
 	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" > $(LOG_DIR)/gds.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/gds.log; exit 1)
+
+endif
 
 final: $(PNR_DIR)/6_final.gds
 
@@ -150,15 +231,15 @@ $(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.gds
 # by side. A run passes only when the simulator exits 0 and the bench's last line is BENCH PASS.
 LONG_DIR        := $(CHECK_DIR)/long
 LONG_CASES_DIR  := build/cases-long
-LONG_BENCH       = tb/rxdsp_model.sv tb/rxdsp_tb.sv
+LONG_BENCH       = $(addprefix $(if $(filter rxdsp_compact_eco2,$(LEVEL)),$(ECO_COPY)/),tb/rxdsp_model.sv tb/rxdsp_tb.sv)
 LONG_RUNS       := mse_long:+test=cases,+case=mse_long,+cases_dir=$(LONG_CASES_DIR)/ \
                    mse_sizes:+test=mse_sizes mse_wrap:+test=mse_wrap
 
-# The RTL and the synthesized netlist are the same for both levels, so the compact level runs only
-# its final netlist.
+# The RTL and the synthesized netlist of rxdsp_compact are rxdsp's, so that level runs only its final
+# netlist. ECO 2 runs its patched RTL and its own netlists with the patched testbench.
 LONG_DESIGNS    := $(if $(filter rxdsp_compact,$(LEVEL)),final,rtl synth final)
 
-long-runs: $(LONG_CASES_DIR)/mse_long/length.hex $(PNR_DIR)/6_final.v $(SYNTH_NETLIST)
+long-runs: $(LONG_CASES_DIR)/mse_long/length.hex $(PNR_DIR)/6_final.v $(SYNTH_NETLIST) $(LONG_BENCH)
 	@mkdir -p $(LONG_DIR)
 	@for run in $(LONG_RUNS); do for design in $(LONG_DESIGNS); do \
 	  case $$design in \
@@ -327,9 +408,14 @@ include tests/echo_unit/echo_unit.mk
 include tools/unit_equivalence.mk
 
 # PLACED DESIGN
-floorplan-check: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt
-	python3 scripts/check_floorplan.py $(PNR_DIR)/2_place.def --chains $(PNR_DIR)/scan_chains.txt \
-	  --level $(LEVEL) --settings flow/settings.tcl $(firstword $(LEVEL_SETTINGS))
+# ECO 2 places nothing: its placement is release 1.3's compact one, which sign-off's frozen check
+# holds it to, so the check reads that level's placed design and chains.
+FLOORPLAN_DIR   := $(if $(filter rxdsp_compact_eco2,$(LEVEL)),$(PNR_DIR_rxdsp_compact),$(PNR_DIR))
+FLOORPLAN_LEVEL := $(if $(filter rxdsp_compact_eco2,$(LEVEL)),rxdsp_compact,$(LEVEL))
+
+floorplan-check: $(FLOORPLAN_DIR)/2_place.def $(FLOORPLAN_DIR)/scan_chains.txt
+	python3 scripts/check_floorplan.py $(FLOORPLAN_DIR)/2_place.def --chains $(FLOORPLAN_DIR)/scan_chains.txt \
+	  --level $(FLOORPLAN_LEVEL) --settings flow/settings.tcl $(firstword $(LEVEL_SETTINGS))
 
 # CLOCK TREE AND DECISION LOOP
 # Both read the final layout at the slow corner, with the sign-off run's slow-corner parasitics when
@@ -350,6 +436,39 @@ decision-loop: $(FINAL_DB)
 	@LOOP_LAYOUT=$(FINAL_DB) LOOP_SPEF=$(SIGNOFF_SPEF) LOOP_REPORT=$(CHECK_DIR)/decision_loop.rpt \
 	  $(PNR_RUN) scripts/decision_loop_report.tcl > $(CHECK_DIR)/decision_loop.log 2>&1; status=$$?; \
 	  grep -h '^decision loop' $(CHECK_DIR)/decision_loop.log | tail -n 5; exit $$status
+
+# ADC INPUTS
+# Setup and hold of every afe_adc_data input against its 3.2 ns budget from the clock pin, on the
+# final layout with the sign-off run's parasitics. ECO 2 also times release 1.3's compact layout
+# with that level's sign-off parasitics, for the figures before the change.
+ADC_SLACK_RUN = ADC_LAYOUT=$(1) ADC_REPORT=$(2) ADC_SPEF_DIR=$(3) $(PNR_RUN) scripts/adc_input_slack.tcl
+
+adc-input-slack: $(FINAL_DB)
+	@mkdir -p $(CHECK_DIR)
+	@$(call ADC_SLACK_RUN,$(FINAL_DB),$(CHECK_DIR)/adc_input_slack.txt,$(SIGNOFF_OUT)/parasitics) \
+	  > $(CHECK_DIR)/adc_input_slack.log 2>&1; status=$$?; grep -h '^adc inputs' $(CHECK_DIR)/adc_input_slack.log; \
+	  if [ -n "$(filter rxdsp_compact_eco2,$(LEVEL))" ]; then \
+	    $(call ADC_SLACK_RUN,$(PNR_DIR_rxdsp_compact)/6_final.odb,$(CHECK_DIR)/adc_input_slack_release_1_3.txt,$(SIGNOFF_OUT_rxdsp_compact)/parasitics) \
+	      > $(CHECK_DIR)/adc_input_slack_release_1_3.log 2>&1 || status=1; \
+	    grep -h '^adc inputs' $(CHECK_DIR)/adc_input_slack_release_1_3.log | sed 's/^/release 1.3: /'; \
+	  fi; exit $$status
+
+.PHONY: adc-input-slack
+
+# MASK LIST
+# The layers on which ECO 2's GDS differs from release 1.3's compact GDS are the masks to make
+# again. Any base layer that differs fails the check. Both GDS files must exist already.
+MASK_BASE ?= $(PNR_DIR_rxdsp_compact)/6_final.gds
+MASK_NEW  ?= $(PNR_DIR_rxdsp_compact_eco2)/6_final.gds
+MASK_DIR  ?= $(CHECK_DIR_rxdsp_compact_eco2)
+
+mask-list:
+	@mkdir -p $(MASK_DIR)
+	@$(KLAYOUT_RUN) -r scripts/mask_list.py -rd base=$(MASK_BASE) -rd new=$(MASK_NEW) -rd top=$(TOP) \
+	  -rd threads=4 -rd table=$(MASK_DIR)/mask_list.tsv > $(MASK_DIR)/mask_list.log 2>&1; status=$$?; \
+	  grep -h '^mask list' $(MASK_DIR)/mask_list.log; exit $$status
+
+.PHONY: mask-list
 
 # POWER AND CLOCK TREE FIGURES
 # power-table sums the sign-off run's per-instance power by class and, for registers, by unit.
@@ -478,6 +597,7 @@ SIGNOFF_ARGS   ?= --release
 signoff:
 	$(call level_make,rxdsp) signoff-level
 	$(call level_make,rxdsp_compact) signoff-level
+	$(call level_make,rxdsp_compact_eco2) signoff-level
 
 signoff-level: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
@@ -492,6 +612,12 @@ ifeq ($(LEVEL),rxdsp)
 	$(MAKE) --no-print-directory mse-check-long
 	$(MAKE) --no-print-directory release-1.2-digest
 endif
+ifeq ($(LEVEL),rxdsp_compact)
+	$(MAKE) --no-print-directory release-1.3-digest
+endif
+ifeq ($(LEVEL),rxdsp_compact_eco2)
+	$(MAKE) --no-print-directory lef-compare
+endif
 
 # RELEASE 1.2 DIGEST
 # rxdsp is release 1.2's layout. Its final DEF from a clean build must equal run 19's (the release
@@ -505,7 +631,29 @@ release-1.2-digest:
 	  if [ "$$sum" = "$(RELEASE_12_DEF_SHA256)" ]; then echo "release 1.2 digest: $(DIGEST_DEF) equals run 19's"; \
 	  else echo "release 1.2 digest: FAIL, $(DIGEST_DEF) has $$sum, run 19 had $(RELEASE_12_DEF_SHA256)"; exit 1; fi
 
-.PHONY: signoff signoff-level release-1.2-digest
+# RELEASE 1.3 DIGEST
+# rxdsp_compact is release 1.3's layout and the start of ECO 2. Its final DEF must equal the one of
+# run 22 (the release run of 1.3, commit a345deb), byte for byte.
+RELEASE_13_DEF_SHA256 := 19f7b1e151437855e22c864deb28a402113f42eb3aed1283ce56b352b9ef6ed1
+DIGEST_DEF_13         ?= build/pnr-compact/6_final.def
+
+release-1.3-digest:
+	@test -f $(DIGEST_DEF_13) || { echo "release 1.3 digest: $(DIGEST_DEF_13) is missing"; exit 1; }
+	@sum=$$(sha256sum $(DIGEST_DEF_13) | cut -d' ' -f1); \
+	  if [ "$$sum" = "$(RELEASE_13_DEF_SHA256)" ]; then echo "release 1.3 digest: $(DIGEST_DEF_13) equals run 22's"; \
+	  else echo "release 1.3 digest: FAIL, $(DIGEST_DEF_13) has $$sum, run 22 had $(RELEASE_13_DEF_SHA256)"; exit 1; fi
+
+# ECO 2 ABSTRACT
+# A metal-only change keeps the block's abstract: ECO 2's LEF must equal rxdsp_compact's.
+LEF_BASE ?= $(VIEW_DIR_rxdsp_compact)/$(TOP).lef
+
+lef-compare:
+	@test -f $(LEF_BASE) && test -f $(VIEW_DIR)/$(TOP).lef || { echo "lef compare: FAIL, a LEF is missing"; exit 1; }
+	@if cmp -s $(LEF_BASE) $(VIEW_DIR)/$(TOP).lef; then echo "lef compare: $(VIEW_DIR)/$(TOP).lef equals $(LEF_BASE)"; \
+	  else echo "lef compare: FAIL, $(VIEW_DIR)/$(TOP).lef differs from $(LEF_BASE)"; \
+	  diff $(LEF_BASE) $(VIEW_DIR)/$(TOP).lef | head -n 10; exit 1; fi
+
+.PHONY: signoff signoff-level release-1.2-digest release-1.3-digest lef-compare
 
 # THE KIT'S EXTRA DRC RULES
 # A release run of over 10,000 cells leaves them out of drc. Each level has a variant configuration
@@ -530,8 +678,11 @@ opconfig-power: final
 
 .PHONY: opconfig-power
 
+OWN_CHECKS := floorplan-check pin-compare scan-shift control-x clock-report decision-loop \
+              $(if $(filter rxdsp_compact_eco2,$(LEVEL)),adc-input-slack mask-list)
+
 own-checks:
-	@passed=0; failed=0; for step in floorplan-check pin-compare scan-shift control-x clock-report decision-loop; do \
+	@passed=0; failed=0; for step in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "check: $$step passed"; \
 	  else failed=$$((failed+1)); echo "check: $$step FAILED"; fi; \
 	done; echo "own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
@@ -541,23 +692,33 @@ own-checks:
 # early sign-off on the placed design, the floorplan and scan targets, equivalence of the placed
 # netlist with the RTL, scan shift on it, unknown control outputs, and the echo canceller and every
 # other unit against release 1.1.
-CI_OUT := build/signoff/ci$(if $(filter rxdsp_compact,$(LEVEL)),-compact)
+CI_OUT := build/signoff/ci$(if $(filter rxdsp_compact,$(LEVEL)),-compact)$(if $(filter rxdsp_compact_eco2,$(LEVEL)),-eco2)
 
-ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)
+# ECO 2 runs its lock, design and bench in CI, and the early sign-off on its synthesized netlist,
+# since CI does not build its layout.
+CI_FUNCTION := lock,design,bench$(if $(filter rxdsp_compact_eco2,$(LEVEL)),,$(comma)coverage$(comma)mutants)
+CI_EARLY    := $(if $(filter rxdsp_compact_eco2,$(LEVEL)),$(SYNTH_NETLIST),$(PNR_DIR)/2_place.def)
+comma       := ,
 
-ci-early: $(PNR_DIR)/2_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)-early
+ci-function: $(if $(filter rxdsp_compact_eco2,$(LEVEL)),$(ECO_COPY)/design.json)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)
+
+ci-early: $(CI_EARLY)
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_EARLY) -j $(SIGNOFF_JOBS) --out $(CI_OUT)-early
 
 ci-scan: $(PNR_DIR)/2_place.v $(PNR_DIR)/scan_chains.txt
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_DIR)/2_place.v
 
 CI_STEPS := cases-check mse-check ci-function ci-flow ci-early floorplan-check equivalence ci-scan control-x \
-            echo-unit unit-equivalence compact-ci-flow compact-ci-early compact-floorplan-check compact-ci-scan
+            echo-unit unit-equivalence compact-ci-flow compact-ci-early compact-floorplan-check compact-ci-scan \
+            eco2-ci-function eco2-ci-early
 
-# A step of the compact level, from the same synthesized netlist.
+# A step of the compact level, from the same synthesized netlist, or of ECO 2.
 compact-%:
 	$(call level_make,rxdsp_compact) $*
+
+eco2-%:
+	$(call level_make,rxdsp_compact_eco2) $*
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

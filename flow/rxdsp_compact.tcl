@@ -23,7 +23,7 @@ set place_density 0.62
 # SPARE CELLS
 # Groups on a grid over the standard-cell area, about 1% of the logic cells. Each group holds the
 # gates below, inputs tied and outputs open, dont_touch and outside the chains, and two scan flops
-# on clk_dsp behind a clock gate whose enable is tied low and whose test enable is scan_en; the
+# on clk_dsp behind a clock gate whose enable is scan_en and whose test enable is tied low; the
 # flops are stitched into the chains like every other flop.
 set spare_cells {
   nand2_a sg13g2_nand2_1 nand2_b sg13g2_nand2_1 nor2_a sg13g2_nor2_1 nor2_b sg13g2_nor2_1

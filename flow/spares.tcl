@@ -7,7 +7,9 @@
 #   gates: every input on the group's tie-low net, outputs open, dont_touch.
 #   flops: scan flops with D low and RESET_B high, clocked by the group's clock gate and with SCE on
 #          scan_en; SCD loops back to Q until the stitch puts them into a chain. Not dont_touch.
-#   clock gate: CLK on clk_dsp, GATE low, SCE on scan_en, so it passes the clock only in shift.
+#   clock gate: CLK on clk_dsp, GATE on scan_en, SCE low, so it passes the clock only in shift. The
+#   timer takes a gate whose GATE is tied low as stopped whatever SCE does, which would leave the
+#   flops untimed in shift.
 set spare_block [ord::get_db_block]
 set spare_db [ord::get_db]
 set spare_dbu [$spare_block getDbUnitsPerMicron]

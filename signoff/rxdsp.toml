@@ -1,16 +1,18 @@
 include = ["signoff/rxdsp.limits.toml", "signoff/rxdsp_common.toml"]
+design = "design.json"
 
 # LEVEL rxdsp
-# Release 1.2's layout. What both levels share (design, synthesized netlist, macro, modes, port
-# environment, unread inputs, scan and crossings) is in signoff/rxdsp_common.toml; the layout's
-# files, the frozen interface and the decks' settings belong to this level alone, since included
-# files cannot override each other.
+# Release 1.2's layout. What the levels share (macro, modes, port environment, unread inputs, scan
+# and crossings) is in signoff/rxdsp_common.toml. The design, the synthesized netlist, the layout's
+# files, the frozen interface and the decks' settings belong to each level, since included files
+# cannot override each other.
 
 # POWER
 [power]
 workload = "test=workload"
 
 [files]
+synth = "build/synth/rxdsp.v"
 def = "build/pnr/6_final.def"
 gds = "build/pnr/6_final.gds"
 

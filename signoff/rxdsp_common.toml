@@ -1,8 +1,4 @@
-design = "design.json"
 patience = 3
-
-[files]
-synth = "build/synth/rxdsp.v"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -1,16 +1,18 @@
 include = ["signoff/rxdsp_compact.limits.toml", "signoff/rxdsp_common.toml"]
+design = "design.json"
 
 # LEVEL rxdsp_compact
-# Release 1.2's synthesized netlist laid out in the compact outline, with spare cells. It shares the
-# design, synthesized netlist, macro, modes, port environment, unread inputs, scan and crossings with
-# rxdsp through signoff/rxdsp_common.toml; its layout's files, frozen interface and decks' settings
-# are its own.
+# Release 1.2's synthesized netlist laid out in the compact outline, with spare cells. Its design and
+# synthesized netlist are rxdsp's. It shares the macro, modes, port environment, unread inputs, scan
+# and crossings with the other levels through signoff/rxdsp_common.toml; its layout's files, frozen
+# interface and decks' settings are its own.
 
 # POWER
 [power]
 workload = "test=workload"
 
 [files]
+synth = "build/synth/rxdsp.v"
 def = "build/pnr-compact/6_final.def"
 gds = "build/pnr-compact/6_final.gds"
 

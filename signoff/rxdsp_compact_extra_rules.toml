@@ -1,4 +1,5 @@
 include = ["signoff/rxdsp_compact.limits.toml", "signoff/rxdsp_common.toml"]
+design = "design.json"
 name = "rxdsp_compact-extra-rules"
 
 # THE KIT'S EXTRA DRC RULES ON THE COMPACT LAYOUT
@@ -9,6 +10,7 @@ name = "rxdsp_compact-extra-rules"
 workload = "test=workload"
 
 [files]
+synth = "build/synth/rxdsp.v"
 def = "build/pnr-compact/6_final.def"
 gds = "build/pnr-compact/6_final.gds"
 

@@ -1,4 +1,5 @@
 include = ["signoff/rxdsp_compact.limits.toml", "signoff/rxdsp_common.toml"]
+design = "design.json"
 name = "rxdsp_compact-opconfig"
 
 # OPERATING CONFIGURATION
@@ -10,5 +11,6 @@ from_ns = 178000
 to_ns = 978000
 
 [files]
+synth = "build/synth/rxdsp.v"
 def = "build/pnr-compact/6_final.def"
 gds = "build/pnr-compact/6_final.gds"

@@ -1,4 +1,5 @@
 include = ["signoff/rxdsp.limits.toml", "signoff/rxdsp_common.toml"]
+design = "design.json"
 name = "rxdsp-extra-rules"
 
 # THE KIT'S EXTRA DRC RULES ON RELEASE 1.2'S LAYOUT
@@ -9,6 +10,7 @@ name = "rxdsp-extra-rules"
 workload = "test=workload"
 
 [files]
+synth = "build/synth/rxdsp.v"
 def = "build/pnr/6_final.def"
 gds = "build/pnr/6_final.gds"
 

@@ -1,4 +1,5 @@
 include = ["signoff/rxdsp.limits.toml", "signoff/rxdsp_common.toml"]
+design = "design.json"
 name = "rxdsp-opconfig"
 
 # OPERATING CONFIGURATION
@@ -11,5 +12,6 @@ from_ns = 178000
 to_ns = 978000
 
 [files]
+synth = "build/synth/rxdsp.v"
 def = "build/pnr/6_final.def"
 gds = "build/pnr/6_final.gds"
