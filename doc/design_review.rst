@@ -300,3 +300,101 @@ change that was made to the plan, and the test or run that covers it.
      - medium
      - Spare flops are scan flops on clk_dsp behind a spare clock gate, placed after the first global placement and stitched with the others. Only the spare gates and ties are dont_touch and outside the chains. The gate's enable is on ``scan_en`` and its test enable tied low, the reverse of the plan, because the timer takes a clock gate whose enable is tied low as stopped even when its test enable is high, and left the spare flops untimed in shift (run 20).
      - The scan shift simulation through every chain of the compact layout (``make LEVEL=rxdsp_compact scan-shift``, in ``make signoff``), the CI scan check of the placed compact layout (``compact-ci-scan``) and the floorplan check's chain items.
+
+ECO 2 review
+------------
+
+The plan for ECO 2 (offset-binary ADC samples on ``rxdsp_compact``, release
+1.4) was reviewed in one round against the requirements, the released RTL,
+testbench, model and flow, run records 13 and 21 and the sign-off command's
+help, and found EC-1 to EC-6. The specification's ECO sections (specification,
+section ECO 2, and the interface's Input coding by level) were then reviewed
+in a second round by a reviewer who had no part in them, against the plan, the
+patches, the ECO stage's scripts and its first layout, and found ES-1 to ES-9.
+Each row gives the failing case, the change that was made, and the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EC-1
+     - The model and the bench's reference model taking offset binary would break the stored cases, which ``rxdsp`` and ``rxdsp_compact`` share and CI checks against the generator, and the reference, fed from its own clean samples, would disagree with the design in every latency trial.
+     - high
+     - The model, the generator, the stored cases and the reference stay in two's complement. Only the patched testbench converts, at the port of the design under test.
+     - Every run of the bench (the cases run among them) on the patched RTL and on the ECO's synthesized and final netlists (sign-off's bench and gate-level runs of ``rxdsp_compact_eco2``); the cases check in CI, unchanged; the unpatched bench on ``rxdsp_compact`` (that level's sign-off). Run record 23.
+   * - EC-2
+     - A plain incremental detailed route on the routed database also moves neighbouring nets and clock trunks, so ``nets_rerouted`` at most 24 fails, the mask list grows and clock arrivals move on a layout with little slack and power in hand.
+     - high
+     - Only the changed nets are routed, in a scratch session from the DEF in which every other net is special with its shapes as special wiring, and their wiring is spliced into release 1.3's DEF (``flow/eco2.tcl``, ``scripts/eco_splice.py``). The splice fails if a cell, a pin or the connection of an untouched net differs.
+     - Sign-off's frozen check with ``nets_rerouted`` at most 24 (14) and ``clock_tree`` kept; the mask list; setup, hold, power and clock figures before and after in run record 23; the splice seen to fail on a moved cell and a rewired net.
+   * - EC-3
+     - The router's incremental global route records only the nets changed after it starts, so reconnecting first leaves the new connections without routes.
+     - low
+     - The stage starts the incremental route, reconnects, destroys the touched nets' wires, ends it and routes, within the held-net session.
+     - The stage's report (``reports/eco2.rpt``): the nets routed equal the nets touched by the change.
+   * - EC-4
+     - An antenna on a new wire fixed with a diode adds a cell, and Metal5 is the top signal layer, so no jumper can go above it.
+     - low
+     - The route cures antennas with metal bridges only (no diode, no repeater), and a violation on Metal5 is rerouted.
+     - Sign-off's antenna check and ``cells_added`` of 0 on the ECO layout (run record 23).
+   * - EC-5
+     - A new directed case would exceed the twelve runs that sign-off allows.
+     - low
+     - The directed check of the coding sits inside the patched capture run.
+     - The capture run of the patched bench on the RTL and both netlists; the patched bench seen to fail on the unpatched RTL and on a copy that inverts bit 6 of lane 2 (run record 23).
+   * - EC-6
+     - The mask list's failing input was a GDS with a moved or added cell, which sign-off's base-layer check already judges on the DEF.
+     - low
+     - The mask list is seen to fail on a GDS whose base layers differ.
+     - The mask list's failing run in run record 23.
+   * - ES-1
+     - Special wiring has no non-default rule, so the first ECO route ran new wires 0.22 um from the clock root on Metal5 and 0.215 um from a clock net on Metal4, inside the tree's rule spacing (0.44 and 0.56 um). The final check warned at 6 places and clk_dsp insertion grew by about 10 ps, which the frozen clock-tree check, judging cells, places and sinks, does not see.
+     - medium
+     - In the scratch session the held shapes of nets under a non-default rule grow by the rule's spacing less the layer's, and the stage fails when the final check finds metal inside such a spacing (``eco2-ndr-check``).
+     - ``eco2-ndr-check`` in the ECO stage, seen to fail on the first route; the clock report before and after (run record 23).
+   * - ES-2
+     - The specification steered to groups 00 and 01, while each port buffer already drives 600 to 700 um to hold chains beside the ``adc_q`` flops and the stage takes groups 10 and 11.
+     - medium
+     - The specification describes the hold chains, names the groups and cells taken, the lane mapping and why ``inv4`` serves two lanes.
+     - The stage's report and ``make adc-input-slack`` before and after (run record 23).
+   * - ES-3
+     - The section Capture buffer still said bits 47:0 are ``afe_adc_data`` as at the port, which is wrong for the ECO level's MSBs.
+     - low
+     - The sentence states the inversion at ``rxdsp_compact_eco2``.
+     - The directed port-code check in the patched capture run.
+   * - ES-4
+     - The specification asked for a mutant that drops the inversion to fail, but the sign-off mutants are drawn at random.
+     - low
+     - The two failing runs are named: the patched bench on the unpatched RTL, and on a copy that inverts bit 6 of a lane.
+     - Both runs, with their messages, in run record 23.
+   * - ES-5
+     - The specification named the global router's jumpers for antennas, while the stage relies on the detailed router's metal bridges.
+     - low
+     - The specification matches the stage.
+     - Sign-off's antenna check and ``cells_added`` of 0.
+   * - ES-6
+     - The interface did not say which views change, so a chip top could keep release 1.3's netlist or Liberty with release 1.4's GDS.
+     - low
+     - The interface states that the LEF is unchanged and checked (``make lef-compare``) and that every other view comes from release 1.4; the integration notes give the ECO's port timing and latency.
+     - ``make LEVEL=rxdsp_compact_eco2 lef-compare`` and the view checks of the level in the release run (run record 24).
+   * - ES-7
+     - ``own-checks`` named a mask-list target that did not exist, the failing input had no target, and the expected list was not given.
+     - low
+     - ``make mask-list`` is in the Makefile and the own checks. The specification gives the expected layers (Metal1 to Metal5 and Via1 to Via4 at most).
+     - ``make LEVEL=rxdsp_compact_eco2 mask-list`` in the own checks, and its failing run on a copy with one cell moved (run record 23).
+   * - ES-8
+     - The specification said the patched copy's netlist serves the equivalence checks only, but it is also the netlist of the gate-level runs, the size check and CI's early sign-off.
+     - low
+     - Reworded.
+     - Sign-off's gate-level runs of the level, and ``eco2-ci-early`` in CI.
+   * - ES-9
+     - The database read back from the spliced DEF has no dont_touch on the spares, so a later repair could resize or remove them.
+     - low
+     - ``flow/eco2_load.tcl`` sets dont_touch again on the spare gates, the taken inverters, the ties and the tie nets.
+     - The count of dont_touch spares in the ECO database against the stage's spare report (run record 23).

@@ -381,7 +381,8 @@ Capture buffer
 A capture writes 2,048 consecutive words, one a cycle, into the four SRAMs in
 address order (bank = address[10:9]). Word ``w`` of a capture armed by a command
 taken at edge ``E`` holds ``ADC_Q@(E+w)`` in bits 47:0 (``afe_adc_data`` of
-port cycle ``E+w-1``), ``TX_Q@(E+w)`` in bits 59:48 (the raw ``tx_copy``), and
+port cycle ``E+w-1``, with each lane's MSB inverted at the level
+``rxdsp_compact_eco2``), ``TX_Q@(E+w)`` in bits 59:48 (the raw ``tx_copy``), and
 the cycle tag ``CC@(E+w)`` in bits 63:60, where ``CC`` is a 4-bit counter that
 counts every clk_dsp cycle from 0 after reset. A new arm restarts the capture at
 address 0. Firmware reads the buffer once the capture is done (see the interface
@@ -1040,8 +1041,9 @@ In the RTL the change is one line of ``rxdsp_adc_front``: ``adc_q`` loads
 ``afe_adc_data`` with bits 7, 15, 23, 31, 39 and 47 inverted. ``rtl/`` and
 ``tb/`` stay those of release 1.3, so the line is kept as a patch
 (``eco/eco2/rtl.patch``) that the build applies to a copy under ``build/``.
-That copy is synthesized with the release's synthesis script for the
-equivalence checks only.
+That copy is synthesized with the release's synthesis script. Its netlist is
+the level's synthesized netlist for the equivalence check, the gate-level
+runs, the size check and the early sign-off in CI. The layout does not use it.
 
 Levels
 ~~~~~~
@@ -1070,30 +1072,34 @@ and connected to the input of a spare inverter, whose input leaves the
 group's tie-low net (``spare_NN_lo``). The inverter's output then drives the
 loads that were cut off.
 
-For each MSB we take the group nearest the path from its port buffer to its
-``adc_q`` flop. The MSB pins lie on the south edge in the west half, at
-x = 91.2 to 283.2 um from the southwest die corner, and groups 00 and 01 lie
-about 100 um north of them. The candidates are groups 00 to 03 (the south
-row) and 08 to 11 (the row above), whose places the integration notes give.
+Each port buffer sits at the south edge beside its pin and drives a net of
+600 to 700 um to the first of the hold delay cells in front of its ``adc_q``
+flop. The hold chains and the ``adc_q`` flops lie at x = 437 to 630 um and
+y = 302 to 355 um. For each MSB we take the group nearest that path, and of
+the candidates (groups 00 to 03 in the south row, 08 to 11 in the row above)
+groups 10 and 11 lie next to the hold chains. With the inverter there, the
+long net keeps the port buffer of release 1.3 as its driver and nearly its
+length, and each inverter drives a short net of at most about 130 um into the
+first hold cell. The stage takes:
 
-================================== ==============================================
-cell                               used where
-================================== ==============================================
-``sg13g2_inv_1`` (``inv1_a``,      the new wires are short
-``inv1_b``)
-``sg13g2_inv_4`` (``inv4``)        the slew limit or the 3.2 ns input budget
-                                   needs the stronger drive
-``sg13g2_nand2_1`` or              fallback, with both inputs joined
-``sg13g2_nor2_1``
-================================== ==============================================
+======== =================== ===================== ==============================
+MSB      port buffer         spare                 new net, to
+======== =================== ===================== ==============================
+bit 7    ``input8141``       ``spare_10_inv4``     ``eco2_msb_7``, ``hold10894``
+bit 15   ``input8102``       ``spare_10_inv1_b``   ``eco2_msb_15``, ``hold10885``
+bit 31   ``input8120``       ``spare_10_inv1_a``   ``eco2_msb_31``, ``hold10900``
+bit 23   ``input8111``       ``spare_11_inv1_b``   ``eco2_msb_23``, ``hold10888``
+bit 39   ``input8128``       ``spare_11_inv1_a``   ``eco2_msb_39``, ``hold10882``
+bit 47   ``input8137``       ``spare_11_inv4``     ``eco2_msb_47``, ``hold10879``
+======== =================== ===================== ==============================
 
-The choice is made from the placed positions of port buffer and flop, and
-from release 1.3's congestion map. The south edge and the west mouths of the
-pair channels are that layout's hot spots, so a spare whose pins cannot be
-reached from free tracks is passed over for another group's. A metal-only
-change cannot resize, and a timing or slew miss is answered with another
-spare, never with a new cell. The groups and cells taken, and the spares left
-by kind, are listed in the run record and the integration notes.
+A group holds two ``sg13g2_inv_1`` and one ``sg13g2_inv_4``, so each group's
+``inv4`` takes the lane with the longest new net (bits 7 and 47). Groups 10
+and 11 have no inverter left. A NAND2 or NOR2 with its inputs joined is the
+fallback inverter, should a spare's pins prove unreachable. A metal-only
+change cannot resize, so a timing or slew miss is answered with another spare,
+never with a new cell. The spares left by kind are listed in the run record
+and the integration notes.
 
 Layout
 ~~~~~~
@@ -1114,10 +1120,21 @@ reconnection must come after the incremental global route has started,
 because the router records only the nets changed after that. A database or
 DEF is saved after each step.
 
-A new wire into a spare input that breaks the antenna rule is fixed in metal,
-by the global router's jumpers (antenna repair with jumpers only) or by a
-route with a shorter low-layer segment. A diode is never used, since it is a
-cell. Metal5 is the top signal layer, so a violation on it is rerouted.
+Special wiring carries no non-default rule. The clock tree's nets are routed
+at the spacing of their rule, which is wider than the layer's own, so in the
+scratch session their held shapes are grown by the difference. A first route
+without this ran new wires 0.22 um from the clock root on Metal5, inside the
+rule's spacing, and the clock's insertion grew by about 10 ps. The stage now
+fails when the final check finds metal inside such a spacing.
+
+A new wire that breaks the antenna rule is fixed in metal, by the detailed
+router's metal bridges or by a route with a shorter low-layer segment. A diode
+or a repeater is never used, since each is a cell. Metal5 is the top signal
+layer, so a violation on it is rerouted.
+
+The DEF carries no dont_touch, so the stage sets it again on the spare gates,
+the taken inverters, the ties and the tie nets when it reads the spliced DEF
+back into a database.
 
 At most 24 nets may be rerouted: the six port-buffer nets, the six inverter
 outputs, the tie-low nets of the groups used, and a few nets that the router
@@ -1160,11 +1177,14 @@ Release 1.3 took 38.56 mW, so the six inverters and their wires have
 Masks
 ~~~~~
 
-A layer-by-layer XOR of the ECO's GDS against release 1.3's compact GDS lists
-the layers that differ, which are the masks to be made again. Only metal and
-via layers may differ. The list from the run goes into the integration notes.
-To show that the comparison works, it is run once against a copy with one
-cell moved, and must fail there.
+A layer-by-layer XOR of the ECO's GDS against release 1.3's compact GDS
+(``make LEVEL=rxdsp_compact_eco2 mask-list``) lists the layers that differ,
+which are the masks to be made again. Only metal and via layers may differ.
+We expect Metal1 to Metal5 and Via1 to Via4 at most, since TopMetal1 and
+TopVia1 carry only the supply grid and the frozen check holds them. The list
+from the run goes into the integration notes. To show that the comparison
+works, it is run once against a copy of the compact GDS with one cell moved,
+and must fail there.
 
 Verification
 ~~~~~~~~~~~~
@@ -1185,8 +1205,11 @@ directed check of the coding sits inside the patched capture run:
 * six distinct codes on the six lanes at once.
 
 Read from the capture buffer over APB, 0x00, 0x7F, 0x80 and 0xFF must come
-back as -128, -1, 0 and +127, each in the lane that carried it. A mutant that drops the
-inversion must fail this check.
+back as -128, -1, 0 and +127, each in the lane that carried it. The patched
+testbench must fail on the unpatched RTL (the inversion dropped) and on a copy
+that inverts bit 6 of a lane instead. Both runs are recorded in the run
+record, since the sign-off mutants are drawn at random and need not hit the
+inversion.
 
 History
 -------
