@@ -708,8 +708,10 @@ A metal-only fix uses them in these steps:
   needed, ``RESET_B`` to the reset net in place of ``_hi``. The flop stays in
   its chain, so ``SCD`` and ``Q``'s scan load are not touched. Its ``Q`` may
   drive new loads besides.
-* Route the changed nets incrementally, with the base layers fixed, write the
-  GDS again, and sign the level off whole. The scan shift simulation and the
+* Route only the changed nets, with every other net held as special wiring
+  in a session from the DEF and the clock nets held at their rule's spacing,
+  splice their wiring into the DEF, write the GDS again, and sign the level
+  off whole. ECO 2 (``flow/eco2.tcl``) is the worked example. The scan shift simulation and the
   floorplan check's chain items must pass again. The chains keep their
   order, but the new logic changes what the flops capture, so the tester's
   patterns are generated again.
@@ -733,7 +735,11 @@ Not checked
   straps. The drop with the chip's real TopMetal2 landings was not analysed.
 * Flat timing of the chip with the block's netlist and parasitics was not run
   here.
-* The kit's extra DRC rules and the density rules were not run on the block.
+* The kit's extra DRC rules ran once on the final GDS of each level
+  (``make extra-rules``) and found nothing: ``rxdsp`` and ``rxdsp_compact`` in
+  run 21, ``rxdsp_compact_eco2`` in run 23. The release runs leave them out of
+  sign-off's drc, as sign-off does above 10,000 cells. The density rules were
+  not run on the block.
 * The AFE was modelled with a delay of 2 cycles from a phase code to its
   samples, and the channel with one pulse shape (section AFE and the
   verification notes).

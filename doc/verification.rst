@@ -1377,3 +1377,72 @@ Not checked
   functional value and their reset are left to the metal fix that uses them.
 * The spare flops' functional timing is not judged, since the functional mode
   holds their clock gate shut.
+
+ECO 2: offset-binary ADC samples
+--------------------------------
+
+``rxdsp_compact_eco2`` differs from ``rxdsp_compact`` in one line of RTL and
+six reconnected spare inverters. Its design file names a copy of ``rtl/`` and
+``tb/`` under ``build/eco2`` with ``eco/eco2/rtl.patch`` and
+``eco/eco2/tb.patch`` applied, so its own sign-off runs the bench, coverage,
+mutants and the RTL check on the patched copy, and the gate-level runs and the
+equivalence check on that copy's synthesized netlist and on the final one.
+
+The patched testbench inverts each lane's MSB on the way into the design
+under test and nowhere else. The model, the reference model, the channel
+generator and the stored cases stay in two's complement, so every run and
+every stored case of release 1.3 replays with the same expected outputs. The
+directed check sits in the capture run, the bench's sixth:
+
+* On the second arm, 100 cycles after the ARM, the bench drives 25 cycles of
+  port codes: 0x00, 0x7F, 0x80 and 0xFF on each lane in turn with the other
+  lanes at 0x80, then 0x01, 0x3E, 0x7E, 0x81, 0xC2 and 0xFE on lanes 0 to 5
+  at once.
+* It finds the capture from the transmit copies of words 0 to 2 alone, so
+  that the codes are reached even when the samples are converted wrongly,
+  and reads the 25 words back over APB.
+* Each lane must read -128, -1, 0 and +127 for the four codes, and -127, -66,
+  -2, 1, 66 and 126 for the six at once. A miss names the lane, the port code,
+  the capture word and the value read.
+
+The capture run grows from 21,568 to 22,258 cycles. The patched bench's runs
+are byte for byte the unpatched bench's on the unpatched RTL, the capture run
+aside.
+
+============================ ====================================================
+check                        what it holds on the ECO level
+============================ ====================================================
+sign-off, whole              the bench and the gate-level runs on the patched
+                             copy, its synthesized netlist and the final netlist;
+                             equivalence of the final netlist with the patched
+                             copy's netlist and the RTL check against the
+                             patched RTL; the frozen check against release 1.3's
+                             compact DEF with the ECO's goals; every layout check
+failing copies               the patched bench on the unpatched RTL, and on a
+                             copy that inverts bit 6 of lane 2 in place of
+                             bit 7, each seen to fail (run record 23)
+unpatched bench              ``rxdsp_compact``'s own sign-off runs the unpatched
+                             bench on the unpatched RTL
+scan shift                   all eight chains of the ECO's final netlist (the
+                             chains are release 1.3's)
+unknown control outputs      the same bench on the patched RTL and its
+                             synthesized netlist
+ADC input slack              ``make adc-input-slack``: setup and hold of every
+                             ``afe_adc_data`` input on the ECO layout and on
+                             release 1.3's, with each level's sign-off parasitics
+mask list                    ``make mask-list``: only metal and via layers differ
+                             from release 1.3's compact GDS
+long monitor runs            ``mse_long``, ``mse_sizes`` and ``mse_wrap`` with the
+                             patched bench on the patched RTL and both netlists
+CI                           lock, design file and bench of the ECO level, and
+                             the early sign-off on its synthesized netlist
+============================ ====================================================
+
+Not checked
+~~~~~~~~~~~
+
+* The ECO level's bench covers the conversion only through the capture run
+  and through every other run's outputs. No run drives offset-binary codes
+  with the unpatched RTL's coding expected, since that is the failing copy.
+* The spare flops stay untried: ECO 2 needs none, so their capture, reset and
+  functional timing are still left to the fix that uses them.
