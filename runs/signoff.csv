@@ -31,3 +31,19 @@ rxdsp_compact,setup_slack_ns,0.128717
 rxdsp_compact,synth_cells,38121
 rxdsp_compact,timed_endpoints,24947
 rxdsp_compact,wire_length_um,2.39328e+06
+rxdsp_compact_eco2,bench_cycles,10498
+rxdsp_compact_eco2,bench_rs_bits_per_cycle,9
+rxdsp_compact_eco2,bench_tr_latency_cycles,8
+rxdsp_compact_eco2,cell_area_um2,657930
+rxdsp_compact_eco2,core_area_um2,1.79666e+06
+rxdsp_compact_eco2,die_area_um2,1.84263e+06
+rxdsp_compact_eco2,excepted_endpoints,11560
+rxdsp_compact_eco2,exceptions,10
+rxdsp_compact_eco2,hold_slack_ns,0.092005
+rxdsp_compact_eco2,max_delays_ns,68
+rxdsp_compact_eco2,period_ns,8
+rxdsp_compact_eco2,power_mw,38.5748
+rxdsp_compact_eco2,setup_slack_ns,0.128717
+rxdsp_compact_eco2,synth_cells,38306
+rxdsp_compact_eco2,timed_endpoints,24947
+rxdsp_compact_eco2,wire_length_um,2.39373e+06
