@@ -125,6 +125,8 @@ $(PNR_DIR)/$(5): $(STAMP_DIR)/$(1).sum
 $(1): $(PNR_DIR)/$(5)
 endef
 
+# ECO 2 has no stage of its own from floorplan to route: it starts from rxdsp_compact's routed layout.
+ifneq ($(LEVEL),rxdsp_compact_eco2)
 $(eval $(call stage,floorplan,flow/1_floorplan.tcl,$(SYNTH_NETLIST),flow/scan_swap.tcl,1_floorplan.odb))
 $(eval $(call stage,place,flow/2_place.tcl,$(PNR_DIR)/1_floorplan.odb,flow/scan_stitch.tcl $(POWER_TEST_VCD) $(POWER_TEST_HOOK),2_place.odb))
 $(eval $(call stage,cts,flow/3_cts.tcl,$(PNR_DIR)/2_place.odb,$(POWER_TEST_VCD) $(POWER_TEST_HOOK),3_cts.odb))
@@ -133,6 +135,7 @@ $(eval $(call stage,groute,flow/4_groute.tcl,$(PNR_DIR)/3_cts.odb,$(POWER_TEST_V
 # The stages that repair price power with the workload's activity.
 $(STAMP_DIR)/place.sum $(STAMP_DIR)/cts.sum $(STAMP_DIR)/groute.sum: $(POWER_TEST_VCD)
 $(eval $(call stage,route,flow/5_route.tcl,$(PNR_DIR)/4_groute.odb,,5_route.odb))
+endif
 
 # ECO
 # Repairs what the last sign-off run left on the routed database, with that run's parasitics, and
@@ -383,9 +386,15 @@ groute-layers: $(PNR_DIR)/3_cts.odb
 .PHONY: groute-layers
 
 # PLACED DATABASE VIEWS
-# The placement stage writes its DEF, netlist and chain report beside the database.
+# The placement stage writes its DEF, netlist and chain report beside the database. ECO 2 places
+# nothing, and its stage copies release 1.3's chain report.
+ifeq ($(LEVEL),rxdsp_compact_eco2)
+$(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/5_eco2.odb
+	@test -f $@
+else
 $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/2_place.odb
 	@test -f $@
+endif
 
 include tools/checks.mk
 include tools/equivalence.mk
