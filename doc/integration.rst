@@ -718,6 +718,78 @@ A metal-only fix uses them in these steps:
 * A fix that needs more than a group holds, or cells that no group has,
   needs a base-layer change.
 
+ECO 2
+-----
+
+``rxdsp_compact_eco2`` is the compact die with ECO 2, for the cost-down PHY's
+AFE, whose ADC codes each sample in offset binary (specification, ECO 2).
+Its ports, pins, outline, supply grid, clock tree, registers and register map
+are release 1.3's, and its views have the same file names and cell name
+(``rxdsp``), in ``build/views-eco2/``. The figures below come from the layout
+of commit 6dc4141 and its sign-off run (run 23), against release 1.3's
+compact layout (run 21).
+
+What changes for the chip top:
+
+* ``afe_adc_data`` lane i is offset binary: 0x80 is zero, 0x00 is -128 and
+  0xFF is +127. The AFE of the two released levels codes in two's
+  complement, so an AFE must be paired with the level that matches it. The
+  captured samples, the status registers and firmware are unchanged.
+* The masks. Only these layers differ from release 1.3's compact GDS, by the
+  layer-by-layer comparison of ``make LEVEL=rxdsp_compact_eco2 mask-list``
+  (run 23): Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3 and Via4. The
+  base layers, Metal1, TopVia1 and TopMetal1 are release 1.3's, so their
+  masks serve both levels.
+* The views. The LEF equals ``rxdsp_compact``'s, which ``make
+  LEVEL=rxdsp_compact_eco2 lef-compare`` checks. The netlist, GDS, SPEF and
+  Liberty models must be taken from this level. In the Liberty models the
+  arcs from the six MSB inputs pass through the spare inverters, and their
+  setup and hold move as in the table below. The other arcs were not compared
+  with release 1.3's views.
+
+The MSBs keep their 3.2 ns budget from the clock pin. Slack at the slow
+corner (setup) and the fast corner (hold), from ``make
+LEVEL=rxdsp_compact_eco2 adc-input-slack`` with each level's sign-off
+parasitics:
+
+================== ============== ============== ============== ==============
+input              setup, 1.3     setup, ECO 2   hold, 1.3      hold, ECO 2
+================== ============== ============== ============== ==============
+afe_adc_data[7]    2.874 ns       2.803 ns       0.338 ns       0.317 ns
+afe_adc_data[15]   2.864 ns       2.561 ns       0.321 ns       0.370 ns
+afe_adc_data[23]   2.657 ns       2.566 ns       0.375 ns       0.354 ns
+afe_adc_data[31]   2.975 ns       2.729 ns       0.306 ns       0.339 ns
+afe_adc_data[39]   2.704 ns       2.460 ns       0.355 ns       0.364 ns
+afe_adc_data[47]   2.797 ns       2.646 ns       0.335 ns       0.336 ns
+================== ============== ============== ============== ==============
+
+The block's worst setup and hold slack (+0.129 and +0.092 ns), clk_dsp's
+insertion and skew (1.647 and 0.197 ns) and the IR drop (0.12% on each rail)
+are release 1.3's. Power on the sign-off workload rose from 38.564 to
+38.575 mW, against the goal of 38.7 mW.
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+============ ====================== ===========================================
+group        cell                   use
+============ ====================== ===========================================
+10           ``inv4``               ``afe_adc_data[7]``
+10           ``inv1_b``             ``afe_adc_data[15]``
+10           ``inv1_a``             ``afe_adc_data[31]``
+11           ``inv1_b``             ``afe_adc_data[23]``
+11           ``inv1_a``             ``afe_adc_data[39]``
+11           ``inv4``               ``afe_adc_data[47]``
+============ ====================== ===========================================
+
+Each inverter takes its MSB's port-buffer net on ``A`` in place of the
+group's ``_lo`` net and drives the first hold cell of that bit's ``adc_q``
+flop from ``Y`` (net ``eco2_msb_N``). Groups 10 and 11 have no inverter left.
+Left for later fixes are 60 ``inv1``, 30 ``inv4``, 64 NAND2, 64 NOR2 and 32
+each of MUX2, A21O, BUF2 and BUF8, with the 32 spare clock gates and 64 spare
+flops, none of which ECO 2 uses. The spare gates, the taken inverters, the
+ties and the tie nets keep dont_touch in the ECO's database.
+
 Not checked
 -----------
 

@@ -63,6 +63,10 @@ run commit     stage reached          setup WNS TNS    hold      GR        DRC  
                both levels            and       and    and                          70.0%
                (``--release``, clean  +0.129    0      +0.092
                checkout)
+23  6dc4141    ECO 2 whole sign-off:  +0.129    0      +0.092    0         0        70.0%, 14 nets ``23_eco2_signoff.rst``
+               PASS twice                                                           rerouted, no
+               (``--record``), extra                                                cell changed
+               DRC rules
 === ========== ====================== ========= ====== ========= ========= ======== ============== ============================
 
 ``signoff.csv`` holds the figures of run 18 for ``rxdsp``, written by ``make
@@ -71,10 +75,13 @@ endpoint figures written again from the layout of commit 1b7b284 (run record
 18, The view check). Run 19 compared its figures with them. Runs 10 and 13
 wrote the file for releases 1.0 and 1.1, whose commits keep their own copies.
 The rows of ``rxdsp_compact`` were written by run 21 (``signoff run
-signoff/rxdsp_compact.toml --record``). ``excerpts/`` holds short excerpts of
+signoff/rxdsp_compact.toml --record``), and those of ``rxdsp_compact_eco2`` by
+the second sign-off of run 23. ``excerpts/`` holds short excerpts of
 the release runs' reports, copied from ``build/signoff/rxdsp/`` and
 ``build/checks/``, and for the compact level from
 ``build/signoff/rxdsp_compact/`` and ``build/checks-compact/`` (names
 starting with ``compact_``). Those whose names start with ``eco1_`` are
 release 1.1's, from run 14. The congestion maps and the first compact
-layout picture come from run 20.
+layout picture come from run 20. Those whose names start with ``eco2_`` are
+ECO 2's, from run 23 (``build/signoff/rxdsp_compact_eco2/``,
+``build/pnr-eco2/reports/`` and ``build/checks-eco2/``).
