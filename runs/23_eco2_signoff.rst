@@ -36,7 +36,10 @@ The routed and the touched nets were the same 14: the six port-buffer nets,
 the six new inverter nets and ``spare_10_lo`` and ``spare_11_lo``. The
 session routed them in 6 s. The splice (``scripts/eco_splice.py``) found
 cells, pins and every other net's connections unchanged and wrote
-``5_eco2.def``, which the final stage read back. The whole stage, final stage
+``5_eco2.def``, which the final stage read back. Reading it back set
+dont_touch again, as the spare stage had, on 416 spare cells (32 groups of 11
+gates and 2 ties, the six taken inverters among them) and the 64 tie nets
+(``reports/eco2_load.rpt``). The whole stage, final stage
 and GDS took under a minute.
 
 The session's router reported 700 or so markers, all between held shapes.
