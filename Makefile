@@ -653,14 +653,13 @@ release-1.3-digest:
 	  else echo "release 1.3 digest: FAIL, $(DIGEST_DEF_13) has $$sum, run 22 had $(RELEASE_13_DEF_SHA256)"; exit 1; fi
 
 # ECO 2 ABSTRACT
-# A metal-only change keeps the block's abstract: ECO 2's LEF must equal rxdsp_compact's.
+# A metal-only change keeps the block's abstract: ECO 2's LEF must equal rxdsp_compact's pin for pin,
+# with the same size and obstructions. The database that the ECO reads back from DEF lists the
+# supply pins first, so the pins may come in another order.
 LEF_BASE ?= $(VIEW_DIR_rxdsp_compact)/$(TOP).lef
 
 lef-compare:
-	@test -f $(LEF_BASE) && test -f $(VIEW_DIR)/$(TOP).lef || { echo "lef compare: FAIL, a LEF is missing"; exit 1; }
-	@if cmp -s $(LEF_BASE) $(VIEW_DIR)/$(TOP).lef; then echo "lef compare: $(VIEW_DIR)/$(TOP).lef equals $(LEF_BASE)"; \
-	  else echo "lef compare: FAIL, $(VIEW_DIR)/$(TOP).lef differs from $(LEF_BASE)"; \
-	  diff $(LEF_BASE) $(VIEW_DIR)/$(TOP).lef | head -n 10; exit 1; fi
+	@python3 scripts/lef_compare.py $(LEF_BASE) $(VIEW_DIR)/$(TOP).lef
 
 .PHONY: signoff signoff-level release-1.2-digest release-1.3-digest lef-compare
 
@@ -705,9 +704,9 @@ CI_OUT := build/signoff/ci$(if $(filter rxdsp_compact,$(LEVEL)),-compact)$(if $(
 
 # ECO 2 runs its lock, design and bench in CI, and the early sign-off on its synthesized netlist,
 # since CI does not build its layout.
+comma       := ,
 CI_FUNCTION := lock,design,bench$(if $(filter rxdsp_compact_eco2,$(LEVEL)),,$(comma)coverage$(comma)mutants)
 CI_EARLY    := $(if $(filter rxdsp_compact_eco2,$(LEVEL)),$(SYNTH_NETLIST),$(PNR_DIR)/2_place.def)
-comma       := ,
 
 ci-function: $(if $(filter rxdsp_compact_eco2,$(LEVEL)),$(ECO_COPY)/design.json)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)
