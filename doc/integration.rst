@@ -740,8 +740,12 @@ What changes for the chip top:
   (run 23): Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3 and Via4. The
   base layers, Metal1, TopVia1 and TopMetal1 are release 1.3's, so their
   masks serve both levels.
-* The views. The LEF equals ``rxdsp_compact``'s, which ``make
-  LEVEL=rxdsp_compact_eco2 lef-compare`` checks. The netlist, GDS, SPEF and
+* The views. The LEF has ``rxdsp_compact``'s size, obstructions and pins,
+  line for line, which ``make LEVEL=rxdsp_compact_eco2 lef-compare`` checks.
+  It is not the same file byte for byte: the supply pins VDD and VSS come
+  first instead of last, because the ECO's database is read back from DEF,
+  which lists them first. A chip top that reads pins by name sees no
+  difference. The netlist, GDS, SPEF and
   Liberty models must be taken from this level. In the Liberty models the
   arcs from the six MSB inputs pass through the spare inverters, and their
   setup and hold move as in the table below. The other arcs were not compared

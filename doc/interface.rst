@@ -81,8 +81,8 @@ value   two's complement offset binary capture buffer
 +127    0x7F             0xFF          0x7F
 ======= ================ ============= ==============
 
-The abstract of ``rxdsp_compact_eco2`` (LEF) is that of ``rxdsp_compact``,
-and the build checks that the two are equal. Every other view changes with
+The abstract of ``rxdsp_compact_eco2`` (LEF) has the size, obstructions and
+pins of ``rxdsp_compact``'s, and the build checks them pin by pin. Every other view changes with
 the metal: the netlist, GDS, parasitics and the Liberty models, whose arcs
 from the six MSB inputs pass through the spare inverters. A chip top that
 takes release 1.4 must take all of these from it (see the integration notes,

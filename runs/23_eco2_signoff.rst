@@ -149,6 +149,31 @@ moved and a Via1 cut added (Metal2 and Via1 listed), and failed on a missing
 file. The GDS itself is not byte for byte repeatable, since the writer stamps
 its date into the library header, so the layers are compared, not the files.
 
+Own checks and views
+--------------------
+
+``make LEVEL=rxdsp_compact_eco2 own-checks`` passed 8 of 8: the floorplan
+check (on release 1.3's placed design, which the ECO keeps), the pin
+comparison (182 of 182 pins as release 1.2's), scan shift through all eight
+chains of the ECO's final netlist, unknown control outputs on the patched RTL
+and its netlist, the clock report (clk_dsp insertion 1.647 ns, skew 0.197 ns,
+as release 1.3), the decision loop (+0.551 ns), the ADC input slack and the
+mask list. The hand-off views were written and their checks passed 2 of 2
+(view check worst differences 0.075, 0.048 and 0.034 ns at the slow, typical
+and fast corners).
+
+The LEF comparison first compared the files byte for byte and failed: the
+ECO's LEF lists VDD and VSS first, since its database is read back from DEF,
+which lists them first, where release 1.3's lists them last. Sorted, the two
+files have the same lines. ``scripts/lef_compare.py`` now compares the size,
+header and obstructions line for line and every pin block by name::
+
+    lef compare: build/views-eco2/rxdsp.lef equals build/views-compact/rxdsp.lef: 184 pins, size and
+    obstructions line for line, the pins in another order
+
+It failed on copies with one VDD rectangle moved by 0.01 um, with the size
+changed and with a pin's header line removed.
+
 Extra DRC rules
 ---------------
 
