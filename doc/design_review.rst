@@ -381,7 +381,7 @@ run that covers it.
    * - ES-6
      - The interface did not say which views change, so a chip top could keep release 1.3's netlist or Liberty with release 1.4's GDS.
      - low
-     - The interface states that the LEF is unchanged and checked (``make lef-compare``) and that every other view comes from release 1.4; the integration notes give the ECO's port timing and latency.
+     - The interface states that the LEF keeps ``rxdsp_compact``'s size, obstructions and pins, checked pin by pin (``make lef-compare``), and that every other view comes from release 1.4; the integration notes give the ECO's port timing and why the LEF's pins come in another order.
      - ``make LEVEL=rxdsp_compact_eco2 lef-compare`` and the view checks of the level in the release run (run record 24).
    * - ES-7
      - ``own-checks`` named a mask-list target that did not exist, the failing input had no target, and the expected list was not given.
