@@ -479,6 +479,16 @@ mask-list:
 
 .PHONY: mask-list
 
+# ECO 2 PICTURE
+# The wire that ECO 2 added, coloured by layer, and the wire it removed, in grey, over the cell
+# outlines of the window that holds the ADC pins, spare groups 10 and 11 and the adc_q flops.
+ECO_PICTURE := runs/excerpts/eco2_wires.png
+
+eco-picture:
+	$(KLAYOUT_RUN) -r scripts/eco_picture.py -rd base=$(MASK_BASE) -rd new=$(MASK_NEW) -rd out=$(ECO_PICTURE)
+
+.PHONY: eco-picture
+
 # POWER AND CLOCK TREE FIGURES
 # power-table sums the sign-off run's per-instance power by class and, for registers, by unit.
 # clock-tree counts the tree's buffers by level and the sinks of each leaf. power-estimate prices a

@@ -128,6 +128,22 @@ The power goal keeps 0.125 mW in hand (38.575 against 38.7). The patched
 copy's synthesized netlist has 38,306 cells against 38,121 for release 1.3's,
 which only the equivalence and gate-level checks read.
 
+Picture
+-------
+
+.. image:: excerpts/eco2_wires.png
+   :width: 640
+
+``make LEVEL=rxdsp_compact_eco2 eco-picture`` (``scripts/eco_picture.py``)
+draws the wire that the change added, by layer (Metal2 blue, Metal3 green,
+Metal4 orange, Metal5 red), and the wire it removed, in grey, over the cell
+outlines of the window from x = 40 to 720 um and y = 0 to 380 um of the die.
+The six port-buffer nets used to climb from the pins at the south edge to the
+hold chains near y = 350 um. Now each runs to its inverter in group 10 (near
+x = 480 um) or 11 (near x = 670 um) at y = 299 um, and a short net continues
+to the first hold cell. The picture is written again from the two GDS files
+and fails when no wire in the window differs.
+
 Masks
 -----
 

@@ -84,4 +84,6 @@ starting with ``compact_``). Those whose names start with ``eco1_`` are
 release 1.1's, from run 14. The congestion maps and the first compact
 layout picture come from run 20. Those whose names start with ``eco2_`` are
 ECO 2's, from run 23 (``build/signoff/rxdsp_compact_eco2/``,
-``build/pnr-eco2/reports/`` and ``build/checks-eco2/``).
+``build/pnr-eco2/reports/`` and ``build/checks-eco2/``). ``eco2_wires.png`` is
+written by ``make LEVEL=rxdsp_compact_eco2 eco-picture`` from the GDS of the
+compact level and of ECO 2.
