@@ -51,6 +51,7 @@ SDC_FILES    = $(wildcard constraints/*.sdc)
 # The design's sources and resets come from design.json, else every file in rtl/. ECO 2 takes the
 # same files from its patched copy under build/.
 ECO_COPY    := build/eco2
+LEVEL_COPY  := $(if $(filter rxdsp_compact_eco2,$(LEVEL)),$(ECO_COPY)/design.json)
 SOURCES     ?= $(addprefix $(if $(filter rxdsp_compact_eco2,$(LEVEL)),$(ECO_COPY)/),\
                $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv))
 RESETS      ?= rst_dsp_n presetn
@@ -103,6 +104,9 @@ $(ECO_COPY)/design.json: $(ECO_COPY)/copy.sum
 	python3 scripts/eco_design.py design.json $(ECO_COPY)
 
 eco-copy: $(ECO_COPY)/design.json
+
+$(ECO_COPY)/rtl/%.sv $(ECO_COPY)/tb/%.sv: $(ECO_COPY)/design.json
+	@test -f $@
 
 .PHONY: eco-copy
 
@@ -242,7 +246,7 @@ LONG_RUNS       := mse_long:+test=cases,+case=mse_long,+cases_dir=$(LONG_CASES_D
 # netlist. ECO 2 runs its patched RTL and its own netlists with the patched testbench.
 LONG_DESIGNS    := $(if $(filter rxdsp_compact,$(LEVEL)),final,rtl synth final)
 
-long-runs: $(LONG_CASES_DIR)/mse_long/length.hex $(PNR_DIR)/6_final.v $(SYNTH_NETLIST) $(LONG_BENCH)
+long-runs: $(LONG_CASES_DIR)/mse_long/length.hex $(PNR_DIR)/6_final.v $(SYNTH_NETLIST) $(LEVEL_COPY) $(LONG_BENCH)
 	@mkdir -p $(LONG_DIR)
 	@for run in $(LONG_RUNS); do for design in $(LONG_DESIGNS); do \
 	  case $$design in \
@@ -398,6 +402,9 @@ endif
 
 include tools/checks.mk
 include tools/equivalence.mk
+
+# ECO 2's unknown-output check reads its patched copy.
+control-x-rtl: $(LEVEL_COPY)
 
 # RELEASE 1.1
 # Release 1.1 is commit ecb4db6 with ECO 1's RTL patch applied. The power revision keeps its
@@ -618,7 +625,9 @@ signoff:
 	$(call level_make,rxdsp_compact) signoff-level
 	$(call level_make,rxdsp_compact_eco2) signoff-level
 
-signoff-level: final
+# Sign-off reads the level's design file and synthesized netlist, which the layout of ECO 2 does not
+# need, so they are made here.
+signoff-level: final $(LEVEL_COPY) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory power-table
@@ -678,7 +687,7 @@ lef-compare:
 # with extra_rules = true, run once on its final GDS with drc alone, in a folder of its own.
 EXTRA_RULES_OUT ?= build/signoff/$(LEVEL)-extra-rules
 
-extra-rules: final
+extra-rules: final $(LEVEL_COPY) $(SYNTH_NETLIST)
 	signoff run signoff/$(LEVEL)_extra_rules.toml --only drc -j $(SIGNOFF_JOBS) --out $(EXTRA_RULES_OUT)
 
 .PHONY: extra-rules
@@ -689,7 +698,7 @@ extra-rules: final
 OPCONFIG_CONFIG := signoff/$(LEVEL)_opconfig.toml
 OPCONFIG_OUT    ?= build/signoff/$(LEVEL)-opconfig
 
-opconfig-power: final
+opconfig-power: final $(LEVEL_COPY) $(SYNTH_NETLIST)
 	signoff run $(OPCONFIG_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(OPCONFIG_OUT)
 	python3 scripts/power_table.py $(OPCONFIG_OUT)/power/instances.tsv --label operating-configuration \
 	  --json $(OPCONFIG_OUT)/power_table.json
