@@ -67,6 +67,11 @@ run commit     stage reached          setup WNS TNS    hold      GR        DRC  
                PASS twice                                                           rerouted, no
                (``--record``), extra                                                cell changed
                DRC rules
+24  d40f5c6    release 1.4: PASS for  +0.547,   0      +0.083,   0         0        58.0% and      ``24_release_1_4.rst``
+               three levels           +0.129,          +0.092,                      70.0%, 70.0%
+               (``--release``, clean  +0.129           +0.092
+               clone of 0bca71b, ECO
+               level at d40f5c6)
 === ========== ====================== ========= ====== ========= ========= ======== ============== ============================
 
 ``signoff.csv`` holds the figures of run 18 for ``rxdsp``, written by ``make
@@ -83,7 +88,8 @@ the release runs' reports, copied from ``build/signoff/rxdsp/`` and
 starting with ``compact_``). Those whose names start with ``eco1_`` are
 release 1.1's, from run 14. The congestion maps and the first compact
 layout picture come from run 20. Those whose names start with ``eco2_`` are
-ECO 2's, from run 23 (``build/signoff/rxdsp_compact_eco2/``,
-``build/pnr-eco2/reports/`` and ``build/checks-eco2/``). ``eco2_wires.png`` is
+ECO 2's, from the release run 24 (``build/signoff/rxdsp_compact_eco2/``,
+``build/checks-eco2/``), but for ``eco2_stage.txt`` (the stage's report,
+``build/pnr-eco2/reports/eco2.rpt``) from run 23. ``eco2_wires.png`` is
 written by ``make LEVEL=rxdsp_compact_eco2 eco-picture`` from the GDS of the
 compact level and of ECO 2.
