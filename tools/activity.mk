@@ -3,7 +3,8 @@
 # runs the workload on the RTL and dumps the testbench and the block's ports; one window of it,
 # inside training with every loop adapting, is kept for the layout stages. The router's
 # set_power_test reads it through tools/power_test.tcl.
-ACTIVITY_DIR     := build/activity
+# The one-SRAM level runs its own RTL, in a folder of its own.
+ACTIVITY_DIR     := build/activity$(if $(filter rxdsp_sram2048,$(LEVEL)),-sram2048)
 ACTIVITY_FROM_NS := 40000
 ACTIVITY_TO_NS   := 56400
 export POWER_TEST_VCD  := $(ACTIVITY_DIR)/workload_window.vcd

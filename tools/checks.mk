@@ -5,7 +5,7 @@ CHECK_DIR    ?= build/checks
 KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS  := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                 $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MASTER).v \
                 $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SIM_CHECK    := $(SIM_RUN) -nospecify --seed 1
 

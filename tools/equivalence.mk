@@ -14,7 +14,7 @@ EQUIV_WALL_S   ?= 900
 EQUIV_THREADS  ?= 4
 EQUIV_GOLDEN_X ?= free
 EQUIV_LIBS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
 
 # The module header and the output declaration lose scan_out, which becomes a plain wire.
 EQUIV_STRIP = perl -0pe 's{(module\s+$(TOP)\s*\()(.*?)\);}{my ($$a,$$h)=($$1,$$2); $$h =~ s/\s*,\s*scan_out\b//; $$h =~ s/\bscan_out\s*,\s*//; "$$a$$h);"}se; s{^(\s*)output\s*\[7:0\]\s*scan_out\s*;}{$$1wire [7:0] scan_out;}m'

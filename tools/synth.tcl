@@ -4,7 +4,11 @@ set constraints $env(SYNTH_SDC)
 set netlist $env(SYNTH_NETLIST)
 set reports [file dirname $netlist]
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The level's SRAM master; release 1.2's 512x64 unless the level names another.
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+if {[info exists env(SYNTH_SRAM)] && $env(SYNTH_SRAM) ne ""} {
+  set sram $env(SYNTH_SRAM)
+}
 
 set_thread_count $env(SYNTH_THREADS)
 
@@ -44,7 +48,8 @@ read_slang -top $top {*}$sources
 set_reset_inputs $env(SYNTH_RESETS)
 link_design $top
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
-read_sdc -read_dir /opt/signoff $constraints
+# A level's own constraints in a subfolder source the shared ones beside them.
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $constraints
 
 synthesize -effort $env(SYNTH_EFFORT)
 
