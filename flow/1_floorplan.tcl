@@ -41,11 +41,17 @@ if {$utilization > $utilization_limit} {
     [expr {100.0 * $utilization}] [expr {100.0 * $utilization_limit}]]
 }
 
-# The SRAM column must fit under the north edge with a halo to spare at its foot.
+# The SRAM column must fit under the north edge with a halo to spare at its foot. A level with one
+# macro sets sram_count to 1 in its own settings.
+if {![info exists sram_count]} { set sram_count 4 }
 set sram [$db findMaster $sram_master]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
-set column_height [expr {4 * $sram_height + 2 * $sram_channel + $sram_pair_gap + $sram_halo_outer}]
+if {$sram_count == 1} {
+  set column_height [expr {$sram_height + $sram_halo_pin}]
+} else {
+  set column_height [expr {4 * $sram_height + 2 * $sram_channel + $sram_pair_gap + $sram_halo_outer}]
+}
 if {$core_height < $column_height} {
   error "floorplan: the SRAM column of $column_height um does not fit the core height of $core_height um"
 }
@@ -75,18 +81,25 @@ foreach inst [$block getInsts] {
   }
 }
 set srams [lmap entry [lsort -dictionary -index 0 $srams] { lindex $entry 1 }]
-if {[llength $srams] != 4} {
-  error "floorplan: expected 4 instances of $sram_master, found [llength $srams]"
+if {[llength $srams] != $sram_count} {
+  error "floorplan: expected $sram_count instances of $sram_master, found [llength $srams]"
 }
 
 set column_x [expr {$core_x1 - $sram_width}]
 set top [expr {$core_y1}]
 set column {}
-foreach {upper lower} $srams {
-  set upper_y [expr {$top - $sram_height}]
-  set lower_y [expr {$upper_y - $sram_channel - $sram_height}]
-  lappend column [list $upper $upper_y R0] [list $lower $lower_y MX]
-  set top [expr {$lower_y - $sram_pair_gap}]
+if {$sram_count == 1} {
+  # One macro, flush with the north and east core edges, its pins facing south.
+  set y [expr {$top - $sram_height}]
+  lappend column [list [lindex $srams 0] $y R0]
+  set top [expr {$y - $sram_pair_gap}]
+} else {
+  foreach {upper lower} $srams {
+    set upper_y [expr {$top - $sram_height}]
+    set lower_y [expr {$upper_y - $sram_channel - $sram_height}]
+    lappend column [list $upper $upper_y R0] [list $lower $lower_y MX]
+    set top [expr {$lower_y - $sram_pair_gap}]
+  }
 }
 foreach entry $column {
   lassign $entry inst y orient

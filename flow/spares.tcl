@@ -53,10 +53,13 @@ foreach blockage [$spare_block getBlockages] {
   set box [$blockage getBBox]
   lappend spare_keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+# A level may also keep the rows under a macro's pin edge free for the registers that drive it.
+set spare_pin_rows [expr {[info exists ::spare_macro_pin_rows] ? $::spare_macro_pin_rows : 0.0}]
 foreach inst [$spare_block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend spare_keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set y0 [expr {[$box yMin] - round($spare_pin_rows * $spare_dbu)}]
+    lappend spare_keepouts [list [$box xMin] $y0 [$box xMax] [$box yMax]]
   }
 }
 proc spare_free {x0 y0 x1 y1} {

@@ -1,6 +1,7 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+# The level's SRAM, from make; release 1.2's 512x64 otherwise.
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "RM_IHPSG13_1P_512x64_c2_bm_bist"}]
 set layout $::env(ADC_LAYOUT)
 set report $::env(ADC_REPORT)
 
