@@ -143,11 +143,14 @@ module rxdsp_capture (
 
   // The macro reads at the edge after read_start and its word is loaded one edge later still: a
   // two-cycle path from the macro's clock to these flops.
+  logic read_load;
   logic read_clk;
+
+  assign read_load = read_valid2;
 
   rxdsp_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (read_valid2),
+    .enable      (read_load),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -174,11 +177,11 @@ module rxdsp_capture (
     else $error("capture: the SRAM is accessed in the cycle after a read");
 
   a_load_two_edges_after_read: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(sram_read, 2) |-> read_valid2)
+    $past(sram_read, 2) |-> read_load)
     else $error("capture: the read-data register does not load two edges after the SRAM read");
 
   a_load_only_after_read: assert property (@(posedge clk) disable iff (!rst_n)
-    read_valid2 |-> $past(sram_read, 2))
+    read_load |-> $past(sram_read, 2))
     else $error("capture: the read-data register loads without an SRAM read two edges before");
 
 endmodule
