@@ -1,0 +1,67 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/../.."
+
+unit=rtl/sram2048/rxdsp_capture.sv
+copies=build/sim-sram2048-read/mutants
+mkdir -p "$copies"
+
+# COPIES
+# The read-data register's gate takes the first read stage, so the register loads one edge early.
+sed 's/assign read_load = read_valid2;/assign read_load = read_valid1;/' "$unit" > "$copies/load_early.sv"
+
+# The SRAM enable stays up for one more cycle, so the macro is accessed in the cycle after a read.
+sed 's/assign sram_enable = stage2_valid | read_start;/assign sram_enable = stage2_valid | read_start | read_valid1;/' \
+  "$unit" > "$copies/access_after_read.sv"
+
+# Each copy must fail on the check that its fault breaks, not on anything else.
+declare -A expected
+expected[load_early]="capture: the read-data register does not load two edges after the SRAM read"
+expected[access_after_read]="capture: the SRAM is accessed in the cycle after a read"
+
+# RUNS
+# Until the Makefile includes the simulation's targets, make reads them from here.
+makefiles=""
+grep -q '^include tests/sram2048/sram2048.mk' Makefile || makefiles="-f Makefile -f tests/sram2048/sram2048.mk"
+
+run() {
+  make --no-print-directory $makefiles LEVEL=rxdsp_sram2048 CHECK_DIR="$copies" \
+    SRAM2048_CAPTURE="$2" SRAM2048_READ="$1" sram2048-read-sim > "$copies/$1.make.log" 2>&1
+}
+
+# Each report once with its count, and the assertion's name where an assertion made it.
+messages() {
+  grep '^ERROR: ' "$copies/$1.log" | sed -E 's/ \(clk_dsp edge [0-9]+\)$//' | sort | uniq -c |
+    while read -r count _ where text; do
+      file=${where%%:*}
+      line=${where#*:}
+      name=$(head -n "${line%:}" "$file" | grep -o -E '^ *a_[a-z0-9_]+:' | tail -n 1 | tr -d ' :')
+      echo "  $count x ${name:-bench} ($where) $text"
+    done
+  grep -h '^sram2048 read: FAIL' "$copies/$1.log" | sed 's/^/  /'
+}
+
+status=0
+for copy in load_early access_after_read; do
+  if cmp -s "$unit" "$copies/$copy.sv"; then
+    echo "mutant $copy: FAIL, the edit no longer matches $unit"
+    status=1
+  elif run "$copy" "$copies/$copy.sv"; then
+    echo "mutant $copy: FAIL, the read simulation passed on it"
+    status=1
+  elif grep -q "${expected[$copy]}" "$copies/$copy.log"; then
+    echo "mutant $copy: caught ($copies/$copy.log)"
+    messages "$copy"
+  else
+    echo "mutant $copy: FAIL, it failed without \"${expected[$copy]}\" ($copies/$copy.log)"
+    status=1
+  fi
+done
+
+if run unmodified "$unit"; then
+  echo "unmodified $unit: passed"
+else
+  echo "unmodified $unit: FAIL ($copies/unmodified.log)"
+  status=1
+fi
+exit $status

@@ -1,0 +1,22 @@
+# ONE-SRAM READ SIMULATION
+# The cases nearest the two-cycle read's exception, on the level's own RTL with its assertions on.
+# SRAM2048_CAPTURE swaps the capture unit for a copy, which is how the failing copies are run.
+SRAM2048_CAPTURE ?= rtl/sram2048/rxdsp_capture.sv
+SRAM2048_READ    ?= sram2048_read
+SRAM2048_SOURCES  = $(patsubst rtl/sram2048/rxdsp_capture.sv,$(SRAM2048_CAPTURE),\
+                    $(shell python3 -c 'import json; print(" ".join(json.load(open("design_sram2048.json"))["files"]))'))
+
+# The cell models hold the 2048x64 SRAM only at this level, so another level's make hands over.
+ifeq ($(LEVEL),rxdsp_sram2048)
+sram2048-read-sim:
+	$(call sim_check,$(SRAM2048_READ),$(SIM_CHECK) --top sram2048_read_tb tests/sram2048/read_tb.sv \
+	  $(SRAM2048_SOURCES) $(CELL_MODELS),sram2048 read)
+else
+sram2048-read-sim:
+	@$(call level_make,rxdsp_sram2048) $@
+endif
+
+sram2048-mutants:
+	tests/sram2048/mutant_copies.sh
+
+.PHONY: sram2048-read-sim sram2048-mutants
