@@ -7,8 +7,7 @@ import struct
 import sys
 import zlib
 
-SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-SRAM_SIZE = (784.48, 191.34)  # um
+SRAM_NAME = re.compile(r"RM_IHPSG13_\w+$")
 TILES = (10, 8)  # columns west to east, rows south to north
 WORST_LISTED = 5
 
@@ -135,10 +134,26 @@ def gcells_of(entries):
 
 # LAYOUT
 
+def macro_size(master):
+    if "PDK_ROOT" not in os.environ:
+        raise MapError(f"PDK_ROOT is not set, so the LEF of {master} cannot be found")
+    path = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef", f"{master}.lef")
+    inside = False
+    with open(path) as lef:
+        for line in lef:
+            words = line.replace(";", " ").split()
+            if words[:1] == ["MACRO"]:
+                inside = words[1:2] == [master]
+            elif inside and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                return float(words[1]), float(words[3])
+    raise MapError(f"{path}: no SIZE of {master}")
+
+
 def read_layout(path):
     unit = None
     die = None
     macros = []
+    sizes = {}
     in_components = False
     statement = []
     with open(path) as layout:
@@ -158,16 +173,18 @@ def read_layout(path):
                 parts = whole.split()
                 if len(parts) < 3 or parts[0] != "-":
                     raise MapError(f"{path}:{number}: cannot read component '{whole[:80]}'")
-                if parts[2] != SRAM:
+                if not SRAM_NAME.match(parts[2]):
                     continue
                 placement = PLACEMENT.search(whole)
                 if not placement:
                     raise MapError(f"{path}:{number}: macro {parts[1]} is not placed")
                 x, y, orient = float(placement.group(1)), float(placement.group(2)), placement.group(3)
+                if parts[2] not in sizes:
+                    sizes[parts[2]] = macro_size(parts[2])
                 if orient in UPRIGHT:
-                    width, height = SRAM_SIZE
+                    width, height = sizes[parts[2]]
                 elif orient in SWAPPED:
-                    height, width = SRAM_SIZE
+                    height, width = sizes[parts[2]]
                 else:
                     raise MapError(f"{path}:{number}: macro {parts[1]} has orientation {orient}")
                 macros.append((parts[1], x, y, width, height, orient))
@@ -347,10 +364,10 @@ def summary(report, entries, gcells, die, macros):
         east = max(x + width for _, x, _, width, _, _ in macros)
         north = max(y + height for _, _, y, _, height, _ in macros)
         orients = ", ".join(sorted({orient for *_, orient in macros}))
-        print(f"congestion map: {len(macros)} SRAMs ({orients}) within x {west:.1f} to {east:.1f}, "
-              f"y {south:.1f} to {north:.1f} um")
+        print(f"congestion map: {len(macros)} SRAM{'' if len(macros) == 1 else 's'} ({orients}) within "
+              f"x {west:.1f} to {east:.1f}, y {south:.1f} to {north:.1f} um")
     else:
-        print(f"congestion map: no {SRAM} in the layout")
+        print("congestion map: no SRAM macro in the layout")
 
     # histogram
     columns, rows = TILES

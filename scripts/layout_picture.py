@@ -528,7 +528,7 @@ def draw(layout, sites, cells, srams, width):
             if sum(shares) >= MIN_COVER * 9:
                 canvas.point(column, row, colours[shares.index(max(shares))])
 
-    # SRAM column
+    # SRAMS
     for number, (name, box, edge) in enumerate(sorted(srams)):
         x0, y0, x1, y1 = pixel_box(box)
         canvas.fill(x0, y0, x1, y1, MACRO_FILL)
@@ -537,7 +537,7 @@ def draw(layout, sites, cells, srams, width):
         if strip:
             canvas.fill(*strip, MACRO_PIN_EDGE)
         canvas.frame(x0, y0, x1, y1, OUTLINE)
-        label = f"SRAM {number}"
+        label = "SRAM" if len(srams) == 1 else f"SRAM {number}"
         canvas.text((x0 + x1 - len(label) * GLYPH_WIDTH) // 2, (y0 + y1) // 2 - 4, label, TEXT)
 
     canvas.frame(*core_box, CORE_OUTLINE)
@@ -647,7 +647,8 @@ def main():
     os.replace(temporary, args.out)
     without = sum(1 for _, group in cells.values() if group is None)
     spares = sum(1 for _, group in cells.values() if group == SPARE_GROUP)
-    print(f"layout picture: {len(cells)} cells and {len(srams)} macros, {named} named by unit, "
+    print(f"layout picture: {len(cells)} cells and {len(srams)} macro{'' if len(srams) == 1 else 's'}, "
+          f"{named} named by unit, "
           f"{len(cells) - named - without - spares} by their nets, {spares} spare, {without} without unit "
           f"({unresolved} unnamed cells reach no unit)")
     print(f"layout picture: wrote {args.out}, {canvas.width} x {canvas.height} px, {len(image)} bytes")
