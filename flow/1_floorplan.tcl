@@ -123,6 +123,35 @@ foreach entry $column {
 # SCAN SWAP
 source flow/scan_swap.tcl
 
+# PIN-EDGE ROWS
+# A level may keep the registers that drive and load a macro in the rows just under its pin edge:
+# a region of sram_pin_rows rows below the pin-side halo, across the macro's width, holds the
+# instances named in sram_pin_row_cells. Other cells may still use it. It is made after the scan
+# swap, which replaces the flops.
+if {[info exists sram_pin_rows] && $sram_pin_rows > 0} {
+  set pin_edge [expr {$column_y0 - $sram_halo_pin}]
+  set rows_y1 [expr {$core_y0 + $row_height * floor(($pin_edge - $core_y0) / $row_height + 1e-6)}]
+  set rows_y0 [expr {$rows_y1 - $sram_pin_rows * $row_height}]
+  set region [odb::dbRegion_create $block sram_pin_rows]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($column_x * $dbu)}] [expr {round($rows_y0 * $dbu)}] \
+    [expr {round($core_x1 * $dbu)}] [expr {round($rows_y1 * $dbu)}]
+  set group [odb::dbGroup_create $region sram_pin_rows]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $sram_pin_row_cells {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} { error "floorplan: no instance matches the pin-edge rows' patterns" }
+  puts [format "floorplan: %d instances in the %d rows under the SRAM pin edge (y %.2f to %.2f um)" \
+    $members $sram_pin_rows $rows_y0 $rows_y1]
+}
+
 # PINS
 # Bits of a bus are placed in index order, so lane 0 comes first along each edge.
 proc port_bits {pattern} {

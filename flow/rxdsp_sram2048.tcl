@@ -24,6 +24,16 @@ set core_width 1476.00 ;# 3,075 sites
 set core_height 1134.00 ;# 300 rows
 set utilization_limit 0.70
 
+# PIN-EDGE ROWS
+# The capture registers that drive the macro's inputs and load its read data, and their clock
+# gates, sit in the six rows under the pin edge, so the paths to the pins are a short select and a
+# short wire.
+set sram_pin_rows 6
+set sram_pin_row_cells {
+  u_capture.stage2_word* u_capture.stage2_address* u_capture.stage2_valid* u_capture.read_word*
+  u_capture.u_stage2_gate.* u_capture.u_read_gate.*
+}
+
 # POWER GRID
 # The compact level's grid. Twenty TopMetal1 VSS-VDD pairs at 75.6 um, centred on the narrower core.
 set tm1_offset 17.50
