@@ -1,10 +1,12 @@
 # LEVELS
 # rxdsp is release 1.2's layout. rxdsp_compact lays the same synthesized netlist out in the compact
 # outline, with spare cells. rxdsp_compact_eco2 is ECO 2, a metal-only change of rxdsp_compact's
-# routed layout for offset-binary ADC samples, from a patched copy of the RTL and testbench. Each
+# routed layout for offset-binary ADC samples, from a patched copy of the RTL and testbench.
+# rxdsp_sram2048 holds the capture buffer in one 2048x64 SRAM, from its own design file (its own
+# capture unit and SRAM wrapper), synthesis, constraints on the two-cycle read and layout. Each
 # level has its own layout settings, sign-off configuration and layout, sign-off, check and view
 # folders, so that none overwrites another's results.
-LEVELS      := rxdsp rxdsp_compact rxdsp_compact_eco2
+LEVELS      := rxdsp rxdsp_compact rxdsp_compact_eco2 rxdsp_sram2048
 LEVEL       ?= rxdsp
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL), not one of $(LEVELS))
@@ -25,6 +27,16 @@ SIGNOFF_OUT_rxdsp_compact_eco2    := build/signoff/rxdsp_compact_eco2
 CHECK_DIR_rxdsp_compact_eco2      := build/checks-eco2
 VIEW_DIR_rxdsp_compact_eco2       := build/views-eco2
 LEVEL_SETTINGS_rxdsp_compact_eco2 := flow/rxdsp_compact.tcl
+PNR_DIR_rxdsp_sram2048            := build/pnr-sram2048
+SIGNOFF_OUT_rxdsp_sram2048        := build/signoff/rxdsp_sram2048
+CHECK_DIR_rxdsp_sram2048          := build/checks-sram2048
+VIEW_DIR_rxdsp_sram2048           := build/views-sram2048
+LEVEL_SETTINGS_rxdsp_sram2048     := flow/rxdsp_sram2048.tcl flow/spares.tcl
+
+# The one-SRAM level's macro, design file and constraints; the others keep release 1.2's.
+SRAM2048          := $(filter rxdsp_sram2048,$(LEVEL))
+export SRAM_MASTER := RM_IHPSG13_1P_$(if $(SRAM2048),2048x64,512x64)_c2_bm_bist
+DESIGN_FILE       := design$(if $(SRAM2048),_sram2048).json
 
 # A folder given on the command line wins. One in the environment does not, since a make of the
 # other level may have exported it.
@@ -41,19 +53,19 @@ include tools/activity.mk
 include tools/eco2.mk
 
 TOP         := rxdsp
-SYNTH_DIR   ?= build/synth$(if $(filter rxdsp_compact_eco2,$(LEVEL)),-eco2)
+SYNTH_DIR   ?= build/synth$(if $(filter rxdsp_compact_eco2,$(LEVEL)),-eco2)$(if $(SRAM2048),-sram2048)
 STAMP_DIR    = $(PNR_DIR)/stamps
 LOG_DIR      = $(PNR_DIR)/logs
-SYNTH_SDC   := constraints/func.sdc
-MODE_SDC    := constraints/func.sdc constraints/shift.sdc constraints/layout.sdc
-SDC_FILES    = $(wildcard constraints/*.sdc)
+SYNTH_SDC   := constraints/$(if $(SRAM2048),sram2048/)func.sdc
+MODE_SDC    := $(SYNTH_SDC) constraints/shift.sdc constraints/$(if $(SRAM2048),sram2048/)layout.sdc
+SDC_FILES    = $(wildcard constraints/*.sdc $(if $(SRAM2048),constraints/sram2048/*.sdc))
 
 # The design's sources and resets come from design.json, else every file in rtl/. ECO 2 takes the
 # same files from its patched copy under build/.
 ECO_COPY    := build/eco2
 LEVEL_COPY  := $(if $(filter rxdsp_compact_eco2,$(LEVEL)),$(ECO_COPY)/design.json)
 SOURCES     ?= $(addprefix $(if $(filter rxdsp_compact_eco2,$(LEVEL)),$(ECO_COPY)/),\
-               $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv))
+               $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null || ls rtl/*.sv))
 RESETS      ?= rst_dsp_n presetn
 
 export PNR_DIR
@@ -81,7 +93,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
 	@echo "synth: $(SYNTH_SDC)"
 	@start=$$(date +%s); \
 	  SYNTH_TOP=$(TOP) SYNTH_FILES="$(SOURCES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_NETLIST=$@ \
-	  SYNTH_RESETS="$(RESETS)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_RESETS="$(RESETS)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SRAM=$(SRAM_MASTER) \
 	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	  echo "synth $$(( $$(date +%s) - start )) s" >> $(SYNTH_DIR)/times.txt
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
@@ -153,9 +165,9 @@ eco: $(PNR_DIR)/5_route.odb
 KIT_REF     = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM    = $(FLOW_HOME)/platforms/ihp-sg13g2
 GDS_LEFS    = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
-              $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+              $(PLATFORM)/lef/$(SRAM_MASTER).lef
 GDS_CELLS   = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-              $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+              $(KIT_REF)/sg13g2_sram/gds/$(SRAM_MASTER).gds
 GDS_MAP     = $(PLATFORM)/sg13g2.map
 
 ifeq ($(LEVEL),rxdsp_compact_eco2)
@@ -269,7 +281,7 @@ long-runs: $(LONG_CASES_DIR)/mse_long/length.hex $(PNR_DIR)/6_final.v $(SYNTH_NE
 
 # The README's picture shows the floorplan without routing: the SRAM column, each unit's cells in
 # its own colour, the pins by group and the clock root, drawn from the final DEF.
-LAYOUT_PICTURE := doc/layout$(if $(filter rxdsp_compact,$(LEVEL)),_compact).png
+LAYOUT_PICTURE := doc/layout$(if $(filter rxdsp_compact,$(LEVEL)),_compact)$(if $(SRAM2048),_sram2048).png
 
 $(LAYOUT_PICTURE): $(PNR_DIR)/6_final.def scripts/layout_picture.py
 	python3 scripts/layout_picture.py $(PNR_DIR)/6_final.def --lef $(GDS_LEFS) --out $@
@@ -402,6 +414,7 @@ endif
 
 include tools/checks.mk
 include tools/equivalence.mk
+include tests/sram2048/sram2048.mk
 
 # ECO 2's unknown-output check reads its patched copy.
 control-x-rtl: $(LEVEL_COPY)
@@ -624,6 +637,7 @@ signoff:
 	$(call level_make,rxdsp) signoff-level
 	$(call level_make,rxdsp_compact) signoff-level
 	$(call level_make,rxdsp_compact_eco2) signoff-level
+	$(call level_make,rxdsp_sram2048) signoff-level
 
 # Sign-off reads the level's design file and synthesized netlist, which the layout of ECO 2 does not
 # need, so they are made here.
@@ -645,6 +659,7 @@ ifeq ($(LEVEL),rxdsp_compact)
 endif
 ifeq ($(LEVEL),rxdsp_compact_eco2)
 	$(MAKE) --no-print-directory lef-compare
+	$(MAKE) --no-print-directory release-1.4-digest
 endif
 
 # RELEASE 1.2 DIGEST
@@ -680,7 +695,19 @@ LEF_BASE ?= $(VIEW_DIR_rxdsp_compact)/$(TOP).lef
 lef-compare:
 	@python3 scripts/lef_compare.py $(LEF_BASE) $(VIEW_DIR)/$(TOP).lef
 
-.PHONY: signoff signoff-level release-1.2-digest release-1.3-digest lef-compare
+# RELEASE 1.4 DIGEST
+# rxdsp_compact_eco2 is release 1.4's layout. Its final DEF must equal run 23's (ECO 2's sign-off,
+# the layout that release 1.4 declared), byte for byte.
+RELEASE_14_DEF_SHA256 := 9fda62160db88c51788ee6f7cadb23baf77b07ffb97e64b2ce0a763ef1d63a28
+DIGEST_DEF_14         ?= build/pnr-eco2/6_final.def
+
+release-1.4-digest:
+	@test -f $(DIGEST_DEF_14) || { echo "release 1.4 digest: $(DIGEST_DEF_14) is missing"; exit 1; }
+	@sum=$$(sha256sum $(DIGEST_DEF_14) | cut -d' ' -f1); \
+	  if [ "$$sum" = "$(RELEASE_14_DEF_SHA256)" ]; then echo "release 1.4 digest: $(DIGEST_DEF_14) equals run 23's"; \
+	  else echo "release 1.4 digest: FAIL, $(DIGEST_DEF_14) has $$sum, run 23 had $(RELEASE_14_DEF_SHA256)"; exit 1; fi
+
+.PHONY: signoff signoff-level release-1.2-digest release-1.3-digest release-1.4-digest lef-compare
 
 # THE KIT'S EXTRA DRC RULES
 # A release run of over 10,000 cells leaves them out of drc. Each level has a variant configuration
@@ -706,6 +733,7 @@ opconfig-power: final $(LEVEL_COPY) $(SYNTH_NETLIST)
 .PHONY: opconfig-power
 
 OWN_CHECKS := floorplan-check pin-compare scan-shift control-x clock-report decision-loop \
+              $(if $(SRAM2048),layout-figures sram2048-read-sim) \
               $(if $(filter rxdsp_compact_eco2,$(LEVEL)),adc-input-slack mask-list)
 
 own-checks:
@@ -719,13 +747,14 @@ own-checks:
 # early sign-off on the placed design, the floorplan and scan targets, equivalence of the placed
 # netlist with the RTL, scan shift on it, unknown control outputs, and the echo canceller and every
 # other unit against release 1.1.
-CI_OUT := build/signoff/ci$(if $(filter rxdsp_compact,$(LEVEL)),-compact)$(if $(filter rxdsp_compact_eco2,$(LEVEL)),-eco2)
+CI_OUT := build/signoff/ci$(if $(filter rxdsp_compact,$(LEVEL)),-compact)$(if $(filter rxdsp_compact_eco2,$(LEVEL)),-eco2)$(if $(SRAM2048),-sram2048)
 
-# ECO 2 runs its lock, design and bench in CI, and the early sign-off on its synthesized netlist,
-# since CI does not build its layout.
+# ECO 2 and the one-SRAM level run their lock, design and bench in CI, and the early sign-off on
+# their synthesized netlists. The one-SRAM level also runs its placement for the floorplan check and
+# its short simulation of the two-cycle read.
 comma       := ,
-CI_FUNCTION := lock,design,bench$(if $(filter rxdsp_compact_eco2,$(LEVEL)),,$(comma)coverage$(comma)mutants)
-CI_EARLY    := $(if $(filter rxdsp_compact_eco2,$(LEVEL)),$(SYNTH_NETLIST),$(PNR_DIR)/2_place.def)
+CI_FUNCTION := lock,design,bench$(if $(filter rxdsp_compact_eco2 rxdsp_sram2048,$(LEVEL)),,$(comma)coverage$(comma)mutants)
+CI_EARLY    := $(if $(filter rxdsp_compact_eco2 rxdsp_sram2048,$(LEVEL)),$(SYNTH_NETLIST),$(PNR_DIR)/2_place.def)
 
 ci-function: $(if $(filter rxdsp_compact_eco2,$(LEVEL)),$(ECO_COPY)/design.json)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)
@@ -738,14 +767,18 @@ ci-scan: $(PNR_DIR)/2_place.v $(PNR_DIR)/scan_chains.txt
 
 CI_STEPS := cases-check mse-check ci-function ci-flow ci-early floorplan-check equivalence ci-scan control-x \
             echo-unit unit-equivalence compact-ci-flow compact-ci-early compact-floorplan-check compact-ci-scan \
-            eco2-ci-function eco2-ci-early
+            eco2-ci-function eco2-ci-early sram2048-ci-function sram2048-ci-early sram2048-floorplan-check \
+            sram2048-read-sim
 
-# A step of the compact level, from the same synthesized netlist, or of ECO 2.
+# A step of the compact level, from the same synthesized netlist, of ECO 2 or of the one-SRAM level.
 compact-%:
 	$(call level_make,rxdsp_compact) $*
 
 eco2-%:
 	$(call level_make,rxdsp_compact_eco2) $*
+
+sram2048-%:
+	$(call level_make,rxdsp_sram2048) $*
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
