@@ -176,8 +176,10 @@ module rxdsp_capture (
     $past(sram_read) |-> !sram_enable)
     else $error("capture: the SRAM is accessed in the cycle after a read");
 
+  // A reset pulse shorter than a cycle clears the read pipeline but is gone by the next edge, so
+  // the read two edges back counts only when the reset was also high one edge back.
   a_load_two_edges_after_read: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(sram_read, 2) |-> read_load)
+    $past(sram_read, 2) && $past(rst_n) |-> read_load)
     else $error("capture: the read-data register does not load two edges after the SRAM read");
 
   a_load_only_after_read: assert property (@(posedge clk) disable iff (!rst_n)
