@@ -339,7 +339,16 @@ release-1.1-interface:
 	python3 scripts/interface_def.py $(RELEASE_11_DEF) signoff/release_1_1_interface.def \
 	  --note "Interface of release 1.1 (commit ecb4db6): written by scripts/interface_def.py from that commit's final DEF of ECO 1; do not edit."
 
-.PHONY: release-1.1-interface
+# The one-SRAM level keeps release 1.1's ports and pin order, but its design has none of the four
+# 512x64 macros that the start file holds, so its own start file has its one macro in their place.
+SRAM2048_INTERFACE_DEF := signoff/release_1_1_interface_sram2048.def
+
+release-1.1-interface-sram2048:
+	python3 scripts/interface_def.py signoff/release_1_1_interface.def $(SRAM2048_INTERFACE_DEF) \
+	  --macro 'u_capture.u_sram.u_ram' RM_IHPSG13_1P_2048x64_c2_bm_bist 701120 514860 N \
+	  --note "Interface of release 1.1 with the one-SRAM level's macro: written by scripts/interface_def.py from signoff/release_1_1_interface.def (make release-1.1-interface-sram2048); do not edit."
+
+.PHONY: release-1.1-interface release-1.1-interface-sram2048
 
 # CI
 # Synthesis through global placement, then the placed design is checked in every mode: no

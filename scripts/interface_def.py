@@ -9,6 +9,9 @@ def main():
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--note", default="", help="a first comment line naming the source")
+    parser.add_argument("--macro", nargs=5, metavar=("NAME", "MASTER", "X", "Y", "ORIENT"),
+                        help="one macro in place of the source's, for a level whose macros differ "
+                             "(location in database units)")
     args = parser.parse_args()
 
     kept = []
@@ -37,6 +40,9 @@ def main():
     if rows == 0 or pins == 0 or not macros or in_pins:
         sys.exit(f"interface def: {args.source} gave {rows} rows, {pins} pins and {len(macros)} macros")
     # The macros stand in the interface file because the comparison needs some cells.
+    if args.macro:
+        name, master, x, y, orient = args.macro
+        macros = [f"    - {name} {master} + FIXED ( {int(x)} {int(y)} ) {orient} ;\n"]
     at = next(index for index, line in enumerate(kept) if line.startswith("PINS"))
     kept[at:at] = [f"COMPONENTS {len(macros)} ;\n"] + macros + ["END COMPONENTS\n"]
     with open(args.target, "w") as target:

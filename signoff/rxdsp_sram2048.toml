@@ -21,7 +21,7 @@ gds = "build/pnr-sram2048/6_final.gds"
 # release 1.2's. The pins' offsets from the southwest die corner are the compact level's, compared
 # by the project's pin comparison (make pin-compare).
 [frozen]
-start = "signoff/release_1_1_interface.def"
+start = "signoff/release_1_1_interface_sram2048.def"
 keep = ["ports", "pin_order"]
 reason = "a PHY die that takes this level wires the AFE and PCS to the same ports in the same order as release 1.2's"
 
