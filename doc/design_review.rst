@@ -398,3 +398,116 @@ run that covers it.
      - low
      - ``flow/eco2_load.tcl`` sets dont_touch again on the spare gates, the taken inverters, the ties and the tie nets.
      - The count of dont_touch spares in the ECO database against the stage's spare report (run record 23).
+
+One-SRAM derivative review
+--------------------------
+
+The plan for ``rxdsp_sram2048`` (one RM_IHPSG13_1P_2048x64_c2_bm_bist,
+release 1.5) was reviewed in one round against the requirements, the released
+RTL, testbench, model, constraints and flow, the kit's SRAM views and the
+sign-off command's help, and found SR-1 to SR-5. The specification's new
+sections (specification, section One-SRAM derivative, with the changed
+sentences of Capture buffer and Capture-read handshake and the table of
+levels, and the interface's introduction and Input coding by level) were then
+reviewed in one round by a reviewer who had no part in them, against the plan,
+the level's RTL, constraints, layout settings and first layout, the kit's
+views and the sign-off command's help, and found SS-1 to SS-12. The reviewer
+simulated both capture units and traced the refuse window; they did not check
+IR drop, power, the clock tree, DRC, LVS, scan or the hand-off views. Each row
+gives the failing case, the change that was made, and the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - The plan put the ``presetn``-in-a-read case and a full read-back into an extra bench of the level. Sign-off leaves extra benches out of a release run and uses them only for coverage and mutants, so the case that supports the two-cycle exception would never run in the run that signs off release 1.5; a 2,048-word read-back would also add about 49,000 cycles to every mutant run.
+     - medium
+     - The cases nearest the exception's condition run as the level's own short simulation of its RTL with the assertions on (``tests/sram2048/read_tb.sv``, ``make sram2048-read-sim``), one of the level's own checks in ``make signoff``, which fails when it fails. No full read-back.
+     - ``sram2048-read-sim`` in the own checks of the release run (run record 27) and in CI; each assertion seen to fail on a copy that breaks its condition (``make sram2048-mutants``, run record 26).
+   * - SR-2
+     - The plan put the two-cycle exception in ``func``. The layout stages read ``constraints/layout.sdc``, which does not source ``func.sdc``, so placement, tree and route repair would time ``A_DOUT`` to the read-data register in one cycle, about -1.8 ns on 64 endpoints inside the macro, and buffer for nothing. In a shared file the exception would match nothing in the released levels and fail CI's flow check.
+     - medium
+     - The exception stands in ``constraints/sram2048/read_path.sdc``, which the level's ``func.sdc`` and ``layout.sdc`` in ``constraints/sram2048/`` source and synthesis reads through the functional one. Shift and the released levels' SDC are unchanged.
+     - The level's placed and routed timing reports, with no ``A_DOUT`` path among the worst paths (run record 25); sign-off's exceptions check with the reasons (run record 26); CI's flow check on the released levels, unchanged.
+   * - SR-3
+     - The compact level's spare grid on the example core gives 33 groups, not 32, and keeps four in the rows within about 27 um of the macro's pin edge, which the plan keeps for the capture registers.
+     - low
+     - Groups keep 40 um clear of the pin edge across the macro's width (``spare_macro_pin_rows``). The specification states the 29 groups that the grid gives.
+     - The floorplan check's spare item on the level's placed layout, seen to fail with a group moved under the edge; the layout figures' spare listing (run record 25).
+   * - SR-4
+     - The example die was given as 1,718,162 um2; 1,495.20 x 1,149.12 um is 1,718,164 um2, which leaves three site columns and no row under the goal.
+     - low
+     - The figure is 1,718,164 um2 in the specification's section One-SRAM derivative, Outline.
+     - Sign-off's goals check on ``die_area_um2`` (run records 26 and 27).
+   * - SR-5
+     - The plan did not say which AFE the level pairs with.
+     - low
+     - The specification and the interface state that the level is for a PHY die whose AFE codes two's complement, as releases 1.2 and 1.3; the offset-binary die stays with release 1.4.
+     - The table of levels (specification, ECO 2, Levels) and the interface's Input coding by level; the released testbench, two's complement, passes on the level's RTL and netlists.
+   * - SS-1
+     - The timing table put capture word ``w``'s write at ``E+w+3`` (release 1.3) and ``E+w+2`` (this level), one edge early in both columns, and against the text's own arm-after-read edge.
+     - medium
+     - The table gives ``E+w+4`` and ``E+w+3``.
+     - The read simulation checks each capture's first write at ``E+3`` to address 0 and its last at ``E+2050`` to address 2047 on the macro's pins.
+   * - SS-2
+     - ``a_load_two_edges_after_read`` fired falsely in the simulator after a ``rst_dsp_n`` pulse shorter than a cycle inside the cycle after the macro's read edge: the pipeline was cleared, the reset was gone by the next sampled edge, and the read two edges back still counted.
+     - medium
+     - The assertion counts the read only when the reset was also high at the edge between.
+     - ``rst_dsp_n`` pulses at several offsets and widths in each cycle of a read, a long pulse and a read just after it, in the read simulation; both failing copies still caught.
+   * - SS-3
+     - The specification pointed to a Verification section that did not exist, claimed the assertions ran in every simulation, and the copies script did not require ``a_load_only_after_read`` to fire.
+     - medium
+     - Section One-SRAM derivative, Verification gives the runs, cases and which simulations carry the assertions (not sign-off's mutant runs, not the gate-level runs). The copies script requires each assertion by name.
+     - ``make sram2048-mutants`` and ``make sram2048-read-sim`` (run record 26).
+   * - SS-4
+     - The refuse window's reason (the last word reaches its SRAM three edges after the capture counter) is wrong for this level, where it is two.
+     - low
+     - The section Capture-read handshake gives each level's reason: here a read taken in the cycle after the capture ends meets the last write at the select.
+     - The read simulation's sweep of reads taken at every edge around a capture's end.
+   * - SS-5
+     - The west part was given as 754.9 um wide; it is 1,476.00 - 804.48 = 671.52 um.
+     - low
+     - Corrected to 671.5 x 1,134.0 um.
+     - The layout figures of the level.
+   * - SS-6
+     - The one-cycle miss was given as about -1.8 ns, the plan's estimate; routed, it is about -2.5 ns.
+     - low
+     - The specification gives the routed figure.
+     - Sign-off's setup report for ``u_capture.read_word*`` with the exception (+5.47 ns over two cycles, run record 26).
+   * - SS-7
+     - The floorplan text expected the capture registers under the pin edge without fencing them; the first layout left half of them elsewhere. The Capture buffer section still described a channel.
+     - low
+     - A placement region of six rows holds the 140 registers and their two clock gates; the floorplan check fails any of them more than 30 um below the edge. The Capture buffer sentence names the rows.
+     - The floorplan check on the level's placed layout, seen to fail on the first layout (70 of 140 inside), in the own checks and CI.
+   * - SS-8
+     - "An arm taken with a read is refused" and "read_busy keeps the next read off the macro until R+5" were wrong.
+     - low
+     - A read taken with an arm is refused; the next ``read_start`` can rise in cycle ``R+5`` at the earliest.
+     - The read simulation's closest access after a read and closest arm behind a read.
+   * - SS-9
+     - Two level names were split inside their literals in the table of levels.
+     - low
+     - The table is a list table.
+     - The documents build without warnings.
+   * - SS-10
+     - The spare keep-out read as applying to every group, but it covers the macro's width only.
+     - low
+     - The specification says so and gives the split (21 groups in the west part, 8 in the strip).
+     - The layout figures' spare listing.
+   * - SS-11
+     - The utilization bound of 70% had no derivation for this level.
+     - low
+     - Derived from the first layout (65.6% placed, 67.8% routed).
+     - The floorplan stop and the floorplan check with their bound.
+   * - SS-12
+     - The History gave no commit for release 1.4.
+     - low
+     - Added (d40f5c6); release 1.5's commit follows at the release.
+     - None; document only.

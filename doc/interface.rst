@@ -2,9 +2,11 @@ RXDSP interface
 ===============
 
 This is what is seen at the ports and registers of ``rxdsp`` and of its
-derived levels ``rxdsp_compact`` and ``rxdsp_compact_eco2``. They behave alike
-at the ports and registers except for the coding of ``afe_adc_data`` (section
-Input coding by level). The function behind them is in the specification,
+derived levels ``rxdsp_compact``, ``rxdsp_compact_eco2`` and
+``rxdsp_sram2048``. They behave alike at the ports and registers, cycle for
+cycle, except for the coding of ``afe_adc_data`` (section Input coding by
+level). ``rxdsp_sram2048`` holds the capture buffer in one SRAM instead of
+four; firmware sees no difference. The function behind them is in the specification,
 whose notation is used here.
 
 Ports
@@ -60,7 +62,8 @@ binary. The port, its budget of 3.2 ns from the clock pin and its pin are those
 of the other levels. Each lane's MSB is inverted on the way into the input
 register, so the input register, the capture buffer and every register read
 over APB stay two's complement at every level, and firmware is the same for
-all three.
+all four. ``rxdsp_sram2048`` is for a PHY die whose AFE codes two's
+complement.
 
 ====================== ======= ===================
 level                  release ``afe_adc_data``
@@ -68,6 +71,7 @@ level                  release ``afe_adc_data``
 ``rxdsp``              1.2     two's complement
 ``rxdsp_compact``      1.3     two's complement
 ``rxdsp_compact_eco2`` 1.4     offset binary
+``rxdsp_sram2048``     1.5     two's complement
 ====================== ======= ===================
 
 The codes of a lane, on the port and as captured:

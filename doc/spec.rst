@@ -379,7 +379,8 @@ Capture buffer
 --------------
 
 A capture writes 2,048 consecutive words, one a cycle, into the four SRAMs in
-address order (bank = address[10:9]). Word ``w`` of a capture armed by a command
+address order (bank = address[10:9]), or into the one 2048x64 SRAM of the level
+``rxdsp_sram2048`` (section One-SRAM derivative). Word ``w`` of a capture armed by a command
 taken at edge ``E`` holds ``ADC_Q@(E+w)`` in bits 47:0 (``afe_adc_data`` of
 port cycle ``E+w-1``, with each lane's MSB inverted at the level
 ``rxdsp_compact_eco2``), ``TX_Q@(E+w)`` in bits 59:48 (the raw ``tx_copy``), and
@@ -387,7 +388,7 @@ the cycle tag ``CC@(E+w)`` in bits 63:60, where ``CC`` is a 4-bit counter that
 counts every clk_dsp cycle from 0 after reset. A new arm restarts the capture at
 address 0. Firmware reads the buffer once the capture is done (see the interface
 specification). The write, read and hold paths sit in the channel beside the
-SRAM pins.
+SRAM pins, or in ``rxdsp_sram2048`` in the rows under the macro's pin edge.
 
 Slicer-error monitor
 --------------------
@@ -599,13 +600,19 @@ handshake. The clk_dsp side reads the SRAM and returns the 64-bit word in a
 holding register that stays stable while its acknowledge is up. Its
 acknowledge rises at the fourth clk_dsp edge after the edge at which it takes
 the request (request register, pair address register, SRAM, read-data
-register). ``apb_pready`` is low until the word has been taken. The returned
+register). The level ``rxdsp_sram2048`` reads its SRAM one edge earlier and
+keeps the word two cycles on its way to the read-data register, so its
+acknowledge comes at the same edge. ``apb_pready`` is low until the word has
+been taken. The returned
 word carries an error flag. A request that the clk_dsp side takes while a
 capture is writing is refused: the SRAMs are not read, the flag is set, and the
 access completes with ``apb_pslverr`` and zero data. The window is the edge
 that takes the arm, the 2,048 cycles in which the status shows the capture
-active, and the one cycle after them, because the last word reaches its SRAM
-three edges after it leaves the capture counter. A refused read acknowledges
+active, and the one cycle after them. In the four-SRAM levels the last word
+reaches its SRAM three edges after it leaves the capture counter. In
+``rxdsp_sram2048`` it reaches the macro two edges after, but a read taken in
+the cycle after the capture ends puts ``read_start`` in the cycle of the last
+write, and the write wins at the select, so that cycle is refused there too. A refused read acknowledges
 at the same fourth edge as an accepted one, leaves ``CAP_ADDR`` unchanged and
 clears ``CAP_DATA_HI``. The capture goes on
 undisturbed. This can only happen after presetn alone, which clears ``BUSY``
@@ -1048,20 +1055,50 @@ runs, the size check and the early sign-off in CI. The layout does not use it.
 Levels
 ~~~~~~
 
-====================== ====================== ====================== ========================
-item                   ``rxdsp``              ``rxdsp_compact``      ``rxdsp_compact_eco2``
-====================== ====================== ====================== ========================
-release                1.2                    1.3                    1.4
-die                    1,693.92 x 1,304.10 um 1,547.52 x 1,190.70 um as release 1.3
-RTL                    ``rtl/``               ``rtl/``               a copy of ``rtl/`` under
-                                                                     ``build/`` with
-                                                                     ``eco/eco2/rtl.patch``
-``afe_adc_data``       two's complement       two's complement       offset binary
-spare cells            none                   32 groups, all free    six inverters taken
-built by               synthesis and the      the same netlist, laid the ECO stage on
-                       layout flow            out in its own outline release 1.3's routed
-                                              and grid               compact database
-====================== ====================== ====================== ========================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - item
+     - ``rxdsp``
+     - ``rxdsp_compact``
+     - ``rxdsp_compact_eco2``
+     - ``rxdsp_sram2048``
+   * - release
+     - 1.2
+     - 1.3
+     - 1.4
+     - 1.5
+   * - die (um)
+     - 1,693.92 x 1,304.10
+     - 1,547.52 x 1,190.70
+     - as release 1.3
+     - 1,495.20 x 1,149.12
+   * - capture SRAMs
+     - four 512x64
+     - four 512x64
+     - four 512x64
+     - one 2048x64
+   * - RTL
+     - ``rtl/``
+     - ``rtl/``
+     - a copy of ``rtl/`` under ``build/`` with ``eco/eco2/rtl.patch``
+     - ``rtl/`` with its own capture unit and wrapper, from ``design_sram2048.json``
+   * - ADC coding
+     - two's complement
+     - two's complement
+     - offset binary
+     - two's complement
+   * - spare cells
+     - none
+     - 32 groups, all free
+     - six inverters taken
+     - 29 groups, all free
+   * - built by
+     - synthesis and the layout flow
+     - the same netlist, laid out in its own outline and grid
+     - the ECO stage on release 1.3's routed compact database
+     - its own synthesis and layout
 
 Netlist change
 ~~~~~~~~~~~~~~
@@ -1211,6 +1248,178 @@ that inverts bit 6 of a lane instead. Both runs are recorded in the run
 record, since the sign-off mutants are drawn at random and need not hit the
 inversion.
 
+One-SRAM derivative
+-------------------
+
+The level ``rxdsp_sram2048`` holds the capture buffer in one
+RM_IHPSG13_1P_2048x64_c2_bm_bist instead of four 512x64 macros. There is one
+macro to test and repair instead of four, 108,800 um2 less macro area
+(491,634 against 600,410 um2), no bank multiplexing, and a smaller outline.
+At the ports it is release 1.3 cycle for cycle: the capture depth, the word
+layout, the register map, ``apb_pready`` and the refuse window do not change,
+and the testbench and its reference model of release 1.3 pass on it
+unchanged. It is for a PHY die whose AFE codes two's complement, as for
+releases 1.2 and 1.3; the offset-binary die stays with release 1.4.
+``rxdsp``, ``rxdsp_compact`` and ``rxdsp_compact_eco2`` stay exactly as
+released and are built and signed off beside it. The table in section ECO 2,
+Levels, compares the four levels.
+
+Macro and read timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The macro is 784.48 x 626.70 um, with every signal pin within 45.5 um of its
+south edge. Its byte masks are tied to ones, its BIST inputs to zero and
+``A_DLY`` to one, behind the level's own wrapper ``rxdsp_sram2048``. The
+address is the capture address [10:0].
+
+The kit's slow Liberty gives 9.0 ns from ``A_CLK`` to ``A_DOUT`` (6.42 ns for
+the 512x64), about 9.45 ns with the 5% derate, so a read cannot complete in the
+8.0 ns period. Its write setup and hold are the 512x64's.
+
+Release 1.3 registers the macro inputs in the channel, so with ``read_start``
+high in cycle ``R`` the input stage loads at edge ``R+1``, the macro reads at
+``R+2``, and ``read_data`` and ``read_done`` load at ``R+3``. This level drops
+that input stage for every access. The macro's enable, write enable, address
+and write data come straight from the registers that fed it (the capture
+pipeline's last stage, and ``read_start`` and ``read_address`` of the register
+block) through the write/read select, where a write wins. Every access, write
+or read, reaches the macro one edge earlier than in release 1.3:
+
+============================ ================== ==================
+event                        release 1.3        ``rxdsp_sram2048``
+============================ ================== ==================
+``read_start`` high          cycle ``R``        cycle ``R``
+macro reads                  edge ``R+2``       edge ``R+1``
+read-data register loads     edge ``R+3``       edge ``R+3``
+``read_done`` rises          edge ``R+3``       edge ``R+3``
+capture word ``w`` written   edge ``E+w+4``     edge ``E+w+3``
+============================ ================== ==================
+
+Writes and reads keep their order against each other, so the captured words,
+the read results and the refuse window are those of release 1.3. The
+read-data register is enabled by the second stage of the read pipeline, as in
+release 1.3, which gives the read two cycles from ``A_CLK`` through ``A_DOUT``.
+
+Two-cycle exception
+~~~~~~~~~~~~~~~~~~~
+
+The path from the macro's clock through ``A_DOUT`` to the read-data register
+``u_capture.read_word`` has ``set_multicycle_path -setup 2`` and ``-hold 1``,
+with its reason, in ``constraints/sram2048/read_path.sdc``. The level's
+functional SDC and its layout SDC both source it, since the layout stages read
+the layout SDC and not the functional one. Timed in one cycle, the path misses
+by about 2.5 ns on the routed layout, all of it inside the macro, and repair
+would chase it. Shift has 40 ns and no exception. The
+released levels' SDC does not source the file, because the exception would
+match nothing there. Every other macro path keeps one cycle.
+
+The exception holds only while both of these hold:
+
+* the macro is not accessed in the cycle after a read, so ``A_DOUT`` stays
+  stable over both cycles, and
+* the read-data register loads exactly two edges after the edge at which the
+  macro reads, and at no other edge.
+
+Three assertions in the capture unit state them: ``a_no_access_after_read``,
+``a_load_two_edges_after_read`` and ``a_load_only_after_read``. They run in
+every simulation of the level's RTL, which is sign-off's testbench runs and
+the level's own read simulation (section Verification below). Sign-off's
+mutant runs read the RTL without assertions, and the gate-level runs have
+none. Each assertion is seen to fail on a copy of the unit that breaks its
+condition: the load one edge early trips both load assertions, and an access
+in the cycle after a read trips ``a_no_access_after_read``. The register block already keeps the condition. APB transfers
+are sequential and a read holds ``apb_pready`` low until its word returns, so
+no second read or arm can follow within that cycle. The next ``read_start``
+can rise in cycle ``R+5`` at the earliest, so the macro's next read is at
+``R+6`` or later. A read taken with an arm is refused, and an arm taken a
+cycle after a read writes first at ``R+4``, after the load at ``R+3``. A ``presetn`` reset in a
+read comes nearest, because ``presetn`` alone lets a read reach clk_dsp while
+a capture runs; it is one of the cases of the level's own short simulation
+(section Verification below).
+
+Selection
+~~~~~~~~~
+
+The testbench instantiates ``rxdsp`` and overrides no parameter, so the level
+is chosen by its own design file, ``design_sram2048.json``. It lists the
+released files with two replaced: ``rtl/sram2048/rxdsp_capture.sv`` (the
+module ``rxdsp_capture`` for one macro) and ``rtl/sram2048/rxdsp_sram2048.sv``
+(the wrapper). ``rxdsp``'s RTL, design file and synthesized netlist do not
+change. The level has its own synthesis (``build/synth-sram2048``), with
+``constraints/sram2048/func.sdc``, and its own layout, sign-off, check and view
+folders.
+
+Outline
+~~~~~~~
+
+Release 1.3's routed cells take 657,925 um2 with the spares. The macro with a
+20 um halo on its west side and 2 um on its pin side covers 804.48 x
+628.70 um = 505,776 um2. At about 1.3:1 with the compact level's margins of 20
+sites and 2 rows, a core of 300 rows and 3,075 sites leaves 1,168,008 um2 of
+rows beside the macro, a local density of about 56% (compact: 58%).
+
+============================ ==================================================
+item                         size
+============================ ==================================================
+core                         1,476.00 x 1,134.00 um (3,075 sites by 300 rows),
+                             1,673,784 um2
+die                          1,495.20 x 1,149.12 um, 1,718,164 um2
+goal                         at most 1,720,000 um2 of die
+utilization at the floorplan 63.3% with the macro
+utilization bound            70%, for the floorplan stop and the floorplan
+                             check
+============================ ==================================================
+
+The goal leaves 1,836 um2 of die beyond this outline: three site columns, and
+not one row, so the outline cannot grow to relieve congestion. The bound of
+70% follows from the first layout, which placed at 65.6% (with every flop at
+its scan twin's area) and routed at 67.8%: it leaves 2.2 points above the
+routed figure, as the compact level's bound leaves 1.2 above its 68.8%.
+
+Floorplan
+~~~~~~~~~
+
+The macro sits flush with the north and east core edges, unrotated, with its
+pins facing south, a 20 um halo on its west side and 2 um on its pin side. It
+leaves a west part of 671.5 x 1,134.0 um and a strip of 804.5 x 505.3 um under
+the macro.
+
+The registers that drive the macro and load its word sit in the six rows just
+under the pin-side halo (y = 487.62 to 510.30 um, die coordinates), across the
+macro's width: ``stage2_word``, ``stage2_address``, ``stage2_valid``,
+``read_word`` and the clock gates of the two words, 142 instances. The rows are
+a placement region that holds these instances and that other cells may still
+use. Without it the placer left half of the 140 registers outside, up to
+450 um from the pin edge (run record 25). The floorplan check fails when one of
+the 140 lies more than 30 um below the pin edge. ``read_start`` and
+``read_address`` of the register block drive the enable and address through the
+select from where the register block sits; the address had 5 ns to spare in
+release 1.2, and these paths are timed in one cycle.
+
+The other units are not fenced, as in the compact level, and take the places
+the placer gives them. ``u_demap`` and the RS output registers sit in the strip
+by the east RS pins.
+
+Every signal pin keeps the compact level's edge, layer and offset from the
+southwest die corner. The north row ends at 597.12 um, west of the macro's
+halo at 681.1 um. ``make pin-compare`` holds the level's final DEF to release
+1.2's pins.
+
+The grid is the compact level's (Metal1 rails, Metal5 straps, denser Metal5
+straps across the macro's Metal4 supply pins, TopMetal1 straps in VSS-VDD
+pairs 5.0 um apart at a pitch of 75.6 um a net). On the narrower core there
+are 20 pairs, centred 17.5 um from the west core edge.
+
+Spare cells follow the compact level's recipe on the same grid of 8 by 6 over
+the core. A group is kept when it lies outside the macro and its halo, and,
+across the macro's width, more than 40 um below its pin edge, which keeps the
+capture registers' rows free. The four grid points of the row just under the
+pin edge fall away, and 29 groups are left, with 406 cells besides their 58
+ties: 21 in the west part and 8 in the strip.
+
+The clock root stays at the southwest corner. The macro's one ``A_CLK`` lies
+about 1.1 mm east and 0.5 mm north of it.
+
 History
 -------
 
@@ -1224,4 +1433,6 @@ derivative ``rxdsp_compact`` beside ``rxdsp`` (run records Compact
 derivative: the first layout, Compact derivative: whole sign-off and the
 extra DRC rules, and Release 1.3). Release 1.4 adds ``rxdsp_compact_eco2``,
 a metal-only change of release 1.3's compact layout for an AFE that codes its
-samples in offset binary (section ECO 2: offset-binary ADC samples).
+samples in offset binary (section ECO 2: offset-binary ADC samples); it is
+commit d40f5c6 (run record Release 1.4). Release 1.5 adds ``rxdsp_sram2048``, the capture buffer in one 2048x64 SRAM (section
+One-SRAM derivative).
