@@ -1420,6 +1420,34 @@ ties: 21 in the west part and 8 in the strip.
 The clock root stays at the southwest corner. The macro's one ``A_CLK`` lies
 about 1.1 mm east and 0.5 mm north of it.
 
+Verification
+~~~~~~~~~~~~
+
+The testbench and its reference model of release 1.3 run unchanged on the
+level's RTL, its synthesized netlist and its final netlist. They compare
+``apb_pready`` with the model every cycle, and they already read across the
+former bank edges (511/512, 1023/1024, 1535/1536 and 2047/0), so no full
+read-back is added.
+
+Sign-off leaves an extra bench out of a release run, so the cases nearest the
+exception's condition run as the level's own short simulation of its RTL with
+the assertions on (``tests/sram2048/read_tb.sv``, ``make sram2048-read-sim``).
+It is one of the level's own checks, so ``make signoff`` fails when it fails,
+and a CI step. Its cases are:
+
+* ``presetn`` in a read, at points from the read's setup phase to its return,
+* ``rst_dsp_n`` alone in a read, in each of its cycles, shorter than a cycle
+  and longer,
+* an arm and a second read as close behind a read as the register block lets
+  them, at four phases of pclk against clk_dsp,
+* reads taken at every edge around a capture's end, refused and accepted.
+
+It also checks on the macro's pins that each capture writes its first word at
+``E+3`` and its last at ``E+2050``, that no access follows a read in the next
+cycle, and that the read-data register loads two edges after each read.
+``make sram2048-mutants`` runs it on two copies of the capture unit, which must
+each fail on their own assertions.
+
 History
 -------
 

@@ -32,6 +32,12 @@ are the releases' byte for byte::
     hand-off checks: 2 passed, 0 failed
     release 1.3 digest: build/pnr-compact/6_final.def equals run 22's
 
+All three sign-offs of this run show ``lock`` as not applicable: the clone
+stood in a folder with no lock beside it, so the locked limits and testbench
+were not compared with the project in this run. The working copy's runs
+(record 23) compared them; release 1.5's run (record 27) stands its clone
+beside the lock.
+
 The ECO stage then built ECO 2's layout, whose final DEF is run 23's byte for
 byte (sha256 9fda6216...3a28), and passed its clock-spacing check. ECO 2's
 sign-off stopped at once, 98 minutes into the run::
