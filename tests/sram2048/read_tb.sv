@@ -472,6 +472,8 @@ module sram2048_read_tb;
   endtask
 
   // SRAM PINS
+  // The release RTL has four macros under other names, so it is simulated with WITHOUT_SRAM_PINS.
+`ifndef WITHOUT_SRAM_PINS
   // The read's two-cycle exception is also watched here, at the macro's pins and the read-data
   // register's output, because a register that loads one edge early still gets the right word in a
   // simulation without the macro's access time.
@@ -512,6 +514,7 @@ module sram2048_read_tb;
     dout_before = pin_dout;
     data_before = read_data;
   end
+`endif
 
   // CASE 1: PRESETN IN A READ
 
@@ -716,12 +719,180 @@ module sram2048_read_tb;
     verify_capture("restarted capture");
   endtask
 
-  // MAIN
-
   real phases [0:3] = '{0.1, 7.9, 3.0, 5.5};
 
+  // CASE 4: SHORT RST_DSP_N PULSES IN A READ
+
+  real dsp_reset_widths [0:5] = '{0.7, 2.9, 6.3, 11.1, 19.7, 30.3};
+
+  int dsp_reset_points;
+  int dsp_reset_phases [5];
+  int dsp_reset_failures [2][5];         // failed points by CAP_ADDR written or not, and by phase
+  int interrupted_words;                 // interrupted reads that still returned their word
+  int interrupted_refusals;
+  int wrong_words;                       // next reads that returned the interrupted read's word
+  int early_reads;
+  int late_reads;
+
+  // The pulse is placed in a process of its own, so that the reads follow each other with no gap.
+  task automatic dsp_reset_pulse(input real fall, input real rise);
+    #(fall - $realtime);
+    watch = 1'b0;
+    rst_dsp_n = 1'b0;
+    #(rise - fall);
+    rst_dsp_n = 1'b1;
+    repeat (2) @(posedge clk_dsp);
+    watch = 1'b1;
+  endtask
+
+  // The pclk edge at which a read's synchronized acknowledge has fallen, from its completing edge.
+  function automatic real clear_time(input real completed);
+    return pclk_edge_after(edge_time(edge_after(completed - 20.0) + 2), 2);
+  endfunction
+
+  task automatic dsp_reset_in_read(input int point, input real offset, input real width, input bit move_address);
+    bit          aborted;
+    bit          accepted;
+    int          address;
+    int          errors_before;
+    int          phase;
+    int          tries;
+    real         fall;
+    real         rise;
+    real         reset_high;             // pclk edge at which DSP_RST_P rises
+    real         reset_low;              // pclk edge at which DSP_RST_P falls
+    real         expected_done;
+    logic [31:0] data;
+    logic        error;
+    logic [63:0] word;
+    logic [63:0] interrupted_word;
+    string       label;
+
+    address = (131 * point + 7 + 512 * move_address) % WORDS;
+    label = $sformatf("rst_dsp_n %.1f ns wide, %.1f ns into a read of word %0d%s", width, offset, address,
+                      move_address ? ", CAP_ADDR written" : "");
+    errors_before = errors;
+
+    pclk_align();
+    apb_write(A_CAP_ADDR, 32'(address));
+    fall = $realtime + offset;
+    rise = fall + width;
+    reset_high = pclk_edge_after(fall, 2);
+    reset_low = pclk_edge_after(rise, 4);
+    phase = read_phase($realtime, fall);
+    dsp_reset_phases[phase]++;
+    fork
+      dsp_reset_pulse(fall, rise);
+    join_none
+
+    // interrupted read
+    // It keeps its word only if the word was taken no later than the edge at which DSP_RST_P rises.
+    apb_transfer(1'b0, A_CAP_LO, 32'd0, data, error, aborted);
+    predict_read(expected_done);
+    interrupted_word = stored_word(address);
+    word = interrupted_word;
+    if (reset_high > expected_done - 20.0 - 0.01) begin
+      check(!aborted && !error && data == word[31:0] && done_time > expected_done - 0.01 && done_time < expected_done + 0.01,
+            $sformatf("%s: pslverr %b, data %h at %.1f ns, expected %h at %.1f ns, taken before DSP_RST_P rose",
+                      label, error, data, done_time, word[31:0], expected_done));
+      interrupted_words++;
+    end else begin
+      check(!aborted && error && data == 0 && done_time < pclk_edge_after(fall, 4) + 0.01,
+            $sformatf("%s: pslverr %b, data %h at %.1f ns, expected a refusal by %.1f ns",
+                      label, error, data, done_time, pclk_edge_after(fall, 4)));
+      read_clear_time = -100.0;
+      interrupted_refusals++;
+    end
+
+    if (move_address)
+      apb_write(A_CAP_ADDR, 32'((address + 1000) % WORDS));
+
+    // next read
+    // A read whose first edge can still see DSP_RST_P at 1 must be refused.
+    accepted = 1'b0;
+    tries = 0;
+    while (!accepted && tries < 12) begin
+      apb_transfer(1'b0, A_CAP_LO, 32'd0, data, error, aborted);
+      tries++;
+      if (setup_end < reset_low + 0.01) begin
+        check(!aborted && error && data == 0,
+              $sformatf("%s, next read: pslverr %b, data %h, expected a refusal while DSP_RST_P is 1", label, error, data));
+        continue;
+      end
+      accepted = 1'b1;
+      predict_read(expected_done);
+      word = stored_word(cap_address);
+      if (data == interrupted_word[31:0] && cap_address != address)
+        wrong_words++;
+      check(!aborted && !error && data == word[31:0],
+            $sformatf("%s, next read: pslverr %b, data %h, expected %h (word %0d)%s", label, error, data, word[31:0],
+                      cap_address, data == interrupted_word[31:0] && cap_address != address ? ", the interrupted read's word the interrupted read's word" : ""));
+      if (done_time < expected_done - 0.01)
+        early_reads++;
+      if (done_time > expected_done + 0.01)
+        late_reads++;
+      check(done_time > expected_done - 0.01,
+            $sformatf("%s, next read: completed at %.1f ns, %.1f ns before its handshake allows (taken at edge %0d at the earliest)",
+                      label, done_time, expected_done - done_time, take_edge));
+      read_clear_time = clear_time(done_time);
+      kept_high = word[63:32];
+    end
+    check(accepted, $sformatf("%s: no read accepted in %0d tries", label, tries));
+
+    read_high({label, ", next read"});
+    read_address({label, ", next read"});
+    read_low(WORD, {label, ", read after the next"}, aborted);
+    read_high({label, ", read after the next"});
+    apb_idle();
+    wait fork;
+    wait_walker();
+
+    dsp_reset_points++;
+    if (errors > errors_before)
+      dsp_reset_failures[move_address][phase]++;
+  endtask
+
+  task automatic dsp_reset_rounds();
+    int failed;
+    foreach (phases[round]) begin
+      start_up(phases[round]);
+      pclk_align();
+      arm("first capture");
+      apb_idle();
+      wait_done("first capture");
+      verify_capture("first capture");
+
+      // Both clocks have their edges on a 0.1 ns grid. The pulse's edges lie 0.05 ns off it, which
+      // keeps them out of zero-delay races with the clock edges.
+      for (int point = 0; point < 24; point++)
+        foreach (dsp_reset_widths[width])
+          for (int move_address = 0; move_address < 2; move_address++)
+            dsp_reset_in_read(point, 1.35 + 0.7 * round + 5.9 * point, dsp_reset_widths[width], move_address);
+    end
+
+    failed = 0;
+    foreach (dsp_reset_failures[variant, phase])
+      failed += dsp_reset_failures[variant][phase];
+    $display("sram2048 read: dsp reset, %0d points: setup phase %0d, before the take %0d, on the clk_dsp side %0d, on the way back %0d, after completion %0d",
+             dsp_reset_points, dsp_reset_phases[0], dsp_reset_phases[1], dsp_reset_phases[2], dsp_reset_phases[3],
+             dsp_reset_phases[4]);
+    $display("sram2048 read: dsp reset, failed points with CAP_ADDR unchanged: %0d %0d %0d %0d %0d, with CAP_ADDR written: %0d %0d %0d %0d %0d (by phase)",
+             dsp_reset_failures[0][0], dsp_reset_failures[0][1], dsp_reset_failures[0][2], dsp_reset_failures[0][3],
+             dsp_reset_failures[0][4], dsp_reset_failures[1][0], dsp_reset_failures[1][1], dsp_reset_failures[1][2],
+             dsp_reset_failures[1][3], dsp_reset_failures[1][4]);
+    $display("sram2048 read: dsp reset, interrupted reads %0d refused and %0d with their word, next reads %0d early and %0d late, %0d with the interrupted read's word",
+             interrupted_refusals, interrupted_words, early_reads, late_reads, wrong_words);
+    if (errors == 0 && dsp_reset_points > 0)
+      $display("sram2048 read: PASS");
+    else
+      $display("sram2048 read: FAIL, %0d of %0d points, %0d errors", failed, dsp_reset_points, errors);
+  endtask
+
+  // MAIN
+
   initial begin
-    int start_cycles;
+    int    start_cycles;
+    string test_case;
     errors = 0;
     report_limit = 30;
     void'($value$plusargs("report=%d", report_limit));
@@ -745,6 +916,11 @@ module sram2048_read_tb;
     apb_paddr = '0;
     apb_pwdata = '0;
     #6.5;
+
+    if ($value$plusargs("case=%s", test_case) && test_case == "dsp_reset") begin
+      dsp_reset_rounds();
+      $finish;
+    end
 
     foreach (phases[round]) begin
       start_cycles = dsp_edge;
