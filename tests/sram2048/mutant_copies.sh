@@ -14,10 +14,13 @@ sed 's/assign read_load = read_valid2;/assign read_load = read_valid1;/' "$unit"
 sed 's/assign sram_enable = stage2_valid | read_start;/assign sram_enable = stage2_valid | read_start | read_valid1;/' \
   "$unit" > "$copies/access_after_read.sv"
 
-# Each copy must fail on the check that its fault breaks, not on anything else.
-declare -A expected
-expected[load_early]="capture: the read-data register does not load two edges after the SRAM read"
-expected[access_after_read]="capture: the SRAM is accessed in the cycle after a read"
+# Each copy must fail on the assertion that its fault breaks. The log must name that assertion in
+# the capture unit and carry its message, since another check can print the same words.
+declare -A assertion message
+assertion[load_early]=a_load_two_edges_after_read
+message[load_early]="capture: the read-data register does not load two edges after the SRAM read"
+assertion[access_after_read]=a_no_access_after_read
+message[access_after_read]="capture: the SRAM is accessed in the cycle after a read"
 
 # RUNS
 # Until the Makefile includes the simulation's targets, make reads them from here.
@@ -49,12 +52,17 @@ for copy in load_early access_after_read; do
   elif run "$copy" "$copies/$copy.sv"; then
     echo "mutant $copy: FAIL, the read simulation passed on it"
     status=1
-  elif grep -q "${expected[$copy]}" "$copies/$copy.log"; then
-    echo "mutant $copy: caught ($copies/$copy.log)"
+  elif ! grep -q -F "${message[$copy]}" "$copies/$copy.log"; then
+    echo "mutant $copy: FAIL, it failed without \"${message[$copy]}\" ($copies/$copy.log)"
     messages "$copy"
-  else
-    echo "mutant $copy: FAIL, it failed without \"${expected[$copy]}\" ($copies/$copy.log)"
     status=1
+  elif ! grep -A1 -F "${message[$copy]}" "$copies/$copy.log" | grep -q -E "\.u_capture\.${assertion[$copy]}\$"; then
+    echo "mutant $copy: FAIL, its message does not come from ${assertion[$copy]} ($copies/$copy.log)"
+    messages "$copy"
+    status=1
+  else
+    echo "mutant $copy: caught by ${assertion[$copy]} ($copies/$copy.log)"
+    messages "$copy"
   fi
 done
 
