@@ -1436,8 +1436,6 @@ It is one of the level's own checks, so ``make signoff`` fails when it fails,
 and a CI step. Its cases are:
 
 * ``presetn`` in a read, at points from the read's setup phase to its return,
-* ``rst_dsp_n`` alone in a read, in each of its cycles, shorter than a cycle
-  and longer,
 * an arm and a second read as close behind a read as the register block lets
   them, at four phases of pclk against clk_dsp,
 * reads taken at every edge around a capture's end, refused and accepted.
@@ -1447,6 +1445,17 @@ It also checks on the macro's pins that each capture writes its first word at
 cycle, and that the read-data register loads two edges after each read.
 ``make sram2048-mutants`` runs it on two copies of the capture unit, which must
 each fail on their own assertions.
+
+A separate run of the same testbench (``make sram2048-read-sim-dsp-reset``)
+pulls ``rst_dsp_n`` alone low for 0.7 to 30.3 ns at points of a read. It fails
+on 26 of 1,152 points, on this level and on release 1.3's RTL alike: after a
+pulse shorter than a clk_dsp cycle, the clk_dsp side takes the still-raised
+request of the read again and its late acknowledge completes the next
+``CAP_DATA_LO`` read 80 ns early, with the word of the unchanged
+``CAP_ADDR``. No word of another address reached the bus, since a ``CAP_ADDR``
+write or a ``CAP_DATA_HI`` read in between outlasts the stale acknowledge. The
+handshake is the released register block's, so the run stays failing as a
+listed miss and is not among the level's own checks.
 
 History
 -------

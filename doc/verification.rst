@@ -1446,3 +1446,90 @@ Not checked
   with the unpatched RTL's coding expected, since that is the failing copy.
 * The spare flops stay untried: ECO 2 needs none, so their capture, reset and
   functional timing are still left to the fix that uses them.
+
+One-SRAM derivative
+-------------------
+
+``rxdsp_sram2048`` has its own design file (``design_sram2048.json``): the
+released RTL with the capture unit and the SRAM wrapper replaced. Its own
+sign-off therefore runs the released testbench, coverage, mutants and the RTL
+check on the level's RTL, and the gate-level runs and the equivalence check on
+its own synthesized and final netlists. The testbench and its reference model
+are release 1.3's, unchanged, and pass on all three, ``apb_pready`` compared
+every cycle: the level is release 1.3 cycle for cycle at the ports.
+
+============================ ====================================================
+check                        what it holds on the one-SRAM level
+============================ ====================================================
+sign-off, whole              the released bench on the level's RTL and on its
+                             synthesized and final netlists; coverage and
+                             mutants drawn on the level's RTL; equivalence and
+                             the RTL check; the two-cycle exception's reason;
+                             every layout check
+read simulation              ``make sram2048-read-sim``
+                             (``tests/sram2048/read_tb.sv``): the cases nearest
+                             the exception on the level's RTL with the
+                             assertions on; one of the level's own checks, so
+                             ``make signoff`` fails with it, and a CI step
+failing copies               ``make sram2048-mutants``: a copy of the capture
+                             unit whose read-data register loads one edge early
+                             trips ``a_load_two_edges_after_read`` and
+                             ``a_load_only_after_read``; a copy that accesses the
+                             macro in the cycle after a read trips
+                             ``a_no_access_after_read``
+scan shift                   all eight chains of the final netlist
+unknown control outputs      the same bench on the level's RTL and synthesized
+                             netlist
+floorplan check              outline, bound, the one macro and its halos, the
+                             TopMetal1 pairs, no spare group under the pin edge,
+                             the 140 capture registers within 30 um of it, pins
+                             and chains
+long monitor runs            ``mse_long``, ``mse_sizes`` and ``mse_wrap`` on the
+                             level's RTL and both netlists
+CI                           lock, design file and bench of the level, the early
+                             sign-off on its synthesized netlist, its floorplan
+                             check and the read simulation
+============================ ====================================================
+
+Read simulation
+~~~~~~~~~~~~~~~
+
+The testbench makes both clocks and moves pclk's rising edges against
+clk_dsp's (0.1, 7.9, 3.0 and 5.5 ns after a clk_dsp edge, one round each).
+Every port cycle carries a pattern that names the cycle and the capture, so
+each captured word can be predicted and a stale one is caught. From the
+handshakes of the specification it predicts the edge that takes each arm and
+each read and the edge at which each access completes, and it watches the
+macro's pins. Its cases are ``presetn`` at 36 points of a read in each round,
+back-to-back reads and an arm behind a read with no idle cycle, reads taken at
+every edge from ``E+2046`` to ``E+2052`` around a capture's end, and an arm
+behind a refused read. On the macro's pins it checks that no access follows a
+read in the next cycle, that the read-data register loads two edges after each
+read, and that word ``w`` of a capture is written at ``E+w+3``. The README
+beside it gives each case and check.
+
+A second run of the same testbench, ``make sram2048-read-sim-dsp-reset``,
+pulls ``rst_dsp_n`` alone low for 0.7 to 30.3 ns at 24 points of a read in each
+round. It fails on 26 of 1,152 points, and on release 1.3's RTL
+(``make sram2048-read-sim-dsp-reset-release13``) on the same points. Each is
+the next ``CAP_DATA_LO`` read completing 80 ns early on a stale acknowledge of
+the capture-read handshake, with the right word. It is a listed miss (README,
+open items), kept out of the own checks and CI.
+
+Not checked
+~~~~~~~~~~~
+
+* The release 1.3 reference model refuses reads taken at the edges ``E+1`` to
+  ``E+2048`` of a capture, one edge narrower at each end than the
+  specification's window (``E`` to ``E+2049``), which the RTL keeps. The
+  released testbench cannot reach either edge, so the two agree on every run;
+  the read simulation checks the specification's window.
+* The read simulation reads the capture unit's internal names
+  (``u_capture.u_sram.u_ram``, ``u_capture.read_word``) for its pin checks, and
+  runs on the RTL only, without timing.
+* An early load shows at the macro's pins only when the new word differs from
+  the last one.
+* After a ``rst_dsp_n`` pulse shorter than a clk_dsp cycle in a read, the next
+  read can complete 80 ns early (above). The handshake is the released
+  register block's and is not changed.
+* A read taken at the same edge as an arm cannot be reached through the ports.

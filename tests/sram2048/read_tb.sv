@@ -182,6 +182,7 @@ module sram2048_read_tb;
 
   int          tag_zero_edge;            // the cycle tag is 0 in this cycle
   int          capture_start;            // edge E that took the arm of the buffer's last capture
+  int          previous_start;           // E of the capture before it
   logic [15:0] capture_key;
   logic [10:0] cap_address;
   logic [31:0] kept_high;
@@ -384,6 +385,7 @@ module sram2048_read_tb;
     captures++;
     pattern_key = 16'h5A00 + 16'(captures * 16'h0137);
     apb_write(A_CAP_CTRL, 32'h1);
+    previous_start = capture_start;
     capture_start = edge_after(done_time) + 2;
     capture_key = pattern_key;
   endtask
@@ -481,15 +483,20 @@ module sram2048_read_tb;
   wire        pin_write  = dut.u_capture.u_sram.u_ram.A_WEN;
   wire        pin_read   = dut.u_capture.u_sram.u_ram.A_REN;
   wire [63:0] pin_dout   = dut.u_capture.u_sram.u_ram.A_DOUT;
+  wire [10:0] pin_address = dut.u_capture.u_sram.u_ram.A_ADDR;
   wire [63:0] read_data  = dut.u_capture.read_word;
 
   bit          read_before [0:2];        // SRAM read set up one, two and three cycles ago
   logic [63:0] dout_before;
   logic [63:0] data_before;
   int          last_read_cycle;
+  int          first_writes;             // word 0 written at E+3
+  int          last_writes;              // word 2047 written at E+2050
 
   always @(negedge clk_dsp) begin
     bit read_now;
+    int write_edge;
+    int write_start;
     if (!watch) begin
       read_before = '{1'b0, 1'b0, 1'b0};
       last_read_cycle = -1000;
@@ -503,6 +510,19 @@ module sram2048_read_tb;
         check(0, "read-data register loaded at an edge other than the second after an SRAM read");
       if (read_before[2] && read_data !== dout_before)
         check(0, "read-data register does not hold the SRAM word two edges after the read");
+      // Word w of a capture is written at edge E+w+3, one edge earlier than in release 1.3. Until
+      // the new capture's first write, the one before it may still be writing.
+      if (pin_enable && pin_write) begin
+        write_edge = dsp_edge + 1;
+        write_start = write_edge >= capture_start + 3 ? capture_start : previous_start;
+        if (int'(pin_address) != write_edge - write_start - 3)
+          check(0, $sformatf("SRAM write of address %0d at edge %0d, expected %0d for the capture from edge %0d",
+                             pin_address, write_edge, write_edge - write_start - 3, write_start));
+        if (pin_address == 11'd0 && write_edge == write_start + 3)
+          first_writes++;
+        if (pin_address == 11'd2047 && write_edge == write_start + 2050)
+          last_writes++;
+      end
       read_before[2] = read_before[1];
       read_before[1] = read_before[0];
       read_before[0] = read_now;
@@ -955,6 +975,13 @@ module sram2048_read_tb;
     $display("sram2048 read: presetn in the setup phase %0d, before the take %0d, on the clk_dsp side %0d, on the way back %0d, after completion %0d",
              preset_phases[0], preset_phases[1], preset_phases[2], preset_phases[3], preset_phases[4]);
     check(preset_phases[2] >= 8, "too few presetn points on the clk_dsp side of a read");
+`ifndef WITHOUT_SRAM_PINS
+    $display("sram2048 read: %0d captures wrote word 0 at E+3, %0d wrote word 2047 at E+2050",
+             first_writes, last_writes);
+    check(first_writes == captures, "a capture did not write word 0 at E+3");
+    // The ARM behind a refused read restarts one capture a round before its end.
+    check(last_writes == captures - 4, "a capture did not write word 2047 at E+2050");
+`endif
     if (errors == 0 && sram_reads > 0)
       $display("sram2048 read: PASS");
     else
