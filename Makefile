@@ -57,6 +57,7 @@ SYNTH_DIR   ?= build/synth$(if $(filter rxdsp_compact_eco2,$(LEVEL)),-eco2)$(if 
 STAMP_DIR    = $(PNR_DIR)/stamps
 LOG_DIR      = $(PNR_DIR)/logs
 SYNTH_SDC   := constraints/$(if $(SRAM2048),sram2048/)func.sdc
+export FUNC_SDC := $(SYNTH_SDC)
 MODE_SDC    := $(SYNTH_SDC) constraints/shift.sdc constraints/$(if $(SRAM2048),sram2048/)layout.sdc
 SDC_FILES    = $(wildcard constraints/*.sdc $(if $(SRAM2048),constraints/sram2048/*.sdc))
 
@@ -595,7 +596,8 @@ sdc-check:
 	  flat="TIMING_LAYOUT=$(FINAL_DB) TIMING_SPEF=$(VIEW_DIR)/$(TOP)_$$corner.spef TIMING_CRPR=$$crpr"; \
 	  project=$(HANDOFF_CHECK_DIR)/project_$${mode}_$${corner}_crpr$$crpr; \
 	  handoff=$(HANDOFF_CHECK_DIR)/handoff_$${mode}_$${corner}_crpr$$crpr; \
-	  $(call interface_timing,$$project,$$corner,constraints/$$mode.sdc,$$flat); \
+	  case $$mode in func) sdc=$(FUNC_SDC);; *) sdc=constraints/$$mode.sdc;; esac; \
+	  $(call interface_timing,$$project,$$corner,$$sdc,$$flat); \
 	  $(call interface_timing,$$handoff,$$corner,$(VIEW_DIR)/$(TOP)_$${mode}_$$corner.sdc,$$flat); \
 	  if [ $$crpr = 0 ]; then rule=""; else rule=--not-above; fi; \
 	  python3 scripts/compare_timing.py $$project.txt $$handoff.txt $$rule --tolerance $(SDC_TOLERANCE) \

@@ -13,7 +13,7 @@ foreach lib [dict get $view_libs $corner] {
 # CONSTRAINTS
 set ::clock_tree_built 1
 set timing_view 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 
 # PARASITICS
 # The views carry the sign-off run's extraction of this corner, so they stop when it is missing.

@@ -14,7 +14,7 @@ foreach {corner cells sram} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32
 }
 read_db $layout
 set ::clock_tree_built 1
-set sdc constraints/func.sdc
+set sdc $::env(FUNC_SDC)
 if {[info exists ::env(ADC_SDC)] && $::env(ADC_SDC) ne ""} { set sdc $::env(ADC_SDC) }
 read_sdc $sdc
 set_propagated_clock [all_clocks]

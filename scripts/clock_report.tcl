@@ -23,7 +23,7 @@ if {[file extension $layout] eq ".odb"} {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # PARASITICS

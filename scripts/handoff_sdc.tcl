@@ -6,7 +6,7 @@ set handoff_mode $::env(HANDOFF_MODE)
 set handoff_corner $::env(HANDOFF_CORNER)
 set handoff_spef $::env(HANDOFF_SPEF)
 set handoff_sdc $::env(HANDOFF_SDC)
-set project_sdc constraints/$handoff_mode.sdc
+set project_sdc [expr {$handoff_mode eq "func" ? $::env(FUNC_SDC) : "constraints/$handoff_mode.sdc"}]
 
 # LAYOUT AND ONE CORNER
 read_db $layout
