@@ -476,6 +476,24 @@ decision-loop: $(FINAL_DB)
 	  $(PNR_RUN) scripts/decision_loop_report.tcl > $(CHECK_DIR)/decision_loop.log 2>&1; status=$$?; \
 	  grep -h '^decision loop' $(CHECK_DIR)/decision_loop.log | tail -n 5; exit $$status
 
+# TWO-CYCLE READ
+# rxdsp_sram2048's read from the macro through A_DOUT into the read-data register: setup at the slow
+# corner and hold at the fast one, each in a session of its own with the sign-off run's parasitics.
+# It fails on negative slack, on a path through A_DOUT that ends elsewhere, and on any A_DOUT path
+# among the block's 20 worst.
+READ_PATH_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+read-path: $(FINAL_DB)
+	@mkdir -p $(CHECK_DIR)
+	@status=0; for corner in $(READ_PATH_CORNERS); do \
+	  READ_LAYOUT=$(FINAL_DB) READ_CORNER=$$corner READ_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    READ_REPORT=$(CHECK_DIR)/read_path_$$corner.rpt $(PNR_RUN) scripts/read_path_report.tcl \
+	    > $(CHECK_DIR)/read_path_$$corner.log 2>&1 || status=1; \
+	  grep -h '^read path' $(CHECK_DIR)/read_path_$$corner.log || { tail -5 $(CHECK_DIR)/read_path_$$corner.log; status=1; }; \
+	done; exit $$status
+
+.PHONY: read-path
+
 # ADC INPUTS
 # Setup and hold of every afe_adc_data input against its 3.2 ns budget from the clock pin, on the
 # final layout with the sign-off run's parasitics. ECO 2 also times release 1.3's compact layout
@@ -744,7 +762,7 @@ opconfig-power: final $(LEVEL_COPY) $(SYNTH_NETLIST)
 .PHONY: opconfig-power
 
 OWN_CHECKS := floorplan-check pin-compare scan-shift control-x clock-report decision-loop \
-              $(if $(SRAM2048),layout-figures sram2048-read-sim) \
+              $(if $(SRAM2048),layout-figures sram2048-read-sim read-path) \
               $(if $(filter rxdsp_compact_eco2,$(LEVEL)),adc-input-slack mask-list)
 
 own-checks:
