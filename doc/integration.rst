@@ -794,6 +794,169 @@ each of MUX2, A21O, BUF2 and BUF8, with the 32 spare clock gates and 64 spare
 flops, none of which ECO 2 uses. The spare gates, the taken inverters, the
 ties and the tie nets keep dont_touch in the ECO's database.
 
+One-SRAM derivative
+-------------------
+
+``rxdsp_sram2048`` holds the capture buffer in one
+RM_IHPSG13_1P_2048x64_c2_bm_bist instead of four 512x64 macros
+(specification, One-SRAM derivative). Its ports, function, registers, clocks
+and budgets are release 1.3's, cycle for cycle at the ports, and its views
+have the same file names and the same cell name (``rxdsp``), in
+``build/views-sram2048/``. It is for a PHY die whose AFE codes its samples in
+two's complement, as for ``rxdsp`` and ``rxdsp_compact``. The figures below
+come from its working-copy sign-off (run 26), against the compact level's
+(run 21).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 1,495.20 x 1,149.12 um (1,718,164 um2) and the core 1,476.00 x
+1,134.00 um, with the compact level's margins of 9.60 um east and west and
+7.56 um north and south. Every signal pin keeps its edge, layer, shape and
+offset from the southwest die corner:
+
+================== ======= ======= ============================ ===============
+pins               edge    layer   position along the edge (um) across (um)
+================== ======= ======= ============================ ===============
+``clk_dsp``,       south   Metal2  19.20 to 336.00, as in 1.2   y = 0
+``afe_*``
+``tx_copy``, APB,  north   Metal2  11.52 to 597.12, as in 1.2   y = 1,149.12
+clocks and resets,
+scan
+``rs_*``           east    Metal3  49.56 to 95.76, as in 1.2    x = 1,495.20
+================== ======= ======= ============================ ===============
+
+``make LEVEL=rxdsp_sram2048 pin-compare`` holds the 182 signal pins of the
+final DEF to release 1.1's interface (names, layers, edges, offsets and
+shapes) and found no difference. The north row ends at 597.12 um, west of the
+macro's halo at 681.12 um, and the RS pins lie in the strip under the macro.
+
+The macro and its test pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro stands unrotated in the northeast corner of the core, at x = 701.12
+to 1,485.60 um and y = 514.86 to 1,141.56 um (die coordinates), flush with the
+north and east core edges, with its pins facing south. Its halo is 20 um on
+the west side and 2 um on the pin side. The level's wrapper ties the macro's
+test and mask pins: ``A_BIST_EN``, ``A_BIST_CLK`` and the other ``A_BIST_*``
+inputs low, ``A_BM`` high and ``A_DLY`` high. The block therefore has no
+memory test port, as the released levels have none for their four macros. The
+chip can test the memory only through the capture path (an ARM fills the
+2,048 words from the ADC port, and ``CAP_DATA_LO`` and ``CAP_DATA_HI`` read
+them back), and it cannot repair it. A chip that needs the macro's BIST or
+repair needs a change of the wrapper and new ports.
+
+The two-cycle read
+~~~~~~~~~~~~~~~~~~
+
+The macro reads in 9.0 ns at the slow corner, so the level reads it one edge
+earlier than release 1.3 and loads the word two edges after the read
+(specification, Macro and read timing). The path from the macro's clock
+through ``A_DOUT`` to ``u_capture.read_word`` carries ``set_multicycle_path
+-setup 2`` and ``-hold 1``, with its reason, and the hand-off SDC of the
+functional mode repeats both lines. A chip top that times the block flat,
+with its netlist and parasitics, must take those two lines from the hand-off
+SDC. Timed in one cycle, the path misses by 1.87 ns at the slow corner. On the
+final layout with the sign-off parasitics (``make LEVEL=rxdsp_sram2048
+read-path``), the read has +6.130 ns of setup slack at the slow corner over
+its two cycles and +3.012 ns of hold slack at the fast corner, and no path
+through ``A_DOUT`` is among the block's 20 worst. Every other path into or
+out of the macro is timed in one cycle. The exception is internal, so the
+Liberty models and the port budgets do not change with it.
+
+Supply
+~~~~~~
+
+The supply pins are 40 TopMetal1 straps of 2.2 um over the full height, in
+20 pairs at a pitch of 75.6 um. In each pair the VSS strap is centred at
+x = 27.10 + 75.6 k um and the VDD strap 5.0 um east of it, k = 0 to 19 (die
+coordinates). The chip's TopMetal2 straps join the pairs where they cross, as
+for the other levels. Denser Metal5 straps across the macro join its Metal4
+supply pins (specification, One-SRAM derivative, Floorplan).
+
+Clock latency and port timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clk_dsp tree is 0.27 ns shorter at the slow corner than the compact
+level's, in a die 7% smaller and with 809 clock buffers against 884. The
+clock latencies of the flat layout under the hand-off SDC, in ns:
+
+=============== ============ ============ ============ ============
+clock latency   compact,     one-SRAM,    compact,     one-SRAM,
+                slow         slow         fast         fast
+=============== ============ ============ ============ ============
+clk_dsp early   1.161        0.910        0.513        0.403
+clk_dsp late    1.647        1.375        0.738        0.612
+pclk early      0.916        0.967        0.388        0.405
+pclk late       1.160        1.209        0.506        0.515
+=============== ============ ============ ============ ============
+
+The worst slack of each port group, flat under the hand-off SDC, in ns:
+
+================ ============ ============ ============ ============
+group            setup, slow  setup, slow  hold, fast   hold, fast
+                 compact      one-SRAM     compact      one-SRAM
+================ ============ ============ ============ ============
+afe_adc_data     2.657        2.879        0.293        0.237
+afe_phase_code   1.071        1.180        0.919        0.997
+tx_copy          0.791        1.009        0.313        0.106
+rs               2.548        2.994        0.219        0.060
+apb_in           2.558        1.678        0.102        0.135
+apb_out          9.288        9.188        0.096        0.097
+scan_in          3.357        4.342        0.139        0.128
+scan_out         2.602        1.517        0.159        0.124
+================ ============ ============ ============ ============
+
+``rs`` hold at the fast corner has 60 ps in hand, the least of any group (56 ps
+in release 1.2, 219 ps in the compact level), mainly because the shorter
+clk_dsp tree makes the RS outputs change earlier. ``apb_in`` setup fell by
+0.88 ns to 1.68 ns and ``scan_out`` setup by 1.09 ns to 1.52 ns, and
+``tx_copy`` has 1.01 ns. We did not trace these moves further, since every
+group meets its budget. The top must time against this level's own Liberty
+models and SDC.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The workload takes 37.61 mW (compact 38.56 mW, goal at most 38.7 mW), and the
+operating configuration (stored case ``steady``) 35.01 mW (compact
+36.00 mW). The one macro takes 0.07 mW against 0.18 mW for the four, and the
+clock tree 4.98 mW against 5.31 mW. The static IR drop on the workload, with
+ideal supplies at the straps, is 0.07% on VDD (0.83 mV) and 0.07% on VSS
+(0.80 mV), against 0.12% on each in the compact level. The worst points are
+in the west part, at (328.80, 94.50) um on VDD and (204.96, 453.60) um on VSS
+(die coordinates), in the rows that ``u_echo`` fills.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare groups are the compact level's, 16 cells each in two rows, on the
+same grid of 8 columns by 6 rows over the core (section Compact derivative).
+A group is kept where it is clear of the macro and its halo and, across the
+macro's width, more than 40 um below its pin edge, so that the rows of the
+capture registers stay free. 29 groups are left, 21 in the west part and 8 in
+the strip under the macro, with 406 spare cells and 58 ties:
+
+================== =========================================== ==================
+groups             x (um)                                      y (um)
+================== =========================================== ==================
+00 to 03           77.76, 262.56, 446.88, 631.20               98.28
+04 to 07           816.00, 1,000.32, 1,184.64, 1,369.44        98.28, in the
+                                                               strip
+08 to 11           77.76, 262.56, 446.88, 631.20               287.28
+12 to 15           816.00, 1,000.32, 1,184.64, 1,369.44        287.28, in the
+                                                               strip
+16 to 19           77.76, 262.56, 446.88, 631.20               476.28
+20 to 22           77.76, 262.56, 446.88                       665.28
+23 to 25           the same                                    854.28
+26 to 28           the same                                    1,043.28
+================== =========================================== ==================
+
+The positions are the groups' lower-left corners in die coordinates (``make
+LEVEL=rxdsp_sram2048 layout-figures`` lists each group's box). The nearest
+group to the pin edge, 12, lies 220 um below it. A metal-only fix uses them as
+in the compact level.
+
 Not checked
 -----------
 
