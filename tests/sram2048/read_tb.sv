@@ -16,6 +16,7 @@ module sram2048_read_tb;
   localparam int WINDOW       = 1;       // refused by clk_dsp inside the capture's refuse window, else the word
   localparam int REFUSED_PCLK = 2;       // at once, with apb_pslverr
   localparam int AFTER_PRESET = 3;       // refused at once while DSP_RST_P is 1, else the word
+  localparam int POLL         = 4;       // refused at once while BUSY is 1, else the word
 
   // CLOCKS
 
@@ -328,7 +329,7 @@ module sram2048_read_tb;
     if (aborted)
       return;
 
-    if (kind == REFUSED_PCLK || (kind == AFTER_PRESET && error)) begin
+    if (kind == REFUSED_PCLK || (kind == AFTER_PRESET && error) || (kind == POLL && error && wait_states == 0)) begin
       check(error && data == 0, $sformatf("%s: pslverr %b, data %h, expected a refusal", label, error, data));
       check(wait_states == 0 || (kind == AFTER_PRESET && setup_end < preset_release + 40.0),
             $sformatf("%s: refusal took %0d wait states", label, wait_states));
@@ -739,6 +740,39 @@ module sram2048_read_tb;
     verify_capture("restarted capture");
   endtask
 
+  // CASE: READS AS THE POLL
+  // Firmware may poll with CAP_DATA_LO itself. Every read while BUSY is 1 must be refused at once,
+  // and the first one after BUSY falls must be a capture read of its own, completing at its
+  // predicted edge with the new word.
+
+  int poll_refusals;
+
+  task automatic poll_by_reads(input int round);
+    bit    aborted;
+    int    refusals;
+    string label;
+
+    label = $sformatf("reads as the poll, round %0d", round);
+    pclk_align();
+    apb_write(A_CAP_ADDR, 32'(700 + 300 * round));
+    arm(label);
+    refusals = 0;
+    do begin
+      read_low(POLL, label, aborted);
+      check(!aborted, $sformatf("%s: read aborted", label));
+      if (outcome == REFUSED_PCLK)
+        refusals++;
+    end while (outcome == REFUSED_PCLK && refusals < 1000);
+    check(outcome == WORD, $sformatf("%s: %0d refusals, then outcome %0d", label, refusals, outcome));
+    check(take_edge > capture_start + WORDS + 1,
+          $sformatf("%s: first read after the refusals taken at edge %0d, inside the window from %0d",
+                    label, take_edge, capture_start));
+    read_high(label);
+    read_address(label);
+    apb_idle();
+    poll_refusals += refusals;
+  endtask
+
   real phases [0:3] = '{0.1, 7.9, 3.0, 5.5};
 
   // CASE 4: SHORT RST_DSP_N PULSES IN A READ
@@ -962,6 +996,8 @@ module sram2048_read_tb;
 
       arm_behind_refused_read();
 
+      poll_by_reads(round);
+
       $display("sram2048 read: phase %.1f ns, %0d clk_dsp cycles", phases[round], dsp_edge - start_cycles);
     end
 
@@ -972,6 +1008,7 @@ module sram2048_read_tb;
     $display("sram2048 read: %0d presetn points, %0d SRAM reads, closest access after a read %0d cycles",
              preset_points, sram_reads, closest_access);
     $display("sram2048 read: closest ARM behind a read taken %0d edges after it", closest_arm);
+    $display("sram2048 read: %0d reads refused at once while polling BUSY with reads", poll_refusals);
     $display("sram2048 read: presetn in the setup phase %0d, before the take %0d, on the clk_dsp side %0d, on the way back %0d, after completion %0d",
              preset_phases[0], preset_phases[1], preset_phases[2], preset_phases[3], preset_phases[4]);
     check(preset_phases[2] >= 8, "too few presetn points on the clk_dsp side of a read");

@@ -1,10 +1,12 @@
 # ONE-SRAM READ SIMULATION
 # The cases nearest the two-cycle read's exception, on the level's own RTL with its assertions on.
-# SRAM2048_CAPTURE swaps the capture unit for a copy, which is how the failing copies are run.
+# SRAM2048_CAPTURE and SRAM2048_REGS swap the capture unit or the register block for a copy, which
+# is how the failing copies are run.
 SRAM2048_CAPTURE ?= rtl/sram2048/rxdsp_capture.sv
+SRAM2048_REGS    ?= rtl/rxdsp_regs.sv
 SRAM2048_READ    ?= sram2048_read
-SRAM2048_SOURCES  = $(patsubst rtl/sram2048/rxdsp_capture.sv,$(SRAM2048_CAPTURE),\
-                    $(shell python3 -c 'import json; print(" ".join(json.load(open("design_sram2048.json"))["files"]))'))
+SRAM2048_SOURCES  = $(patsubst rtl/rxdsp_regs.sv,$(SRAM2048_REGS),$(patsubst rtl/sram2048/rxdsp_capture.sv,$(SRAM2048_CAPTURE),\
+                    $(shell python3 -c 'import json; print(" ".join(json.load(open("design_sram2048.json"))["files"]))')))
 
 # The cell models hold the 2048x64 SRAM only at this level, so another level's make hands over.
 ifeq ($(LEVEL),rxdsp_sram2048)
