@@ -455,12 +455,12 @@ covers it.
      - The timing table put capture word ``w``'s write at ``E+w+3`` (release 1.3) and ``E+w+2`` (this level), one edge early in both columns, and against the text's own arm-after-read edge.
      - medium
      - The table gives ``E+w+4`` and ``E+w+3``.
-     - The read simulation checks each capture's first write at ``E+3`` to address 0 and its last at ``E+2050`` to address 2047 on the macro's pins.
+     - The read simulation checks on the macro's pins that word ``w`` of every capture is written at ``E+w+3``, word 0 at ``E+3`` in all 48 captures and word 2047 at ``E+2050`` in the 44 that run to their end; a copy expecting ``E+w+2`` failed (run record 26).
    * - SS-2
      - ``a_load_two_edges_after_read`` fired falsely in the simulator after a ``rst_dsp_n`` pulse shorter than a cycle inside the cycle after the macro's read edge: the pipeline was cleared, the reset was gone by the next sampled edge, and the read two edges back still counted.
      - medium
      - The assertion counts the read only when the reset was also high at the edge between.
-     - ``rst_dsp_n`` pulses at several offsets and widths in each cycle of a read, a long pulse and a read just after it, in the read simulation; both failing copies still caught.
+     - The short ``rst_dsp_n`` run of the read simulation (``make sram2048-read-sim-dsp-reset``): pulses of 0.7 to 30.3 ns at 24 points of a read in each of four rounds, 1,152 in all, with no assertion firing. Its 26 failures are the register block's stale acknowledge, a listed miss (run record 26). Both failing copies are still caught.
    * - SS-3
      - The specification pointed to a Verification section that did not exist, claimed the assertions ran in every simulation, and the copies script did not require ``a_load_only_after_read`` to fire.
      - medium
@@ -479,8 +479,8 @@ covers it.
    * - SS-6
      - The one-cycle miss was given as about -1.8 ns, the plan's estimate; routed, it is about -2.5 ns.
      - low
-     - The specification gives the routed figure.
-     - Sign-off's setup report for ``u_capture.read_word*`` with the exception (+5.47 ns over two cycles, run record 26).
+     - The specification gives the figure of the final layout, -1.87 ns with the 140 registers under the pin edge; the -2.5 ns came from the first layout, which left them up to 450 um away.
+     - ``make LEVEL=rxdsp_sram2048 read-path``, one of the level's own checks: +6.130 ns of setup over two cycles at the slow corner and +3.012 ns of hold at the fast one on the final layout, -1.870 ns with release 1.3's functional SDC (run record 26).
    * - SS-7
      - The floorplan text expected the capture registers under the pin edge without fencing them; the first layout left half of them elsewhere. The Capture buffer section still described a channel.
      - low

@@ -1308,7 +1308,7 @@ The path from the macro's clock through ``A_DOUT`` to the read-data register
 with its reason, in ``constraints/sram2048/read_path.sdc``. The level's
 functional SDC and its layout SDC both source it, since the layout stages read
 the layout SDC and not the functional one. Timed in one cycle, the path misses
-by about 2.5 ns on the routed layout, all of it inside the macro, and repair
+by 1.87 ns on the final layout (run record 26), all of it inside the macro, and repair
 would chase it. Shift has 40 ns and no exception. The
 released levels' SDC does not source the file, because the exception would
 match nothing there. Every other macro path keeps one cycle.
@@ -1438,7 +1438,9 @@ and a CI step. Its cases are:
 * ``presetn`` in a read, at points from the read's setup phase to its return,
 * an arm and a second read as close behind a read as the register block lets
   them, at four phases of pclk against clk_dsp,
-* reads taken at every edge around a capture's end, refused and accepted.
+* reads taken at every edge around a capture's end, refused and accepted,
+* ``CAP_DATA_LO`` read back to back as the poll while ``BUSY`` is 1, each
+  refused at once, and the first read after ``BUSY`` falls.
 
 It also checks on the macro's pins that each capture writes its first word at
 ``E+3`` and its last at ``E+2050``, that no access follows a read in the next

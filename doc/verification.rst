@@ -1476,7 +1476,13 @@ failing copies               ``make sram2048-mutants``: a copy of the capture
                              trips ``a_load_two_edges_after_read`` and
                              ``a_load_only_after_read``; a copy that accesses the
                              macro in the cycle after a read trips
-                             ``a_no_access_after_read``
+                             ``a_no_access_after_read``; a copy of the register
+                             block that lets a refused read's request reach
+                             clk_dsp fails the poll case
+read path                    ``make read-path``: the two-cycle read on the final
+                             layout, setup at the slow corner and hold at the
+                             fast one, and no ``A_DOUT`` path among the 20
+                             worst; one of the level's own checks
 scan shift                   all eight chains of the final netlist
 unknown control outputs      the same bench on the level's RTL and synthesized
                              netlist
@@ -1502,8 +1508,9 @@ handshakes of the specification it predicts the edge that takes each arm and
 each read and the edge at which each access completes, and it watches the
 macro's pins. Its cases are ``presetn`` at 36 points of a read in each round,
 back-to-back reads and an arm behind a read with no idle cycle, reads taken at
-every edge from ``E+2046`` to ``E+2052`` around a capture's end, and an arm
-behind a refused read. On the macro's pins it checks that no access follows a
+every edge from ``E+2046`` to ``E+2052`` around a capture's end, an arm
+behind a refused read, and ``CAP_DATA_LO`` read back to back as the poll while
+``BUSY`` is 1. On the macro's pins it checks that no access follows a
 read in the next cycle, that the read-data register loads two edges after each
 read, and that word ``w`` of a capture is written at ``E+w+3``. The README
 beside it gives each case and check.
