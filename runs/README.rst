@@ -72,6 +72,13 @@ run commit     stage reached          setup WNS TNS    hold      GR        DRC  
                (``--release``, clean  +0.129           +0.092
                clone of 0bca71b, ECO
                level at d40f5c6)
+25  47c607f    one-SRAM: first and    +0.14     0      +0.08     0         0        67.1%,         ``25_sram2048_first_layout.rst``
+               second layout to GDS,  (flow)           (flow)                       1,122,510 um2
+               trial sign-off
+26  0348750    one-SRAM whole         +0.358    0      +0.082    0         0        67.1%          ``26_sram2048_signoff.rst``
+               sign-off: PASS
+               (``--record``), seeds
+               2 and 3 of mutants
 === ========== ====================== ========= ====== ========= ========= ======== ============== ============================
 
 ``signoff.csv`` holds the figures of run 18 for ``rxdsp``, written by ``make
