@@ -976,7 +976,7 @@ Not checked
   here.
 * The kit's extra DRC rules ran once on the final GDS of each level
   (``make extra-rules``) and found nothing: ``rxdsp`` and ``rxdsp_compact`` in
-  run 21, ``rxdsp_compact_eco2`` in run 23. The release runs leave them out of
+  run 21, ``rxdsp_compact_eco2`` in run 23, ``rxdsp_sram2048`` in run 26. The release runs leave them out of
   sign-off's drc, as sign-off does above 10,000 cells. The density rules were
   not run on the block.
 * The AFE was modelled with a delay of 2 cycles from a phase code to its

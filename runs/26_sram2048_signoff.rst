@@ -146,8 +146,11 @@ The extra DRC rules
 -------------------
 
 ``make LEVEL=rxdsp_sram2048 extra-rules`` (``--only drc -j 8``, with
-``[decks] extra_rules = true``) ran once on the level's final GDS into its own
-folder. Its result is in run record 27.
+``[decks] extra_rules = true``) ran once on the level's final GDS, the one of
+this run, into its own folder, and passed in 1,334 s with no marker. The
+kit's extra decks ran as six processes, whose logs list 292 rules, each with
+0 errors (``excerpts/extra_rules.txt``). The macro is a black box there, as
+in the other levels, and the density rules were not run.
 
 CI
 --
