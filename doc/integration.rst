@@ -27,12 +27,15 @@ view                            contents
 =============================== ==================================================
 
 Release 1.0 is commit 5a02cb3, release 1.1 is commit ecb4db6, release 1.2 is
-commit 7916783 and release 1.3 is commit a345deb. ``make signoff`` at any of
-them rebuilds that release from a clean checkout, its GDS and views included.
-Their sign-off records are the run records Release 1.0, Release 1.1, Release
-1.2 and Release 1.3, made against the limits of their time. Release 1.3 holds
-both levels, and the compact level's views are in ``build/views-compact/``
-(section Compact derivative).
+commit 7916783, release 1.3 is commit a345deb, release 1.4 is commit d40f5c6
+and release 1.5 is commit 87ea904. ``make signoff`` at any of them rebuilds
+that release from a clean checkout, its GDS and views included (at 1.4 in two
+steps, run record Release 1.4). Their sign-off records are the run records
+Release 1.0 to Release 1.5, made against the limits of their time. Release 1.3
+holds two levels, release 1.4 three and release 1.5 four. The compact level's
+views are in ``build/views-compact/``, ECO 2's in ``build/views-eco2/`` and
+the one-SRAM level's in ``build/views-sram2048/`` (sections Compact
+derivative, ECO 2 and One-SRAM derivative).
 
 Outline and pins
 ----------------

@@ -1473,5 +1473,6 @@ derivative: the first layout, Compact derivative: whole sign-off and the
 extra DRC rules, and Release 1.3). Release 1.4 adds ``rxdsp_compact_eco2``,
 a metal-only change of release 1.3's compact layout for an AFE that codes its
 samples in offset binary (section ECO 2: offset-binary ADC samples); it is
-commit d40f5c6 (run record Release 1.4). Release 1.5 adds ``rxdsp_sram2048``, the capture buffer in one 2048x64 SRAM (section
-One-SRAM derivative).
+commit d40f5c6 (run record Release 1.4). Release 1.5 (commit 87ea904, run
+record Release 1.5) adds ``rxdsp_sram2048``, the capture buffer in one
+2048x64 SRAM (section One-SRAM derivative).

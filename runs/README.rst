@@ -79,6 +79,10 @@ run commit     stage reached          setup WNS TNS    hold      GR        DRC  
                sign-off: PASS
                (``--record``), seeds
                2 and 3 of mutants
+27  87ea904    release 1.5: PASS for  +0.547,   0      +0.083,   0         0        58.0%, 70.0%,  ``27_release_1_5.rst``
+               four levels            +0.129,          +0.092,                      70.0% and
+               (``--release``, clean  +0.129,          +0.092,                      67.1%
+               clone beside the lock) +0.358           +0.082
 === ========== ====================== ========= ====== ========= ========= ======== ============== ============================
 
 ``signoff.csv`` holds the figures of run 18 for ``rxdsp``, written by ``make
@@ -99,4 +103,9 @@ ECO 2's, from the release run 24 (``build/signoff/rxdsp_compact_eco2/``,
 ``build/checks-eco2/``), but for ``eco2_stage.txt`` (the stage's report,
 ``build/pnr-eco2/reports/eco2.rpt``) from run 23. ``eco2_wires.png`` is
 written by ``make LEVEL=rxdsp_compact_eco2 eco-picture`` from the GDS of the
-compact level and of ECO 2.
+compact level and of ECO 2. Those whose names start with ``sram2048_`` are the
+one-SRAM level's, the congestion maps and the first layout picture from run
+25 and the reports from the release run 27 (``build/signoff/rxdsp_sram2048/``,
+``build/checks-sram2048/``). ``extra_rules.txt`` also holds the one-SRAM
+level's run of the extra rules (run 26). The rows of ``rxdsp_sram2048`` in
+``signoff.csv`` were written by run 26.
