@@ -425,6 +425,7 @@ endif
 include tools/checks.mk
 include tools/equivalence.mk
 include tests/sram2048/sram2048.mk
+include tests/reset_pulse/reset_pulse.mk
 
 # ECO 2's unknown-output check reads its patched copy.
 control-x-rtl: $(LEVEL_COPY)

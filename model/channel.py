@@ -14,7 +14,8 @@ from registers import (CONFIG, ECHO_TAPS, A_ID, A_CTRL, A_GAIN, A_LOAD, A_FRAME,
                        A_CAP_STATUS, A_CAP_ADDR, A_CAP_LO, A_CAP_HI)
 from rxdsp import Rxdsp, simulate
 from afe import Afe, AFE_DELAY, CODES_PER_UI
-from datapath import transmit_symbol
+from datapath import FRAME_PAIRS, transmit_symbol
+from fixed import signed
 
 # 3B2T pairs for three bits, as the demapper reads them back
 PAIRS = [(-1, -1), (-1, 0), (-1, 1), (0, -1), (0, 1), (1, -1), (1, 0), (1, 1)]
@@ -168,6 +169,18 @@ class DriftChannel(AfeChannel):
         position = ours + ours * self.ppm // 1000000
         self.positions[index] = position
         return self.afe.sample_between(self.far_symbol, position)
+
+
+class DelayedEchoChannel(DriftChannel):
+    """The drift channel with its echo a bulk delay of whole cycles later, as
+    ECHO_DELAY expects it."""
+
+    def __init__(self, seed, skew, ppm, delay):
+        super().__init__(seed, skew, ppm)
+        self.delay = delay
+
+    def transmit_symbol(self, index):
+        return super().transmit_symbol(index - 6 * self.delay)
 
 
 def ctrl_value(freeze, cursor, pair_phase, delay, window=0):
@@ -1072,6 +1085,258 @@ class SteadyCase(DriftCase):
         return failures
 
 
+class PresetDriftCase(DriftCase):
+    """presetn alone on a link in the operating configuration, with the far
+    end 200 ppm fast and the echo behind a bulk delay. The walker carries the
+    reset CTRL with every freeze bit set, and firmware writes CTRL and FRAME
+    again as soon as the walker has started. The frozen timing loop must keep
+    the code ramping, so the link keeps its symbol alignment and carries the
+    far end's bits again without training."""
+
+    ppm = 200
+    delay = 5                   # ECHO_DELAY
+    frame = 301
+    steady_freeze = 0x07
+    lock_cycles = 700
+    demap_cycles = 500
+    settle_after = 100          # from a CTRL or FRAME write to the first frame judged
+    after_cycles = 1500
+
+    # PRESET LIMITS
+    settle_cycles = 300
+    frames_before = 1
+    frames_after = 2
+
+    def __init__(self, name, seed):
+        super().__init__(name, seed)
+        self.channel = DelayedEchoChannel(seed, self.skew, self.ppm, self.delay)
+        self.demap = {}
+        self.reads = {}
+
+    def pair_phase_now(self):
+        """The pair phase at which pairs of decisions are the far end's pairs.
+        Phase 1 pairs lane 5 with lane 0 of the next cycle, so it is right when
+        the decision in lane 0 is the second symbol of a pair. The decision on
+        sample s is the far-end symbol nearest sample s - 1."""
+        sample = 6 * self.dsp_cycle
+        symbol, _ = self.nearest(sample)
+        return 1 if (symbol - sample) % 2 == 0 else 0
+
+    def demap_count(self, key):
+        count, _ = yield from self.read(A_STAT_DEMAP)
+        self.demap[key] = count
+
+    def script(self):
+        afe = self.channel.afe
+        self.best = afe.best_code(self.ffe)
+        level, h1, h2 = afe.trained(self.best, self.ffe)
+        integrator = round(self.needed_integrator())
+        yield from self.start_up()
+
+        # TRAINED LINK FROM SEEDS
+        yield from self.write(A_CTRL, ctrl_value(0x1F, 1, 0, self.delay))
+        yield from self.seeds(2 * DC_OFFSET, h1, h2, level, self.ffe, 0)
+        yield from self.write(A_PHASE_SEED, self.best << 13)
+        yield from self.write(A_INTEG_SEED, integrator & 0xFFFFF)
+        yield from self.write(A_GAIN, gain_value(0, 0, 0, 0, self.kp, self.ki))
+        yield from self.write(A_FRAME, self.frame)
+
+        # The seeds are loaded with the DFE and timing loops already running, so that a frozen loop
+        # with the integrator loaded ramps first at presetn.
+        yield from self.write(A_CTRL, ctrl_value(self.steady_freeze, 1, 0, self.delay))
+        yield from self.write(A_LOAD, 0x1F)
+        # The far end's pairs start one symbol into a cycle, so the trained PAIR_PHASE is 1 and the
+        # walker's reset value of 0 misreads every pair.
+        self.channel.origin = 6 * (self.dsp_cycle + 1) + 1
+        yield from self.wait_dsp(20)
+        self.pair_phase = self.pair_phase_now()
+        self.operating = ctrl_value(self.steady_freeze, 1, self.pair_phase, self.delay)
+        yield from self.write(A_CTRL, self.operating)
+        self.start = self.dsp_cycle
+        yield from self.wait_dsp(self.lock_cycles)
+        yield from self.demap_count("before")
+        yield from self.wait_dsp(self.demap_cycles)
+        yield from self.demap_count("before end")
+        self.reads["integrator before"], _ = yield from self.read(A_STAT_INTEG)
+
+        # PRESETN ALONE
+        self.presetn = 0
+        yield from self.idle(1)
+        self.presetn = 1
+        self.preset = self.dsp_cycle
+        while True:
+            status, _ = yield from self.read(A_STATUS, gap=0)
+            if not status & 0x2:
+                break
+        self.walker_start = self.dsp_cycle
+        yield from self.write(A_CTRL, self.operating, gap=0)
+        self.ctrl_written = self.dsp_cycle
+        yield from self.write(A_FRAME, self.frame, gap=0)
+        self.frame_written = self.dsp_cycle
+        self.judged = self.frame_written + self.settle_after
+
+        # AFTER THE REWRITE
+        yield from self.wait_dsp(self.judged - self.dsp_cycle)
+        yield from self.demap_count("after")
+        yield from self.wait_dsp(self.demap_cycles)
+        yield from self.demap_count("after end")
+        self.reads["integrator after"], _ = yield from self.read(A_STAT_INTEG)
+        self.reads["ctrl"], _ = yield from self.read(A_CTRL)
+        self.reads["frame"], _ = yield from self.read(A_FRAME)
+        yield from self.wait_dsp(self.judged + self.after_cycles - self.dsp_cycle)
+        self.end = self.dsp_cycle
+        yield from self.idle(8)
+
+    def far_bits(self):
+        """The far end's bits as a string, three a pair."""
+        count = len(self.channel.far) // 2
+        far = self.channel.far
+        return "".join(format(PAIRS.index((far[2 * pair], far[2 * pair + 1])), "03b") for pair in range(count))
+
+    def frames(self):
+        """(first cycle, last cycle, bits) of every whole frame at the RS port."""
+        whole = []
+        current = None
+        for cycle, (_, valid, frame_start, symbol) in enumerate(self.dsp_out):
+            if not valid:
+                continue
+            if frame_start:
+                current = (cycle, [])
+            if current is not None:
+                current[1].append(format(symbol, "010b"))
+                if len(current[1]) == FRAME_PAIRS * 3 // 10:
+                    whole.append((current[0], cycle, "".join(current[1])))
+                    current = None
+        return whole
+
+    @staticmethod
+    def place_frame(far, bits):
+        """The far-end pair at which a frame's bits start, found from any 60 of
+        them, and the number of its bits that differ there. None when no part
+        of the frame is the far end's, as after a symbol slip."""
+        for offset in range(0, len(bits) - 60, 60):
+            position = far.find(bits[offset:offset + 60]) - offset
+            if position >= 0 and position % 3 == 0:
+                return position // 3, sum(a != b for a, b in zip(bits, far[position:position + len(bits)]))
+        return None, len(bits)
+
+    # Errors on samples that the ADC clipped are allowed, as in the steady case.
+    at_rail = SteadyCase.at_rail
+    clipped = SteadyCase.clipped
+
+    def check(self):
+        failures = []
+        offsets = {cycle: self.nearest(6 * cycle)[1] / 256 for cycle in range(self.start, self.end)}
+
+        # lock from the seeds
+        locked = [offsets[cycle] for cycle in range(self.start, self.preset)]
+        outside = [index for index, offset in enumerate(locked) if abs(offset) > self.band]
+        after = outside[-1] + 1 if outside else 0
+        settle = next((index for index in range(after, len(locked))
+                       if abs(locked[index]) <= self.window), len(locked))
+        if settle > self.settle_cycles:
+            failures.append("phase not within %d codes of the best phase, and within %d until presetn, "
+                            "by %d cycles after the start" % (self.window, self.band, self.settle_cycles))
+        settled = self.start + settle
+
+        # symbol alignment through presetn and the walker
+        first, last = 6 * settled, 6 * self.end
+        repeats = [index for index in range(first - 6, last)
+                   if self.nearest(index)[0] != self.nearest(index - 1)[0] + 1]
+        if repeats:
+            failures.append("%d far-end symbols sampled twice or skipped, the first in cycle %d" % (
+                len(repeats), repeats[0] // 6))
+        walker_phase = [offsets[cycle] for cycle in range(self.preset, self.judged)]
+        judged_phase = [offsets[cycle] for cycle in range(self.judged, self.end)]
+        if max(abs(offset) for offset in judged_phase) > self.band:
+            failures.append("phase %+.1f to %+.1f codes after the rewrite, outside %d" % (
+                min(judged_phase), max(judged_phase), self.band))
+
+        # decisions before presetn and after the rewrite
+        errors = {"before": 0, "walker": 0, "after": 0}
+        clipped_errors = {"before": 0, "walker": 0, "after": 0}
+        last_error = None
+        for cycle in range(settled, self.end):
+            stretch = "before" if cycle < self.preset else "walker" if cycle < self.judged else "after"
+            for lane in range(6):
+                if self.decisions[cycle][lane] == self.far_for_decision(cycle, lane):
+                    continue
+                errors[stretch] += 1
+                if self.clipped(6 * (cycle - 5) + lane):
+                    clipped_errors[stretch] += 1
+                if cycle < self.judged:
+                    last_error = cycle
+        unclipped = {key: errors[key] - clipped_errors[key] for key in errors}
+        if unclipped["before"] or unclipped["after"]:
+            failures.append("%d decision errors on unclipped samples before presetn and %d after the "
+                            "rewrite" % (unclipped["before"], unclipped["after"]))
+
+        # (0, 0) pairs at the trained pair phase, read over APB
+        grown_before = self.demap["before end"] - self.demap["before"]
+        grown_after = self.demap["after end"] - self.demap["after"]
+        if grown_before or grown_after:
+            failures.append("STAT_DEMAP grew by %d before presetn and by %d after the rewrite in %d "
+                            "cycles" % (grown_before, grown_after, self.demap_cycles))
+
+        # RS frames at the port against the far end's bits
+        far = self.far_bits()
+        placed = {"before": [], "after": []}
+        lost = {"before": 0, "after": 0}
+        bit_errors = {"before": 0, "after": 0}
+        for first, last, bits in self.frames():
+            if settled + self.settle_after <= first and last < self.preset:
+                stretch = "before"
+            elif self.judged <= first and last < self.end:
+                stretch = "after"
+            else:
+                continue
+            pair, differ = self.place_frame(far, bits)
+            if pair is None:
+                lost[stretch] += 1
+            else:
+                placed[stretch].append(pair)
+                bit_errors[stretch] += differ
+        for stretch, when, needed in (("before", "before presetn", self.frames_before),
+                                      ("after", "after the rewrite", self.frames_after)):
+            if len(placed[stretch]) < needed or lost[stretch]:
+                failures.append("%d whole frames %s carry the far end's bits, %d do not, %d needed" % (
+                    len(placed[stretch]), when, lost[stretch], needed))
+            # a decision error changes at most the three bits of its pair
+            if bit_errors[stretch] > 3 * clipped_errors[stretch]:
+                failures.append("%d bits wrong in the frames %s, against %d decision errors on clipped "
+                                "samples" % (bit_errors[stretch], when, clipped_errors[stretch]))
+        pairs = placed["before"] + placed["after"]
+        if pairs and any((pair - pairs[0]) % FRAME_PAIRS for pair in pairs):
+            failures.append("frames start at far-end pairs %s, not whole frames apart" % pairs)
+
+        held = self.integrators[self.judged:self.end]
+        mean = sum(held) / len(held)
+        needed = self.needed_integrator()
+        if abs(mean - needed) > self.integrator_tolerance:
+            failures.append("integrator %.0f after the rewrite, not within %d of %.0f" % (
+                mean, self.integrator_tolerance, needed))
+
+        self.summary = (
+            "best code %d, pair phase %d, ECHO_DELAY %d, settled %d cycles after the start; presetn at cycle "
+            "%d, walker from %d, CTRL written at %d and FRAME at %d, judged from %d to %d; phase %+.1f to "
+            "%+.1f codes during the walker and %+.1f to %+.1f after; %d symbols sampled twice or skipped; "
+            "decision errors %d before presetn, %d in the walker, %d after (%d, %d and %d on clipped "
+            "samples, last in the walker at %s); (0, 0) pairs in %d cycles %d before and %d after; whole "
+            "frames placed in the far end's bits %d before and %d after, %d and %d not, at far-end pairs "
+            "%s, %d and %d bits wrong; STAT_INTEG %d before and %d after, integrator mean %.0f against "
+            "%.0f; CTRL read %08x, FRAME %d" % (
+                self.best, self.pair_phase, self.delay, settle, self.preset, self.walker_start,
+                self.ctrl_written, self.frame_written, self.judged, self.end, min(walker_phase),
+                max(walker_phase), min(judged_phase), max(judged_phase), len(repeats), errors["before"],
+                errors["walker"], errors["after"], clipped_errors["before"], clipped_errors["walker"],
+                clipped_errors["after"], last_error, self.demap_cycles, grown_before, grown_after,
+                len(placed["before"]), len(placed["after"]), lost["before"], lost["after"],
+                " ".join("%d" % pair for pair in pairs), bit_errors["before"], bit_errors["after"],
+                signed(self.reads["integrator before"], 20), signed(self.reads["integrator after"], 20),
+                mean, needed, self.reads["ctrl"], self.reads["frame"]))
+        return failures
+
+
 class MonitorCase(Case):
     """The trained link of the testbench's closed form with every loop held
     but timing, and noise for a chosen SNR at the slicer. The model's window
@@ -1402,6 +1667,7 @@ CASES = {
     "relock": (RelockCase, 16, 2500),
     "drift": (DriftCase, 17, 2500),
     "steady": (SteadyCase, 18, 48000),
+    "preset_drift": (PresetDriftCase, 22, 2500),
     "mse_noise": (MonitorNoiseCase, 19, 12000),
     "mse_reset": (MonitorResetCase, 20, 20000),
     "mse_long": (MonitorLongCase, 21, 440000),
