@@ -198,8 +198,11 @@ from zero. ``rnd(x, 0)`` is ``x``, and for ``m`` > 0 it is
 ``(x + 2^(m-1)) >> m`` when ``x`` >= 0 and ``-((-x + 2^(m-1)) >> m)`` when
 ``x`` < 0. ``256*DET`` is formed at its full 24 bits before the shift, and the
 proportional term is added modulo 2^20 like the rest of the sum. ``I >>> 4`` is
-an arithmetic shift and keeps its floor. When the loop does not run, ``I`` and
-``P`` hold. ``afe_phase_code`` is ``P[19:13]`` straight from the register.
+an arithmetic shift and keeps its floor. While ``RUN`` is 0, ``I`` and ``P``
+hold. While the loop is frozen (``FRZ_TIMING`` = 1) with ``RUN`` = 1, ``I``
+holds and ``P`` still advances by ``I >>> 4`` each cycle, so the code goes on
+ramping at the frequency that the integrator has learned. ``afe_phase_code`` is
+``P[19:13]`` straight from the register.
 
 A sample presented in port cycle ``n`` therefore moves ``afe_phase_code`` first
 in port cycle ``n+8``: the timing-recovery latency is 8 cycles against the
@@ -455,7 +458,7 @@ Rules:
   one. ``MEAN`` and ``WINDOWS`` always travel as a pair of the same window.
 
 A mean covers cycles ``c`` to ``c+N-1`` and reaches ``STAT_MSE`` at most about
-200 ns after edge ``c+N+2``. A window can straddle a change of the link. The
+230 ns after edge ``c+N+2``. A window can straddle a change of the link. The
 first window after ``RUN`` rises holds the pipeline's fill (the reset level,
 echo taps at 0 and samples at phase code 0 in its first eight cycles), which
 can add 124 units at ``W`` = 0. A window in which a ``LOAD`` is taken holds
@@ -571,15 +574,25 @@ from presetn, and becomes active again, from its first item, whenever
 ``DSP_RST_P`` is 1.
 
 ``DSP_RST_P`` is the pclk side's copy of the clk_dsp reset. A reset
-synchronizer on pclk is set at once by ``rst_dsp_n`` low (and by presetn) and
-cleared through two pclk flops. Two further pclk flops, which presetn sets and
-``rst_dsp_n`` does not touch, carry its output into the APB logic, and their
-output is ``DSP_RST_P``. The APB logic therefore sees the clk_dsp reset change
-only at pclk edges: ``DSP_RST_P`` rises at the second pclk edge after
-``rst_dsp_n`` falls and falls at the fourth after it rises. A pulse of
-``rst_dsp_n`` of any width is seen, since the synchronizer holds it for at least
-two edges. While ``DSP_RST_P`` is 1, ``REQ`` is held at 0, so a transfer in
-flight is dropped.
+synchronizer on pclk is set at once by ``rst_dsp_n`` low (and by the internal
+pclk reset) and cleared through two pclk flops. Two further pclk flops, which
+the internal pclk reset sets and ``rst_dsp_n`` does not touch, carry its output
+into the APB logic, and their output is ``DSP_RST_P``. The APB logic therefore
+sees the clk_dsp reset change only at pclk edges. ``DSP_RST_P`` rises at the
+second pclk edge after ``rst_dsp_n`` falls and falls at the fourth after it
+rises. After presetn it falls at the sixth pclk edge after presetn rises, and
+the walker starts at the seventh. A pulse of ``rst_dsp_n`` of any width is
+seen, since the synchronizer holds it for at least two edges. While
+``DSP_RST_P`` is 1, ``REQ`` is held at 0, so a transfer in flight is dropped.
+
+clk_dsp leaves a short reset before ``DSP_RST_P`` has withdrawn ``REQ``, so
+clk_dsp does not sample ``REQ`` itself. It samples a second flop,
+``REQ_D``, which is set and cleared at the same pclk edges as ``REQ`` but which
+the reset synchronizer above clears at once, together with the clk_dsp reset.
+When the synchronizer releases, ``DSP_RST_P`` is still 1 for two edges and holds
+both at 0. A transfer raised before a clk_dsp reset is therefore never taken
+after it, whatever the width and phase of the ``rst_dsp_n`` pulse. ``STATUS``
+and the APB logic see ``REQ``.
 
 Status handshake
 ~~~~~~~~~~~~~~~~
@@ -589,8 +602,11 @@ idle, the clk_dsp side loads a status holding register (coefficients, phase
 code, integrator, the selected echo tap, counters, capture state, ``RUN``, and
 the monitor's ``MEAN`` and ``WINDOWS``)
 and raises its request. The pclk side copies it into the status registers when
-it takes the transfer. A full round takes about 100 ns, so a status read is at
-most about 200 ns old.
+it takes the transfer. A full round takes about 160 ns, so a status read is at
+most about 230 ns old. The clk_dsp reset clears the request, and the same reset
+synchronizer that clears ``REQ_D`` clears the request's synchronizer on pclk at
+once, so a request raised before a clk_dsp reset is never taken while the
+holding register reloads after it.
 
 Capture-read handshake
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -606,9 +622,9 @@ acknowledge comes at the same edge. ``apb_pready`` is low until the word has
 been taken. The returned
 word carries an error flag. A request that the clk_dsp side takes while a
 capture is writing is refused: the SRAMs are not read, the flag is set, and the
-access completes with ``apb_pslverr`` and zero data. The window is the edge
-that takes the arm, the 2,048 cycles in which the status shows the capture
-active, and the one cycle after them. In the four-SRAM levels the last word
+access completes with ``apb_pslverr`` and zero data. Both capture units
+refuse a request taken at edges ``E`` to ``E+2049``, where ``E`` is the edge
+that takes the arm. In the four-SRAM levels the last word
 reaches its SRAM three edges after it leaves the capture counter. In
 ``rxdsp_sram2048`` it reaches the macro two edges after, but a read taken in
 the cycle after the capture ends puts ``read_start`` in the cycle of the last
@@ -617,6 +633,13 @@ at the same fourth edge as an accepted one, leaves ``CAP_ADDR`` unchanged and
 clears ``CAP_DATA_HI``. The capture goes on
 undisturbed. This can only happen after presetn alone, which clears ``BUSY``
 while a capture may still run.
+
+The read request is built like ``REQ``. clk_dsp samples a copy that the reset
+synchronizer of ``DSP_RST_P`` clears at once when ``rst_dsp_n`` falls. The APB
+logic's request falls at the pclk edge after the one at which ``DSP_RST_P``
+rises, as ``REQ`` does, and the read completes there with ``apb_pslverr``. A read in flight at a clk_dsp reset is
+therefore never taken again after the reset, and every read that returns a
+word waits for the word of its own request.
 
 One-domain resets
 ~~~~~~~~~~~~~~~~~
@@ -636,7 +659,10 @@ One-domain resets
     The registers return to their defaults and the walker carries the defaults
     to clk_dsp. ``CONFIG_DONE`` taken with ``RUN`` = 1 does nothing, so the
     coefficients keep their adapted values. The freeze bits return to 1, so
-    every loop stops adapting until firmware clears them.
+    every loop stops adapting until firmware clears them. The timing loop
+    keeps its frequency while it is frozen (section Timing recovery), so the
+    code follows a far end up to 200 ppm off and the block keeps its symbol
+    alignment until firmware writes ``CTRL`` again.
 
 ``RUN`` is what makes the first power-up behave like ``rst_dsp_n`` alone: the
 seeds load once the whole configuration has arrived.

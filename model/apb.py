@@ -32,12 +32,14 @@ class ApbSide:
         self.walker_active = 1
         self.walker_index = 0
         self.req = 0
+        self.req_dsp = 0
         self.ack_s1 = 0
         self.ack_s2 = 0
         self.sreq_s1 = 0
         self.sreq_s2 = 0
         self.sack = 0
         self.creq = 0
+        self.creq_dsp = 0
         self.cack_s1 = 0
         self.cack_s2 = 0
         self.cap_wait = 0
@@ -49,6 +51,15 @@ class ApbSide:
 
     def dsp_port_low(self):
         self.dsp_sync = [1, 1]
+        self.clear_dsp_facing()
+
+    # The requests that clk_dsp samples and the status request's synchronizer are cleared at once
+    # by the reset copy of clk_dsp, and held so while it is set.
+    def clear_dsp_facing(self):
+        self.req_dsp = 0
+        self.creq_dsp = 0
+        self.sreq_s1 = 0
+        self.sreq_s2 = 0
 
     def in_reset(self):
         return not self.sync[1]
@@ -255,6 +266,7 @@ class ApbSide:
             new_sequence = 0
 
         # COMMIT
+        dsp_facing_reset = self.dsp_sync[1] or dsp_port_reset_n == 0
         self.sync = [1, self.sync[0]]
         self.dsp_sync = new_dsp_sync
         self.dsp_retime = new_retime
@@ -262,6 +274,10 @@ class ApbSide:
         self.hold = new_hold
         self.ack_s1, self.ack_s2 = dsp.ack, self.ack_s1
         self.sreq_s1, self.sreq_s2 = dsp.sreq, self.sreq_s1
+        self.req_dsp = new_req
+        self.creq_dsp = new_creq
+        if dsp_facing_reset:
+            self.clear_dsp_facing()
         self.sack = new_sack
         self.status = new_status
         self.busy = new_busy

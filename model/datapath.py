@@ -215,6 +215,9 @@ class Datapath:
             updated.integrator = saturate(coef.integrator + round_shift(old.det, ki), 20)
             proportional = round_shift(old.det * 256, kp)
             updated.phase = (coef.phase + proportional + (coef.integrator >> 4)) % (1 << 20)
+        elif run:
+            # frozen: I holds and P keeps the frequency, advancing by I >>> 4
+            updated.phase = (coef.phase + (coef.integrator >> 4)) % (1 << 20)
 
         # LOADS
         if load & 1:

@@ -202,7 +202,7 @@ class DspSide:
 
         # COMMIT
         self.sync = [1, self.sync[0]]
-        self.req_s1, self.req_s2 = apb.req, self.req_s1
+        self.req_s1, self.req_s2 = apb.req_dsp, self.req_s1
         self.ack = new_ack
         self.copy = new_copy
         self.run = new_run
@@ -210,7 +210,7 @@ class DspSide:
         self.sreq = new_sreq
         self.status_hold = new_hold
         self.sack_s1, self.sack_s2 = apb.sack, self.sack_s1
-        self.creq_s1, self.creq_s2 = apb.creq, self.creq_s1
+        self.creq_s1, self.creq_s2 = apb.creq_dsp, self.creq_s1
         self.cack = new_cack
         self.read_stage = new_stage
         self.capture_tail = self.capture_active
