@@ -1,5 +1,8 @@
 # UNIT EQUIVALENCE
-# Every unit of the working tree but the echo canceller is proved equal to its release 1.1 version.
+# Every unit of the working tree but the echo canceller, the register block and the timing loop is
+# proved equal to its release 1.1 version. The register block's handshakes toward clk_dsp and the
+# frozen timing loop changed in release 1.6 (specification, sections Configuration handshake and
+# Timing recovery), so those two are judged by the testbench alone.
 # Each unit is proved alone: the units it instantiates are black boxes on both sides, except the
 # wrappers of the clock gate, the SRAM and the synchronizers, which are small and taken in whole.
 # The top is proved with every unit boxed, which covers the echo canceller's connections.
@@ -9,7 +12,7 @@ UNIT_EQ_DIR      ?= build/unit_equivalence
 UNIT_EQ_RTL      ?= rtl
 UNIT_EQ_THREADS  ?= 4
 UNIT_EQ_WALL_S   ?= 300
-UNIT_EQ_SKIPPED  := rxdsp_echo
+UNIT_EQ_SKIPPED  := rxdsp_echo rxdsp_regs rxdsp_timing
 UNIT_EQ_WRAPPERS := rxdsp_clock_gate rxdsp_sram rxdsp_sync rxdsp_reset_sync
 UNIT_EQ_HEAD      = $(addprefix $(UNIT_EQ_RTL)/,$(notdir $(SOURCES)))
 
