@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-# Release 1.3's compact layout, read from its final DEF. The held-net method below needs a session
+# The compact layout, read from its final DEF. The held-net method below needs a session
 # that starts from DEF.
 read_lef $tech_lef
 read_lef $cell_lef
@@ -41,6 +41,42 @@ foreach {bit spare} $eco_changes {
   dict set touched [$buffer_net getName] $buffer_net
   dict set touched [$tie_net getName] $tie_net
   lappend changes [list $bit $buffer $buffer_net $inverter]
+}
+
+# CLEAR THE SPARES
+# A signal net whose Metal1 or Metal2 wiring crosses a reconnected spare can shut in its pins once
+# held, so such a net is routed again with the touched ones. Clock nets keep their wiring.
+set clear_layers {Metal1 Metal2}
+set clear_margin [expr {[$block micronsToDbu 0.48]}]
+set spare_boxes {}
+foreach change $changes {
+  set box [[lindex $change 3] getBBox]
+  lappend spare_boxes [list [expr {[$box xMin] - $clear_margin}] [expr {[$box yMin] - $clear_margin}] \
+    [expr {[$box xMax] + $clear_margin}] [expr {[$box yMax] + $clear_margin}]]
+}
+set clear_shapes [odb::dbWireShapeItr]
+set clear_shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $touched [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $clear_shapes begin $wire
+  set crossing 0
+  while {!$crossing && [$clear_shapes next $clear_shape]} {
+    if {[$clear_shape isVia]} continue
+    if {[lsearch -exact $clear_layers [[$clear_shape getTechLayer] getName]] < 0} continue
+    foreach box $spare_boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$clear_shape xMax] > $x0 && [$clear_shape xMin] < $x1 && [$clear_shape yMax] > $y0 && [$clear_shape yMin] < $y1} {
+        set crossing 1
+        break
+      }
+    }
+  }
+  if {$crossing} {
+    dict set touched [$net getName] $net
+    puts "eco2: [$net getName] crosses a reconnected spare and is routed again"
+  }
 }
 
 # HOLD EVERY NET
@@ -173,7 +209,7 @@ set ordinary {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} { lappend ordinary [$net getName] }
 }
-puts $report "routed: [lsort $ordinary]"
-puts $report "touched: [lsort [dict keys $touched]]"
+puts $report "routed: [join [lsort $ordinary] { }]"
+puts $report "touched: [join [lsort [dict keys $touched]] { }]"
 close $report
 write_def $results/eco2_3_routed.def
