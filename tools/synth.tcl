@@ -51,7 +51,12 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 # A level's own constraints in a subfolder source the shared ones beside them.
 read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $constraints
 
-synthesize -effort $env(SYNTH_EFFORT)
+# SYNTH_POWER prices switching and leakage beside area and timing.
+set power_price {}
+if {[info exists env(SYNTH_POWER)] && $env(SYNTH_POWER) ne ""} {
+  set power_price [list -power $env(SYNTH_POWER)]
+}
+synthesize -effort $env(SYNTH_EFFORT) {*}$power_price
 
 report_results > $reports/results.rpt
 report_cell_usage > $reports/cells.rpt

@@ -2,6 +2,8 @@
 SYNTH         := gatesyn
 SYNTH_THREADS := 8
 SYNTH_EFFORT  := medium
+# The compact level and ECO 2, whose power goal has the least margin, price switching and leakage.
+SYNTH_POWER   := $(if $(filter rxdsp_compact rxdsp_compact_eco2,$(LEVEL)),1)
 SYNTH_RUN      = $(SYNTH) tools/synth.tcl
 
 # LAYOUT
