@@ -1,6 +1,6 @@
 # LEVELS
-# rxdsp is release 1.2's layout. rxdsp_compact lays the same synthesized netlist out in the compact
-# outline, with spare cells. rxdsp_compact_eco2 is ECO 2, a metal-only change of rxdsp_compact's
+# rxdsp is release 1.2's floorplan. rxdsp_compact lays the same RTL out in the compact outline, with
+# spare cells, from a synthesis that prices switching power. rxdsp_compact_eco2 is ECO 2, a metal-only change of rxdsp_compact's
 # routed layout for offset-binary ADC samples, from a patched copy of the RTL and testbench.
 # rxdsp_sram2048 holds the capture buffer in one 2048x64 SRAM, from its own design file (its own
 # capture unit and SRAM wrapper), synthesis, constraints on the two-cycle read and layout. Each
@@ -53,7 +53,7 @@ include tools/activity.mk
 include tools/eco2.mk
 
 TOP         := rxdsp
-SYNTH_DIR   ?= build/synth$(if $(filter rxdsp_compact_eco2,$(LEVEL)),-eco2)$(if $(SRAM2048),-sram2048)
+SYNTH_DIR   ?= build/synth$(if $(filter rxdsp_compact,$(LEVEL)),-compact)$(if $(filter rxdsp_compact_eco2,$(LEVEL)),-eco2)$(if $(SRAM2048),-sram2048)
 STAMP_DIR    = $(PNR_DIR)/stamps
 LOG_DIR      = $(PNR_DIR)/logs
 SYNTH_SDC   := constraints/$(if $(SRAM2048),sram2048/)func.sdc
@@ -94,7 +94,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
 	@echo "synth: $(SYNTH_SDC)"
 	@start=$$(date +%s); \
 	  SYNTH_TOP=$(TOP) SYNTH_FILES="$(SOURCES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_NETLIST=$@ \
-	  SYNTH_RESETS="$(RESETS)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SRAM=$(SRAM_MASTER) \
+	  SYNTH_RESETS="$(RESETS)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_POWER=$(SYNTH_POWER) SYNTH_SRAM=$(SRAM_MASTER) \
 	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	  echo "synth $$(( $$(date +%s) - start )) s" >> $(SYNTH_DIR)/times.txt
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
@@ -173,14 +173,14 @@ GDS_MAP     = $(PLATFORM)/sg13g2.map
 
 ifeq ($(LEVEL),rxdsp_compact_eco2)
 # ECO 2
-# Release 1.3's compact layout is built first and held to its digest. The ECO session holds every
-# other net as special wiring, reconnects six spare inverters and routes only the nets it touched.
-# Their wiring is spliced into release 1.3's final DEF, which the final stage reads as its routed
-# database. The scan chains are release 1.3's.
+# The compact layout is built first and held to its digest. The ECO session holds every other net
+# as special wiring, reconnects six spare inverters and routes only the nets it touched. Their
+# wiring is spliced into the compact final DEF, which the final stage reads as its routed database.
+# The scan chains are the compact level's.
 ECO_BASE_DIR := $(PNR_DIR_rxdsp_compact)
 
 eco-base:
-	@$(call level_make,rxdsp_compact) final release-1.3-digest
+	@$(call level_make,rxdsp_compact) final final-digest
 
 $(STAMP_DIR)/final.sum: eco-base FORCE
 	$(call content_sum,$(ECO_BASE_DIR)/6_final.def $(ECO_BASE_DIR)/scan_chains.txt flow/eco2.tcl tools/eco2.mk \
@@ -255,9 +255,9 @@ LONG_BENCH       = $(addprefix $(if $(filter rxdsp_compact_eco2,$(LEVEL)),$(ECO_
 LONG_RUNS       := mse_long:+test=cases,+case=mse_long,+cases_dir=$(LONG_CASES_DIR)/ \
                    mse_sizes:+test=mse_sizes mse_wrap:+test=mse_wrap
 
-# The RTL and the synthesized netlist of rxdsp_compact are rxdsp's, so that level runs only its final
-# netlist. ECO 2 runs its patched RTL and its own netlists with the patched testbench.
-LONG_DESIGNS    := $(if $(filter rxdsp_compact,$(LEVEL)),final,rtl synth final)
+# The RTL of rxdsp_compact is rxdsp's, so that level runs only its own netlists, synthesized and final.
+# ECO 2 runs its patched RTL and its own netlists with the patched testbench.
+LONG_DESIGNS    := $(if $(filter rxdsp_compact,$(LEVEL)),synth final,rtl synth final)
 
 long-runs: $(LONG_CASES_DIR)/mse_long/length.hex $(PNR_DIR)/6_final.v $(SYNTH_NETLIST) $(LEVEL_COPY) $(LONG_BENCH)
 	@mkdir -p $(LONG_DIR)
@@ -661,8 +661,7 @@ SIGNOFF_ARGS   ?= --release
 
 # The release: each level in turn (one whole sign-off at a time) with its sign-off, the own checks,
 # the power table and the clock tree's figures, the power of the operating configuration, the long
-# monitor runs, and the hand-off views with their checks. rxdsp's final DEF must also be release
-# 1.2's, byte for byte.
+# monitor runs, the hand-off views with their checks, and the final DEF's digest.
 signoff:
 	$(call level_make,rxdsp) signoff-level
 	$(call level_make,rxdsp_compact) signoff-level
@@ -682,39 +681,27 @@ signoff-level: final $(LEVEL_COPY) $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory handoff-check
 ifeq ($(LEVEL),rxdsp)
 	$(MAKE) --no-print-directory mse-check-long
-	$(MAKE) --no-print-directory release-1.2-digest
-endif
-ifeq ($(LEVEL),rxdsp_compact)
-	$(MAKE) --no-print-directory release-1.3-digest
 endif
 ifeq ($(LEVEL),rxdsp_compact_eco2)
 	$(MAKE) --no-print-directory lef-compare
-	$(MAKE) --no-print-directory release-1.4-digest
 endif
+	$(MAKE) --no-print-directory final-digest
 
-# RELEASE 1.2 DIGEST
-# rxdsp is release 1.2's layout. Its final DEF from a clean build must equal run 19's (the release
-# run of 1.2, commit 7916783), byte for byte.
-RELEASE_12_DEF_SHA256 := fdb63a45d3ff150e760948e376b756c9ad465bfcfa8b666bfebff866b1b5899d
-DIGEST_DEF            ?= build/pnr/6_final.def
+# FINAL DIGESTS
+# Release 1.6 changed the RTL that every level shares, so no level keeps an earlier release's layout.
+# Each level's final DEF from a clean build must equal, byte for byte, the one of its working-copy
+# sign-off (run 28). ECO 2 starts from the compact level's, so its digest is checked first there.
+FINAL_DEF_SHA256_rxdsp              := fe20c57b4bd331816d5f0454f2e6b3286cbe2bf914469872773d4684cc84ffdb
+FINAL_DEF_SHA256_rxdsp_compact      := 98216c7b815fe0ca75da6e700d5a85d014d2d82268074bc7f3f9d51eaf998606
+FINAL_DEF_SHA256_rxdsp_compact_eco2 := 4e1e5e85168b74c15bcf978bcf20d19aea1249e31dc8307baa10baf95a4fd600
+FINAL_DEF_SHA256_rxdsp_sram2048     := 5f33f677ac220df44ea9e74d4d6b671063506d6aae7761a3a53a023c6d98eb3a
+DIGEST_DEF ?= $(PNR_DIR)/6_final.def
 
-release-1.2-digest:
-	@test -f $(DIGEST_DEF) || { echo "release 1.2 digest: $(DIGEST_DEF) is missing"; exit 1; }
+final-digest:
+	@test -f $(DIGEST_DEF) || { echo "final digest: $(DIGEST_DEF) is missing"; exit 1; }
 	@sum=$$(sha256sum $(DIGEST_DEF) | cut -d' ' -f1); \
-	  if [ "$$sum" = "$(RELEASE_12_DEF_SHA256)" ]; then echo "release 1.2 digest: $(DIGEST_DEF) equals run 19's"; \
-	  else echo "release 1.2 digest: FAIL, $(DIGEST_DEF) has $$sum, run 19 had $(RELEASE_12_DEF_SHA256)"; exit 1; fi
-
-# RELEASE 1.3 DIGEST
-# rxdsp_compact is release 1.3's layout and the start of ECO 2. Its final DEF must equal the one of
-# run 22 (the release run of 1.3, commit a345deb), byte for byte.
-RELEASE_13_DEF_SHA256 := 19f7b1e151437855e22c864deb28a402113f42eb3aed1283ce56b352b9ef6ed1
-DIGEST_DEF_13         ?= build/pnr-compact/6_final.def
-
-release-1.3-digest:
-	@test -f $(DIGEST_DEF_13) || { echo "release 1.3 digest: $(DIGEST_DEF_13) is missing"; exit 1; }
-	@sum=$$(sha256sum $(DIGEST_DEF_13) | cut -d' ' -f1); \
-	  if [ "$$sum" = "$(RELEASE_13_DEF_SHA256)" ]; then echo "release 1.3 digest: $(DIGEST_DEF_13) equals run 22's"; \
-	  else echo "release 1.3 digest: FAIL, $(DIGEST_DEF_13) has $$sum, run 22 had $(RELEASE_13_DEF_SHA256)"; exit 1; fi
+	  if [ "$$sum" = "$(FINAL_DEF_SHA256_$(LEVEL))" ]; then echo "final digest: $(DIGEST_DEF) equals run 28's"; \
+	  else echo "final digest: FAIL, $(DIGEST_DEF) has $$sum, run 28 had $(FINAL_DEF_SHA256_$(LEVEL))"; exit 1; fi
 
 # ECO 2 ABSTRACT
 # A metal-only change keeps the block's abstract: ECO 2's LEF must equal rxdsp_compact's pin for pin,
@@ -725,19 +712,7 @@ LEF_BASE ?= $(VIEW_DIR_rxdsp_compact)/$(TOP).lef
 lef-compare:
 	@python3 scripts/lef_compare.py $(LEF_BASE) $(VIEW_DIR)/$(TOP).lef
 
-# RELEASE 1.4 DIGEST
-# rxdsp_compact_eco2 is release 1.4's layout. Its final DEF must equal run 23's (ECO 2's sign-off,
-# the layout that release 1.4 declared), byte for byte.
-RELEASE_14_DEF_SHA256 := 9fda62160db88c51788ee6f7cadb23baf77b07ffb97e64b2ce0a763ef1d63a28
-DIGEST_DEF_14         ?= build/pnr-eco2/6_final.def
-
-release-1.4-digest:
-	@test -f $(DIGEST_DEF_14) || { echo "release 1.4 digest: $(DIGEST_DEF_14) is missing"; exit 1; }
-	@sum=$$(sha256sum $(DIGEST_DEF_14) | cut -d' ' -f1); \
-	  if [ "$$sum" = "$(RELEASE_14_DEF_SHA256)" ]; then echo "release 1.4 digest: $(DIGEST_DEF_14) equals run 23's"; \
-	  else echo "release 1.4 digest: FAIL, $(DIGEST_DEF_14) has $$sum, run 23 had $(RELEASE_14_DEF_SHA256)"; exit 1; fi
-
-.PHONY: signoff signoff-level release-1.2-digest release-1.3-digest release-1.4-digest lef-compare
+.PHONY: signoff signoff-level final-digest lef-compare
 
 # THE KIT'S EXTRA DRC RULES
 # A release run of over 10,000 cells leaves them out of drc. Each level has a variant configuration
@@ -763,7 +738,9 @@ opconfig-power: final $(LEVEL_COPY) $(SYNTH_NETLIST)
 .PHONY: opconfig-power
 
 OWN_CHECKS := floorplan-check pin-compare scan-shift control-x clock-report decision-loop \
-              $(if $(SRAM2048),layout-figures sram2048-read-sim read-path) \
+              $(if $(filter-out rxdsp_compact,$(LEVEL)),reset-pulse-sim-full) \
+              $(if $(filter rxdsp,$(LEVEL)),four-sram-read-sim-dsp-reset) \
+              $(if $(SRAM2048),layout-figures sram2048-read-sim sram2048-read-sim-dsp-reset read-path) \
               $(if $(filter rxdsp_compact_eco2,$(LEVEL)),adc-input-slack mask-list)
 
 own-checks:
@@ -779,11 +756,10 @@ own-checks:
 # other unit against release 1.1.
 CI_OUT := build/signoff/ci$(if $(filter rxdsp_compact,$(LEVEL)),-compact)$(if $(filter rxdsp_compact_eco2,$(LEVEL)),-eco2)$(if $(SRAM2048),-sram2048)
 
-# ECO 2 and the one-SRAM level run their lock, design and bench in CI, and the early sign-off on
-# their synthesized netlists. The one-SRAM level also runs its placement for the floorplan check and
-# its short simulation of the two-cycle read.
-comma       := ,
-CI_FUNCTION := lock,design,bench$(if $(filter rxdsp_compact_eco2 rxdsp_sram2048,$(LEVEL)),,$(comma)coverage$(comma)mutants)
+# Each level with RTL of its own runs its lock, design, bench, coverage and mutants in CI. ECO 2 and
+# the one-SRAM level run the early sign-off on their synthesized netlists. The one-SRAM level also
+# runs its placement for the floorplan check and its short simulations of the two-cycle read.
+CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_EARLY    := $(if $(filter rxdsp_compact_eco2 rxdsp_sram2048,$(LEVEL)),$(SYNTH_NETLIST),$(PNR_DIR)/2_place.def)
 
 ci-function: $(if $(filter rxdsp_compact_eco2,$(LEVEL)),$(ECO_COPY)/design.json)
@@ -795,12 +771,23 @@ ci-early: $(CI_EARLY)
 ci-scan: $(PNR_DIR)/2_place.v $(PNR_DIR)/scan_chains.txt
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_DIR)/2_place.v
 
-CI_STEPS := cases-check mse-check ci-function ci-flow ci-early floorplan-check equivalence ci-scan control-x \
-            echo-unit unit-equivalence compact-ci-flow compact-ci-early compact-floorplan-check compact-ci-scan \
-            eco2-ci-function eco2-ci-early sram2048-ci-function sram2048-ci-early sram2048-floorplan-check \
-            sram2048-read-sim
+# The steps run in five chains side by side, each in its own folders, so that CI keeps within its
+# time. The chain of rxdsp builds the activity and the placement that the compact level's steps
+# reuse, so the compact steps follow it. Each chain's output goes to its log under build/ci, which
+# is printed when all have ended.
+CI_CHAIN_models   := cases-check mse-check echo-unit unit-equivalence reset-pulse-sim four-sram-read-sim-dsp-reset
+CI_CHAIN_function := ci-function
+CI_CHAIN_rxdsp    := ci-flow ci-early floorplan-check equivalence ci-scan control-x compact-ci-flow compact-ci-early \
+                     compact-floorplan-check compact-ci-scan
+CI_CHAIN_eco2     := eco2-ci-function eco2-ci-early eco2-reset-pulse-sim
+CI_CHAIN_sram2048 := sram2048-ci-function sram2048-ci-early sram2048-floorplan-check sram2048-read-sim \
+                     sram2048-read-sim-dsp-reset sram2048-reset-pulse-sim
+CI_CHAINS         := models function rxdsp eco2 sram2048
+CI_STEPS          := $(foreach chain,$(CI_CHAINS),$(CI_CHAIN_$(chain)))
+CI_LOG_DIR        := build/ci
+CI_SIGNOFF_JOBS   := 4
 
-# A step of the compact level, from the same synthesized netlist, of ECO 2 or of the one-SRAM level.
+# A step of the compact level, of ECO 2 or of the one-SRAM level.
 compact-%:
 	$(call level_make,rxdsp_compact) $*
 
@@ -810,11 +797,25 @@ eco2-%:
 sram2048-%:
 	$(call level_make,rxdsp_sram2048) $*
 
+ci-chain-%:
+	@mkdir -p $(CI_LOG_DIR)
+	@passed=0; failed=0; for step in $(CI_CHAIN_$*); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) $$step >> $(CI_LOG_DIR)/$*.log 2>&1; \
+	  then passed=$$((passed+1)); result=passed; else failed=$$((failed+1)); result=FAILED; fi; \
+	  echo "ci: $$step $$result ($$(( $$(date +%s) - start )) s)" | tee -a $(CI_LOG_DIR)/$*.log; \
+	done; echo "$$passed passed, $$failed failed" > $(CI_LOG_DIR)/$*.result
+
 ci:
-	@passed=0; failed=0; for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "ci: $$step passed"; \
-	  else failed=$$((failed+1)); echo "ci: $$step FAILED"; fi; \
-	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	@rm -rf $(CI_LOG_DIR)
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j $(words $(CI_CHAINS)) $(addprefix ci-chain-,$(CI_CHAINS)); \
+	  for chain in $(CI_CHAINS); do echo "== chain $$chain"; cat $(CI_LOG_DIR)/$$chain.log; done; \
+	  passed=0; failed=0; for chain in $(CI_CHAINS); do \
+	    test -f $(CI_LOG_DIR)/$$chain.result || { echo "ci: chain $$chain left no result"; failed=$$((failed+1)); continue; }; \
+	    read p _ f _ < $(CI_LOG_DIR)/$$chain.result; passed=$$((passed+p)); failed=$$((failed+f)); \
+	  done; \
+	  echo "$$passed passed, $$failed failed, of $(words $(CI_STEPS)) steps, in $$(( $$(date +%s) - start )) s"; \
+	  test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS))
 
 .PHONY: floorplan-check clock-report decision-loop views signoff own-checks ci ci-function ci-early ci-scan
 

@@ -2,8 +2,8 @@ include = ["signoff/rxdsp_compact.limits.toml", "signoff/rxdsp_common.toml"]
 design = "design.json"
 
 # LEVEL rxdsp_compact
-# Release 1.2's synthesized netlist laid out in the compact outline, with spare cells. Its design and
-# synthesized netlist are rxdsp's. It shares the macro, modes, port environment, unread inputs, scan
+# rxdsp's RTL laid out in the compact outline, with spare cells, from a synthesis of its own that
+# prices switching power. Its design file is rxdsp's. It shares the macro, modes, port environment, unread inputs, scan
 # and crossings with the other levels through signoff/rxdsp_common.toml; its layout's files, frozen
 # interface and decks' settings are its own.
 
@@ -12,7 +12,7 @@ design = "design.json"
 workload = "test=workload"
 
 [files]
-synth = "build/synth/rxdsp.v"
+synth = "build/synth-compact/rxdsp.v"
 def = "build/pnr-compact/6_final.def"
 gds = "build/pnr-compact/6_final.gds"
 

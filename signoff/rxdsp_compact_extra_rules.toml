@@ -10,7 +10,7 @@ name = "rxdsp_compact-extra-rules"
 workload = "test=workload"
 
 [files]
-synth = "build/synth/rxdsp.v"
+synth = "build/synth-compact/rxdsp.v"
 def = "build/pnr-compact/6_final.def"
 gds = "build/pnr-compact/6_final.gds"
 

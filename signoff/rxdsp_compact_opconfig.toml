@@ -11,6 +11,6 @@ from_ns = 178000
 to_ns = 978000
 
 [files]
-synth = "build/synth/rxdsp.v"
+synth = "build/synth-compact/rxdsp.v"
 def = "build/pnr-compact/6_final.def"
 gds = "build/pnr-compact/6_final.gds"

@@ -22,19 +22,19 @@ sram2048-read-sim sram2048-read-sim-dsp-reset:
 	@$(call level_make,rxdsp_sram2048) $@
 endif
 
-# SHORT RST_DSP_N PULSES ON RELEASE 1.3
-# The same case on release 1.3's RTL and four 512x64 macros, which are only in the cells of level
-# rxdsp. The SRAM-pin checks name this level's macro and are left out there.
+# SHORT RST_DSP_N PULSES WITH FOUR SRAMS
+# The same case on the four-SRAM RTL, whose 512x64 macros are only in the cells of level rxdsp. The
+# SRAM-pin checks name the one-SRAM level's macro and are left out there.
 ifeq ($(LEVEL),rxdsp)
-sram2048-read-sim-dsp-reset-release13:
-	$(call sim_check,sram2048_read_dsp_reset_release13,$(SIM_CHECK) +define+WITHOUT_SRAM_PINS \
+four-sram-read-sim-dsp-reset:
+	$(call sim_check,four_sram_read_dsp_reset,$(SIM_CHECK) +define+WITHOUT_SRAM_PINS \
 	  --top sram2048_read_tb tests/sram2048/read_tb.sv $(SOURCES) $(CELL_MODELS) +case=dsp_reset,sram2048 read)
 else
-sram2048-read-sim-dsp-reset-release13:
+four-sram-read-sim-dsp-reset:
 	@$(call level_make,rxdsp) $@
 endif
 
 sram2048-mutants:
 	tests/sram2048/mutant_copies.sh
 
-.PHONY: sram2048-read-sim sram2048-read-sim-dsp-reset sram2048-read-sim-dsp-reset-release13 sram2048-mutants
+.PHONY: sram2048-read-sim sram2048-read-sim-dsp-reset four-sram-read-sim-dsp-reset sram2048-mutants
