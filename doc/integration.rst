@@ -128,7 +128,15 @@ AFE
   reference clock and repeats or drops a sample at the wrap cannot serve it
   (verification notes, section Timing-loop lock).
 * A code step moves one ``clk_dsp`` edge by 1/128 UI (10.4 ps), well inside
-  the clock's setup uncertainty of 240 ps.
+  the clock's setup uncertainty of 240 ps. The code can change by up to 64
+  codes in one cycle, the most that the wrap allows: a ``LOAD`` of the timing
+  seed moves it to the seed's code at one edge, and the proportional step
+  ``rnd(256*DET, KP)`` has no bound of its own. Moved at once by 64 codes,
+  ``clk_dsp`` would lose 0.67 ns from one period, more than the setup slack of
+  any level. The AFE must therefore apply a change of more than one code as
+  steps of one code in consecutive ``clk_dsp`` cycles, so that no period
+  shortens by more than 10.4 ps. In lock the code moves by less than
+  one code a cycle (0.154 a cycle at 200 ppm).
 * The AFE's delay from a code to the first samples it sets adds to the
   block's 8 cycles of timing-recovery latency. The loop was checked with a
   delay of 2 cycles (the code presented in cycle n sets the samples
@@ -206,8 +214,8 @@ step  registers                                 purpose
       averages, then ``LOAD`` = 0x03
 ===== ========================================= ==================================================
 
-In step 6, ``STAT_ECHO`` must be read at least two status transfers (about
-200 ns) after the ``ECHO_SEL`` write, or it may still show the previous tap.
+In step 6, ``STAT_ECHO`` must be read at least 300 ns after the ``ECHO_SEL``
+write completes, or it may still show the previous tap.
 In step 8 the loops are held before their averages are loaded, because writes
 and load commands reach clk_dsp in the order written. A load after the
 freeze therefore puts the averages in place with no step on top of them.
@@ -254,7 +262,21 @@ error in operation (interface specification, section Slicer-error monitor):
   likely a burst of noise than drift.
 
 After ``presetn`` alone the freeze bits return to 1 and every loop stops with
-its coefficients kept, so firmware writes ``CTRL`` again. After ``rst_dsp_n``
+its coefficients kept. The timing loop keeps the frequency that it has learned
+while it is frozen, so the symbol alignment holds for a far end up to 200 ppm
+off. ``presetn`` also returns ``FRAME_OFFSET``, ``ECHO_DELAY``, ``PAIR_PHASE``
+and ``CURSOR`` to their defaults and the walker carries them, so the frames
+restart at pair 0 until ``FRAME`` is written. Firmware therefore writes
+``CTRL`` and ``FRAME`` again, and every other register that it had set away
+from its reset value, as soon as ``STATUS.WALKER_ACTIVE`` is 1. The writes wait
+for the walker, and the link then carries data again without training. The
+data is wrong while the walker runs (about 660 cycles), since it carries the
+reset ``ECHO_DELAY``, ``PAIR_PHASE`` and ``FRAME_OFFSET``. The held ``I`` is the
+value of one cycle, which wanders by about 500 around its mean, so the frozen
+ramp can be off by 0.004 codes a cycle. ``CTRL`` must therefore be written
+within 2,000 cycles (16 us) of the walker's end. In the model the phase was
+then at most 11 codes off, 40 codes after 10,000 cycles, and a symbol slipped
+after 20,000. After ``rst_dsp_n``
 alone the coefficients return to the seeds that the walker carries and the
 phase seed is stale, so firmware starts again from step 2.
 
@@ -550,14 +572,15 @@ run 14 of release 1.1 with the release run of 1.2 (the run records Release
 Compact derivative
 ------------------
 
-``rxdsp_compact`` is release 1.2's netlist in the smaller outline of the
+``rxdsp_compact`` is the RTL of ``rxdsp`` in the smaller outline of the
 cost-down die (specification, Compact derivative). It has the same ports,
 function, registers, clocks and budgets as ``rxdsp``, and its views have the
 same file names and the same cell name (``rxdsp``), in ``build/views-compact/``.
 A chip takes one level or the other. Release 1.3 (commit a345deb, run 22)
 holds both. The figures below come from the compact layout of commit d477180
 and its sign-off run (run 21), which the release run rebuilt byte for byte,
-against release 1.2's (run 19).
+against release 1.2's (run 19). Section Release 1.6 gives the figures of the
+layouts that replace them.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

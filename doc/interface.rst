@@ -114,6 +114,7 @@ Access kinds:
   carry it), and a write to ``LOAD`` or ``CAP_CTRL`` completes with
   ``apb_pslverr`` and has no effect.
 * A read of ``CAP_DATA_LO`` needs clk_dsp (see Capture).
+* Every other access completes in the access phase's first cycle.
 * A write to ``CAP_CTRL`` with ARM = 0 waits like the others but starts no
   transfer. A write to ``LOAD`` with no bit set starts a transfer that loads
   nothing.
@@ -250,7 +251,8 @@ Capture
   its own to 0), and the walker's capture-sequence item keeps the two equal
   after presetn.
 * A read of ``CAP_DATA_LO`` while ``BUSY`` is 1 or ``DSP_RST_P`` is 1 completes
-  at once with ``apb_pslverr`` and zero data. Otherwise it sends ``CAP_ADDR``
+  at once with ``apb_pslverr`` and zero data, and leaves ``CAP_DATA_HI``
+  unchanged. Otherwise it sends ``CAP_ADDR``
   to clk_dsp, holds ``apb_pready`` low until the word returns, then completes
   with bits 31:0 and keeps bits 63:32 for ``CAP_DATA_HI``. If ``DSP_RST_P``
   rises before the word is taken, the access completes with ``apb_pslverr`` and
@@ -280,8 +282,9 @@ capture read while a capture writes, after presetn  refused by clk_dsp: ``apb_ps
 ``rst_dsp_n`` during a capture read                 ``apb_pslverr``, zero data
 ``presetn`` during a transfer                       the transfer completes with its own data or
                                                     is dropped; then the walker sends defaults
-``rst_dsp_n`` during a status transfer              the pclk side keeps the last complete status
-                                                    or takes the held one, never reset values
+``rst_dsp_n`` during a status transfer              a transfer not yet taken is dropped; the pclk
+                                                    side keeps the last complete status until
+                                                    the first transfer after the reset
 ``STATUS.DSP_RESET_SEEN`` set and cleared together  the set wins
 ``RUN`` is 0                                        no window runs; the clk_dsp ``MEAN`` and
                                                     ``WINDOWS`` stay 0, and ``STAT_MSE`` shows
@@ -317,8 +320,9 @@ testbench's model take them as follows.
 * ``CAP_STATUS.BUSY`` and ``DONE`` change at the pclk edge that takes a status
   transfer. An arm completing at the same edge wins over the done report, and
   ``DSP_RST_P`` wins over both. ``DONE`` survives ``DSP_RST_P``.
-* The capture-active bit of the status is 1 in exactly the 2,048 cycles in
-  which words are written.
+* The capture-active bit of the status is 1 in cycles ``E`` to ``E+2047``,
+  whose ``ADC_Q`` and ``TX_Q`` form the words, where ``E`` is the edge that
+  takes the arm.
 * Both invalid counters count the values of cycle ``k`` at edge ``k+1``.
   Framing uses ``FRAME_OFFSET``, ``PAIR_PHASE`` and ``RUN`` of the same cycle
   as the decisions it pairs.

@@ -662,7 +662,8 @@ One-domain resets
     every loop stops adapting until firmware clears them. The timing loop
     keeps its frequency while it is frozen (section Timing recovery), so the
     code follows a far end up to 200 ppm off and the block keeps its symbol
-    alignment until firmware writes ``CTRL`` again.
+    alignment while firmware writes ``CTRL`` and ``FRAME`` again (integration
+    notes, section Refresh, gives the time allowed).
 
 ``RUN`` is what makes the first power-up behave like ``rst_dsp_n`` alone: the
 seeds load once the whole configuration has arrived.
@@ -910,12 +911,14 @@ Compact derivative
 ------------------
 
 A cost-down version of the PHY die reserves 16% less area for the receive
-DSP. The level ``rxdsp_compact`` lays release 1.2's synthesized netlist out in
-a smaller outline, with spare cells in the base layers for later metal-only
-fixes. The RTL, ``design.json``, the synthesized netlist and the testbench are
-the ones of ``rxdsp``, so the function is release 1.2's bit for bit. Both
-levels are built from one synthesis and signed off side by side, each with
-its own layout settings (``flow/rxdsp_compact.tcl`` is read after the shared
+DSP. The level ``rxdsp_compact`` lays the RTL of ``rxdsp`` out in a smaller
+outline, with spare cells in the base layers for later metal-only fixes. The
+RTL, ``design.json`` and the testbench are the ones of ``rxdsp``, so the two
+levels have the same function bit for bit. Up to release 1.5 both were laid
+out from one synthesized netlist. From release 1.6 the compact level has a
+synthesis of its own that prices switching power (``-power`` in the tools
+notes), because its power goal has the least margin. Both levels are signed
+off side by side, each with its own layout settings (``flow/rxdsp_compact.tcl`` is read after the shared
 ``flow/settings.tcl``), sign-off configuration and build folders.
 
 Outline
@@ -1051,9 +1054,11 @@ The cost-down PHY die pairs the compact derivative with an AFE whose ADC codes
 each sample in offset binary, where 0x80 is zero, 0x00 is -128 and 0xFF is
 +127. The level ``rxdsp_compact_eco2`` (release 1.4) takes these samples. The
 base layers of the compact derivative are fixed, so the level is built on the
-routed compact database of release 1.3 as a metal-only change, with the spare
-cells that were placed for such fixes. ``rxdsp`` and ``rxdsp_compact`` keep
-two's-complement inputs and stay exactly as released. The three levels are
+routed compact database as a metal-only change, with the spare cells that were
+placed for such fixes. ``rxdsp`` and ``rxdsp_compact`` keep two's-complement
+inputs. Up to release 1.5 the base was release 1.3's compact layout. Release
+1.6 lays the compact level out again from the repaired RTL, and the same ECO
+stage is applied to that layout. The three levels are
 built and signed off side by side.
 
 Conversion
@@ -1122,8 +1127,8 @@ Levels
      - 29 groups, all free
    * - built by
      - synthesis and the layout flow
-     - the same netlist, laid out in its own outline and grid
-     - the ECO stage on release 1.3's routed compact database
+     - the same RTL, synthesized for power, in its own outline and grid
+     - the ECO stage on the routed compact database
      - its own synthesis and layout
 
 Netlist change
@@ -1167,8 +1172,9 @@ and the integration notes.
 Layout
 ~~~~~~
 
-The ECO stage starts from release 1.3's routed compact database, which make
-rebuilds, and first checks its final DEF digest against release 1.3's. There
+The ECO stage starts from the routed compact database, which make rebuilds,
+and first checks its final DEF digest against the compact level's sign-off.
+There
 is no placement, buffering, resizing, diode or filler change, because each of
 them adds or moves a cell.
 
@@ -1201,7 +1207,10 @@ back into a database.
 
 At most 24 nets may be rerouted: the six port-buffer nets, the six inverter
 outputs, the tie-low nets of the groups used, and a few nets that the router
-must open. A held net that has to open is released alone and recorded. The
+must open. A held net that has to open is released alone and recorded. A
+signal net whose Metal1 or Metal2 wiring crosses a reconnected spare, grown by
+one track, is released in the same way, because its held shapes can shut in
+the spare's pins. The
 stage writes the count of rerouted nets, taken from the spliced DEF.
 
 Sign-off
@@ -1216,10 +1225,10 @@ patched copy's synthesized netlist, and the RTL checks read the patched RTL.
 
 The locked limits carry the die area and power goals of ``rxdsp_compact``,
 and the level's configuration adds the ECO's own goals. The frozen check
-starts from release 1.3's compact final DEF and holds:
+starts from the compact final DEF and holds:
 
 * the base layers, since the change is metal-only,
-* the clock tree, since the port budgets and hold of release 1.3 rest on its
+* the clock tree, since the compact level's port budgets and hold rest on its
   arrivals,
 * the ports, pins, pin order and outline, since the cost-down die's top is
   wired to them,
@@ -1234,13 +1243,14 @@ die area                                     at most 1,850,000 um2
 power on the sign-off workload               at most 38.7 mW
 ============================================ ======================
 
-Release 1.3 took 38.56 mW, so the six inverters and their wires have
-0.14 mW in hand.
+The compact layout of release 1.3 took 38.56 mW, so the six inverters and
+their wires had 0.14 mW in hand. Release 1.6's figures are in its run record
+(Release 1.6: the four levels signed off).
 
 Masks
 ~~~~~
 
-A layer-by-layer XOR of the ECO's GDS against release 1.3's compact GDS
+A layer-by-layer XOR of the ECO's GDS against the compact GDS
 (``make LEVEL=rxdsp_compact_eco2 mask-list``) lists the layers that differ,
 which are the masks to be made again. Only metal and via layers may differ.
 We expect Metal1 to Metal5 and Via1 to Via4 at most, since TopMetal1 and
@@ -1501,4 +1511,8 @@ a metal-only change of release 1.3's compact layout for an AFE that codes its
 samples in offset binary (section ECO 2: offset-binary ADC samples); it is
 commit d40f5c6 (run record Release 1.4). Release 1.5 (commit 87ea904, run
 record Release 1.5) adds ``rxdsp_sram2048``, the capture buffer in one
-2048x64 SRAM (section One-SRAM derivative).
+2048x64 SRAM (section One-SRAM derivative). Release 1.6 repairs the
+handshakes after a short ``rst_dsp_n`` (section Configuration handshake) and
+keeps a frozen timing loop's frequency (section Timing recovery), so that
+every level is laid out and signed off again from the repaired RTL (run
+record Release 1.6: the four levels signed off).

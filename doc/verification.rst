@@ -1517,11 +1517,12 @@ beside it gives each case and check.
 
 A second run of the same testbench, ``make sram2048-read-sim-dsp-reset``,
 pulls ``rst_dsp_n`` alone low for 0.7 to 30.3 ns at 24 points of a read in each
-round. It fails on 26 of 1,152 points, and on release 1.3's RTL
-(``make sram2048-read-sim-dsp-reset-release13``) on the same points. Each is
-the next ``CAP_DATA_LO`` read completing 80 ns early on a stale acknowledge of
-the capture-read handshake, with the right word. It is a listed miss (README,
-open items), kept out of the own checks and CI.
+round. Up to release 1.5 it failed on 26 of 1,152 points, as did release
+1.3's RTL on the same points: each was the next ``CAP_DATA_LO`` read
+completing 80 ns early on a stale acknowledge of the capture-read handshake.
+With the repaired register block (section Short resets and presetn alone) it
+passes on every point, and so does ``make four-sram-read-sim-dsp-reset``, the
+same case with four 512x64 macros. Both are own checks and CI steps.
 
 Not checked
 ~~~~~~~~~~~
@@ -1536,7 +1537,112 @@ Not checked
   runs on the RTL only, without timing.
 * An early load shows at the macro's pins only when the new word differs from
   the last one.
-* After a ``rst_dsp_n`` pulse shorter than a clk_dsp cycle in a read, the next
-  read can complete 80 ns early (above). The handshake is the released
-  register block's and is not changed.
 * A read taken at the same edge as an arm cannot be reached through the ports.
+
+Short resets and presetn alone
+------------------------------
+
+Release 1.6 repairs two faults that were seen at the ports. A ``rst_dsp_n``
+pulse shorter than the time ``DSP_RST_P`` takes to withdraw a request let
+clk_dsp take that request again after its reset, and ``presetn`` alone froze
+the timing loop long enough for a far end 200 ppm off to slip a symbol. A test
+that fails on each was added before the repair (commit cacdae7), and both
+models follow the specification's new text.
+
+Short-pulse testbench
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/reset_pulse/config_pulse_tb.sv`` puts ``rst_dsp_n`` pulses of 1 to
+40 ns at every offset of a configuration transfer (the ``CONFIG_DONE`` and
+``DFE_SEED_H1`` items of the walker, ``LOAD``, an arm and a configuration
+write), at five pclk phases, and checks at the ports that the walker's replay
+configures the block. Its README gives the checks and what is not covered.
+
+============================== ============================ ======================
+run                            register block of release    register block of
+                               1.5 (commit fdcf459)         release 1.6
+============================== ============================ ======================
+``make reset-pulse-sim``       232 of 2,266 points fail     0 fail
+(every sixth offset)
+full sweep                     1,331 of 13,600 fail         0 fail
+(``reset-pulse-sim-full``)
+``make sram2048-read-sim-``    26 of 1,152 fail             0 fail
+``dsp-reset``
+============================== ============================ ======================
+
+The failed points are ``CONFIG_DONE`` with ``RUN`` = 0, after which
+``STAT_H1`` and ``STAT_PHASE`` read 0 instead of the walker's seeds, and the
+arm, which started a capture after the reset. A stale take of the other
+transfers carries the value that the replay writes again, so it cannot be seen
+at the ports. CI runs the default step on the three RTLs (``rxdsp``, ECO 2's
+copy and ``rxdsp_sram2048``), and the own checks run the full sweep.
+
+Stored case preset_drift
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The generator locks a link with the far end 200 ppm off and ``ECHO_DELAY`` 5,
+the channel's echo at that delay, in the operating configuration with
+``PAIR_PHASE`` 1 and ``FRAME_OFFSET`` 301. It pulses ``presetn`` alone for one
+pclk cycle, and firmware writes ``CTRL`` and ``FRAME`` as soon as
+``DSP_IN_RESET`` is 0. It judges the link in the model's closed loop and
+refuses to write the case if a far-end symbol is sampled twice or skipped, the
+phase is more than 6 codes out after the rewrite, an unclipped decision is
+wrong before ``presetn`` or after the rewrite, ``STAT_DEMAP_INVALID`` grows,
+or the RS frames after the rewrite do not carry the far end's bits.
+
+============================================ ================ ================
+figure                                       frozen loop      frozen loop
+                                             holds P (1.5)    ramps (1.6)
+============================================ ================ ================
+phase while the walker runs                  slips through    -7.5 to -2.3
+                                             the wrap         codes
+phase after the rewrite                      -35.2 to +3.1    -3.7 to +1.3
+symbols sampled twice or skipped             1                0
+(0,0) pairs in 500 cycles after              99               0
+whole frames with the far end's bits after   0 of 2           2 of 2
+result                                       refused          written
+============================================ ================ ================
+
+The case has 4,935 clk_dsp cycles and is replayed in the sign-off testbench's
+``cases`` run. The replay is open-loop, since the stored samples do not follow
+the block's code, so on the release 1.5 RTL it fails only on
+``afe_phase_code``, from the walker's ``CTRL`` item on. The same generator
+passed at +200 and -200 ppm with ``ECHO_DELAY`` 0, 5, 17 and 31 and two seeds,
+and refused all 16 with the old loop (88 to 107 (0,0) pairs), in runs that
+were not stored.
+
+Stored cases that changed
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stored case was written again by the generator. Its status reads
+changed, because the status request's synchronizer now leaves reset two pclk
+edges later, with the synchronizer of ``DSP_RST_P``. ``link``, ``dsp_reset``,
+``mse_noise`` and ``mse_reset`` poll ``STATUS``, so their inputs and lengths
+changed too. In ``sweep`` (803 rows of ``afe_phase_code`` and 5 ``STAT_PHASE``
+reads) and ``mse_reset`` (``afe_phase_code`` from ``presetn`` on) the frozen
+loop now ramps with ``I >>> 4``. ``preset`` keeps its datapath outputs, since
+``I`` stays between -27 and 9 there. The testbench's ``mse_rules`` run
+releases ``presetn`` five cycles earlier, so that a status load still lands on
+a window's end.
+
+Not checked
+~~~~~~~~~~~
+
+* The short-pulse testbench places its pulses with names inside ``u_regs``,
+  so it runs on the RTL only. Pulses that start before a request rises, and
+  pulses over 40 ns, are not swept.
+* The status handshake's repair is checked only through the freshness of
+  ``STAT_TX_INVALID`` in the short-pulse testbench and the stored cases. No
+  test was written that shows the hazard on the release 1.5 block (a pclk
+  take within setup of the holding register's reload, or a stale take that
+  reports an aborted capture as done).
+* Only +200 ppm with ``ECHO_DELAY`` 5 is stored. The frozen ramp uses the
+  ``I`` of one cycle, which wanders by about 500 around its mean, so the
+  alignment lasts for a limited time: 11 codes off after 2,000 cycles, 40
+  after 10,000, and a slip after 20,000 in runs of the model that were not
+  stored (integration notes, Refresh).
+* The unit proofs against release 1.1 leave out the register block and the
+  timing loop, which changed on purpose. The testbench judges both.
+* The AFE model applies every code change at once. The integration notes now
+  ask the AFE to apply a change of more than one code one code a cycle, and
+  that is not modelled.

@@ -27,7 +27,7 @@ gds = "build/pnr-eco2/6_final.gds"
 start = "build/pnr-compact/6_final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
-reason = "ECO 2 is a metal-only change of the compact die, whose base masks, clock tree, pins, outline and supply grid stay release 1.3's"
+reason = "ECO 2 is a metal-only change of the compact die, whose base masks, clock tree, pins, outline and supply grid stay the compact level's"
 
 # ECO GOALS
 [[goal]]
