@@ -102,7 +102,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
 synth: $(SYNTH_NETLIST)
 
 # ECO 2 SOURCES
-# rtl/ and tb/ stay release 1.3's. ECO 2's patches are applied to a copy of both under build/, with a
+# rtl/ and tb/ stay two's complement. ECO 2's patches are applied to a copy of both under build/, with a
 # design file that names the copy.
 $(ECO_COPY)/copy.sum: FORCE
 	$(call content_sum,$(sort $(wildcard rtl/*.sv tb/*.sv)) design.json eco/eco2/rtl.patch eco/eco2/tb.patch \
@@ -413,7 +413,7 @@ groute-layers: $(PNR_DIR)/3_cts.odb
 
 # PLACED DATABASE VIEWS
 # The placement stage writes its DEF, netlist and chain report beside the database. ECO 2 places
-# nothing, and its stage copies release 1.3's chain report.
+# nothing, and its stage copies the compact level's chain report.
 ifeq ($(LEVEL),rxdsp_compact_eco2)
 $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/5_eco2.odb
 	@test -f $@
@@ -448,7 +448,7 @@ include tests/echo_unit/echo_unit.mk
 include tools/unit_equivalence.mk
 
 # PLACED DESIGN
-# ECO 2 places nothing: its placement is release 1.3's compact one, which sign-off's frozen check
+# ECO 2 places nothing: its placement is the compact level's, which sign-off's frozen check
 # holds it to, so the check reads that level's placed design and chains.
 FLOORPLAN_DIR   := $(if $(filter rxdsp_compact_eco2,$(LEVEL)),$(PNR_DIR_rxdsp_compact),$(PNR_DIR))
 FLOORPLAN_LEVEL := $(if $(filter rxdsp_compact_eco2,$(LEVEL)),rxdsp_compact,$(LEVEL))
@@ -497,7 +497,7 @@ read-path: $(FINAL_DB)
 
 # ADC INPUTS
 # Setup and hold of every afe_adc_data input against its 3.2 ns budget from the clock pin, on the
-# final layout with the sign-off run's parasitics. ECO 2 also times release 1.3's compact layout
+# final layout with the sign-off run's parasitics. ECO 2 also times the compact layout
 # with that level's sign-off parasitics, for the figures before the change.
 ADC_SLACK_RUN = ADC_LAYOUT=$(1) ADC_REPORT=$(2) ADC_SPEF_DIR=$(3) $(PNR_RUN) scripts/adc_input_slack.tcl
 
@@ -506,15 +506,15 @@ adc-input-slack: $(FINAL_DB)
 	@$(call ADC_SLACK_RUN,$(FINAL_DB),$(CHECK_DIR)/adc_input_slack.txt,$(SIGNOFF_OUT)/parasitics) \
 	  > $(CHECK_DIR)/adc_input_slack.log 2>&1; status=$$?; grep -h '^adc inputs' $(CHECK_DIR)/adc_input_slack.log; \
 	  if [ -n "$(filter rxdsp_compact_eco2,$(LEVEL))" ]; then \
-	    $(call ADC_SLACK_RUN,$(PNR_DIR_rxdsp_compact)/6_final.odb,$(CHECK_DIR)/adc_input_slack_release_1_3.txt,$(SIGNOFF_OUT_rxdsp_compact)/parasitics) \
-	      > $(CHECK_DIR)/adc_input_slack_release_1_3.log 2>&1 || status=1; \
-	    grep -h '^adc inputs' $(CHECK_DIR)/adc_input_slack_release_1_3.log | sed 's/^/release 1.3: /'; \
+	    $(call ADC_SLACK_RUN,$(PNR_DIR_rxdsp_compact)/6_final.odb,$(CHECK_DIR)/adc_input_slack_compact.txt,$(SIGNOFF_OUT_rxdsp_compact)/parasitics) \
+	      > $(CHECK_DIR)/adc_input_slack_compact.log 2>&1 || status=1; \
+	    grep -h '^adc inputs' $(CHECK_DIR)/adc_input_slack_compact.log | sed 's/^/compact: /'; \
 	  fi; exit $$status
 
 .PHONY: adc-input-slack
 
 # MASK LIST
-# The layers on which ECO 2's GDS differs from release 1.3's compact GDS are the masks to make
+# The layers on which ECO 2's GDS differs from the compact GDS are the masks to make
 # again. Any base layer that differs fails the check. Both GDS files must exist already.
 MASK_BASE ?= $(PNR_DIR_rxdsp_compact)/6_final.gds
 MASK_NEW  ?= $(PNR_DIR_rxdsp_compact_eco2)/6_final.gds

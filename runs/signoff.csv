@@ -2,51 +2,51 @@ name,figure,value
 rxdsp,bench_cycles,10498
 rxdsp,bench_rs_bits_per_cycle,9
 rxdsp,bench_tr_latency_cycles,8
-rxdsp,cell_area_um2,650657
+rxdsp,cell_area_um2,649546
 rxdsp,core_area_um2,2.15868e+06
 rxdsp,die_area_um2,2.20904e+06
-rxdsp,excepted_endpoints,11560
+rxdsp,excepted_endpoints,11568
 rxdsp,exceptions,10
-rxdsp,hold_slack_ns,0.0834
+rxdsp,hold_slack_ns,0.081636
 rxdsp,max_delays_ns,68
 rxdsp,period_ns,8
-rxdsp,power_mw,38.0223
-rxdsp,setup_slack_ns,0.546763
-rxdsp,synth_cells,38121
-rxdsp,timed_endpoints,24934
-rxdsp,wire_length_um,2.32049e+06
+rxdsp,power_mw,38.5903
+rxdsp,setup_slack_ns,0.4984
+rxdsp,synth_cells,38173
+rxdsp,timed_endpoints,24948
+rxdsp,wire_length_um,2.38087e+06
 rxdsp_compact,bench_cycles,10498
 rxdsp_compact,bench_rs_bits_per_cycle,9
 rxdsp_compact,bench_tr_latency_cycles,8
-rxdsp_compact,cell_area_um2,657930
+rxdsp_compact,cell_area_um2,666870
 rxdsp_compact,core_area_um2,1.79666e+06
 rxdsp_compact,die_area_um2,1.84263e+06
-rxdsp_compact,excepted_endpoints,11560
+rxdsp_compact,excepted_endpoints,11568
 rxdsp_compact,exceptions,10
-rxdsp_compact,hold_slack_ns,0.092005
+rxdsp_compact,hold_slack_ns,0.077261
 rxdsp_compact,max_delays_ns,68
 rxdsp_compact,period_ns,8
-rxdsp_compact,power_mw,38.5643
-rxdsp_compact,setup_slack_ns,0.128717
-rxdsp_compact,synth_cells,38121
-rxdsp_compact,timed_endpoints,24947
-rxdsp_compact,wire_length_um,2.39328e+06
+rxdsp_compact,power_mw,38.6292
+rxdsp_compact,setup_slack_ns,0.492286
+rxdsp_compact,synth_cells,39112
+rxdsp_compact,timed_endpoints,24961
+rxdsp_compact,wire_length_um,2.39738e+06
 rxdsp_compact_eco2,bench_cycles,10498
 rxdsp_compact_eco2,bench_rs_bits_per_cycle,9
 rxdsp_compact_eco2,bench_tr_latency_cycles,8
-rxdsp_compact_eco2,cell_area_um2,657930
+rxdsp_compact_eco2,cell_area_um2,666870
 rxdsp_compact_eco2,core_area_um2,1.79666e+06
 rxdsp_compact_eco2,die_area_um2,1.84263e+06
-rxdsp_compact_eco2,excepted_endpoints,11560
+rxdsp_compact_eco2,excepted_endpoints,11568
 rxdsp_compact_eco2,exceptions,10
-rxdsp_compact_eco2,hold_slack_ns,0.092005
+rxdsp_compact_eco2,hold_slack_ns,0.077261
 rxdsp_compact_eco2,max_delays_ns,68
 rxdsp_compact_eco2,period_ns,8
-rxdsp_compact_eco2,power_mw,38.5748
-rxdsp_compact_eco2,setup_slack_ns,0.128717
-rxdsp_compact_eco2,synth_cells,38306
-rxdsp_compact_eco2,timed_endpoints,24947
-rxdsp_compact_eco2,wire_length_um,2.39373e+06
+rxdsp_compact_eco2,power_mw,38.68
+rxdsp_compact_eco2,setup_slack_ns,0.492285
+rxdsp_compact_eco2,synth_cells,39146
+rxdsp_compact_eco2,timed_endpoints,24961
+rxdsp_compact_eco2,wire_length_um,2.40401e+06
 rxdsp_sram2048,bench_cycles,10498
 rxdsp_sram2048,bench_rs_bits_per_cycle,9
 rxdsp_sram2048,bench_tr_latency_cycles,8
