@@ -983,6 +983,46 @@ LEVEL=rxdsp_sram2048 layout-figures`` lists each group's box). The nearest
 group to the pin edge, 12, lies 220 um below it. A metal-only fix uses them as
 in the compact level.
 
+Release 1.6
+-----------
+
+Release 1.6 repairs the register block and the timing loop. For the chip top:
+
+* A ``rst_dsp_n`` pulse of any width is safe during any transfer. clk_dsp
+  never takes a request raised before its reset, so the walker's seeds load
+  as after a long reset, and every ``CAP_DATA_LO`` read waits for its own
+  word.
+* After ``presetn`` alone firmware writes ``CTRL``, ``FRAME`` and every other
+  register that it had set away from its reset value, within 2,000 clk_dsp
+  cycles of the walker's end (section Refresh). The link keeps its symbol
+  alignment meanwhile.
+* After either reset the first status transfer is taken two pclk edges later
+  than before, with ``DSP_RST_P``'s synchronizer. A status read stays at most
+  about 230 ns old.
+* The AFE must apply a change of ``afe_phase_code`` of more than one code one
+  code a cycle (section AFE).
+
+Every level was laid out again on its own floorplan, so each needs its new
+GDS, netlist, LEF and Liberty views from its ``build/views*`` folder. Ports,
+pins, pin order and outline are unchanged (frozen checks and the pin
+comparison), and ECO 2 takes spare groups 10 and 11 as before. The compact
+level now has a netlist of its own, synthesized with a price on switching
+power. Figures of run 28:
+
+================================ ============== ============== ============== ==============
+figure                           ``rxdsp``      compact        ECO 2          one-SRAM
+================================ ============== ============== ============== ==============
+power on the workload (mW)       38.59          38.63          38.68          37.06
+setup, slow corner (ns)          +0.498         +0.492         +0.492         +0.605
+hold, fast corner (ns)           +0.082         +0.077         +0.077         +0.092
+clk_dsp insertion, skew (ns)     1.797, 0.184   1.667, 0.239   1.667, 0.239   1.391, 0.157
+static IR drop, VDD (%)          0.152          0.118          0.118          0.065
+================================ ============== ============== ============== ==============
+
+The port groups' slacks against the hand-off SDC and the views were checked
+by each level's hand-off checks (2 of 2 each) and not compared group by group
+with release 1.5's.
+
 Not checked
 -----------
 
@@ -1002,7 +1042,9 @@ Not checked
   here.
 * The kit's extra DRC rules ran once on the final GDS of each level
   (``make extra-rules``) and found nothing: ``rxdsp`` and ``rxdsp_compact`` in
-  run 21, ``rxdsp_compact_eco2`` in run 23, ``rxdsp_sram2048`` in run 26. The release runs leave them out of
+  run 21, ``rxdsp_compact_eco2`` in run 23, ``rxdsp_sram2048`` in run 26. On
+  release 1.6's layouts they ran to an end on ``rxdsp`` only (no error, run
+  28). The release runs leave them out of
   sign-off's drc, as sign-off does above 10,000 cells. The density rules were
   not run on the block.
 * The AFE was modelled with a delay of 2 cycles from a phase code to its

@@ -83,6 +83,11 @@ run commit     stage reached          setup WNS TNS    hold      GR        DRC  
                four levels            +0.129,          +0.092,                      70.0% and
                (``--release``, clean  +0.129,          +0.092,                      67.1%
                clone beside the lock) +0.358           +0.082
+28  823d4c8    release 1.6 RTL, four  +0.498,   0      +0.082,   0         0        58%, 71%,      ``28_release_1_6_signoff.rst``
+               levels laid out again  +0.492,          +0.077,                      71% and
+               and signed off whole:  +0.492,          +0.077,                      67.1%
+               PASS (``--record``,    +0.605           +0.092
+               working copy)
 === ========== ====================== ========= ====== ========= ========= ======== ============== ============================
 
 ``signoff.csv`` holds the figures of run 18 for ``rxdsp``, written by ``make
@@ -109,3 +114,16 @@ one-SRAM level's, the congestion maps and the first layout picture from run
 ``build/checks-sram2048/``). ``extra_rules.txt`` also holds the one-SRAM
 level's run of the extra rules (run 26). The rows of ``rxdsp_sram2048`` in
 ``signoff.csv`` were written by run 26.
+
+Run 28 wrote every level's rows of ``signoff.csv`` again (``make LEVEL=...
+signoff-level SIGNOFF_ARGS=--record``), since the repaired RTL moved every
+level's figures. The excerpts without a prefix, and those whose names start
+with ``compact_``, ``eco2_`` and ``sram2048_``, were written again from run
+28's logs (``build/logs`` of the working copy, ``build/checks*`` and
+``build/pnr-eco2/reports/eco2.rpt``), and ``own_checks.txt`` and its kin are
+new. The older excerpts that run 28 did not write again (the congestion maps,
+the first layout pictures, ``eco1_``, ``eco2_wires.png`` and the one-SRAM
+layout figures) are those of the runs named above. ``extra_rules.txt`` adds
+run 28's extra rules on ``rxdsp``. Run 28's DRC column is sign-off's. Its global routes left no gcell over
+its real capacity, and 446 (``rxdsp``), 862 (compact) and 4 (one-SRAM) gcell
+edges above the router's adjusted capacity.

@@ -50,17 +50,17 @@ rxdsp_compact_eco2,wire_length_um,2.40401e+06
 rxdsp_sram2048,bench_cycles,10498
 rxdsp_sram2048,bench_rs_bits_per_cycle,9
 rxdsp_sram2048,bench_tr_latency_cycles,8
-rxdsp_sram2048,cell_area_um2,630876
+rxdsp_sram2048,cell_area_um2,630812
 rxdsp_sram2048,core_area_um2,1.67378e+06
 rxdsp_sram2048,die_area_um2,1.71816e+06
-rxdsp_sram2048,excepted_endpoints,11246
+rxdsp_sram2048,excepted_endpoints,11254
 rxdsp_sram2048,exceptions,12
-rxdsp_sram2048,hold_slack_ns,0.082471
+rxdsp_sram2048,hold_slack_ns,0.091943
 rxdsp_sram2048,max_delays_ns,68
 rxdsp_sram2048,multicycles,3
 rxdsp_sram2048,period_ns,8
-rxdsp_sram2048,power_mw,37.6078
-rxdsp_sram2048,setup_slack_ns,0.35755
-rxdsp_sram2048,synth_cells,37378
-rxdsp_sram2048,timed_endpoints,23158
-rxdsp_sram2048,wire_length_um,2.10523e+06
+rxdsp_sram2048,power_mw,37.0599
+rxdsp_sram2048,setup_slack_ns,0.605413
+rxdsp_sram2048,synth_cells,37211
+rxdsp_sram2048,timed_endpoints,23179
+rxdsp_sram2048,wire_length_um,2.03388e+06
