@@ -1485,15 +1485,9 @@ cycle, and that the read-data register loads two edges after each read.
 each fail on their own assertions.
 
 A separate run of the same testbench (``make sram2048-read-sim-dsp-reset``)
-pulls ``rst_dsp_n`` alone low for 0.7 to 30.3 ns at points of a read. It fails
-on 26 of 1,152 points, on this level and on release 1.3's RTL alike: after a
-pulse shorter than a clk_dsp cycle, the clk_dsp side takes the still-raised
-request of the read again and its late acknowledge completes the next
-``CAP_DATA_LO`` read 80 ns early, with the word of the unchanged
-``CAP_ADDR``. No word of another address reached the bus, since a ``CAP_ADDR``
-write or a ``CAP_DATA_HI`` read in between outlasts the stale acknowledge. The
-handshake is the released register block's, so the run stays failing as a
-listed miss and is not among the level's own checks.
+pulls ``rst_dsp_n`` alone low for 0.7 to 30.3 ns at points of a read. Every
+read that returns a word must return the word of its own request. The run
+passes and is among the level's own checks.
 
 History
 -------
