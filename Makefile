@@ -245,21 +245,23 @@ $(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.gds
 	@test -f $@
 
 # LONG MONITOR RUNS
-# The monitor's long runs do not fit the sign-off bench, whose runs must stay under 40 s together:
-# mse_long replayed pin for pin, mse_sizes (a window at each W from 3 to 7) and mse_wrap (257
-# windows at W = 0). Each runs on the RTL, the synthesized netlist and the final netlist, all side
-# by side. A run passes only when the simulator exits 0 and the bench's last line is BENCH PASS.
+# The long runs do not fit the sign-off bench, whose runs must stay under 40 s together: mse_long
+# replayed pin for pin, mse_sizes (a window at each W from 3 to 7), mse_wrap (257 windows at W = 0)
+# and the two presetn-alone cases whose firmware writes CTRL 1.6 and 2 ms after the walker. Each
+# runs on the RTL, the synthesized netlist and the final netlist, all side by side. A run passes
+# only when the simulator exits 0 and the bench's last line is BENCH PASS.
 LONG_DIR        := $(CHECK_DIR)/long
 LONG_CASES_DIR  := build/cases-long
 LONG_BENCH       = $(addprefix $(if $(filter rxdsp_compact_eco2,$(LEVEL)),$(ECO_COPY)/),tb/rxdsp_model.sv tb/rxdsp_tb.sv)
-LONG_RUNS       := mse_long:+test=cases,+case=mse_long,+cases_dir=$(LONG_CASES_DIR)/ \
+LONG_CASES      := mse_long preset_hold_fast preset_hold_slow
+LONG_RUNS       := $(foreach case,$(LONG_CASES),$(case):+test=cases,+case=$(case),+cases_dir=$(LONG_CASES_DIR)/) \
                    mse_sizes:+test=mse_sizes mse_wrap:+test=mse_wrap
 
 # The RTL of rxdsp_compact is rxdsp's, so that level runs only its own netlists, synthesized and final.
 # ECO 2 runs its patched RTL and its own netlists with the patched testbench.
 LONG_DESIGNS    := $(if $(filter rxdsp_compact,$(LEVEL)),synth final,rtl synth final)
 
-long-runs: $(LONG_CASES_DIR)/mse_long/length.hex $(PNR_DIR)/6_final.v $(SYNTH_NETLIST) $(LEVEL_COPY) $(LONG_BENCH)
+long-runs: $(LONG_CASES:%=$(LONG_CASES_DIR)/%/length.hex) $(PNR_DIR)/6_final.v $(SYNTH_NETLIST) $(LEVEL_COPY) $(LONG_BENCH)
 	@mkdir -p $(LONG_DIR)
 	@for run in $(LONG_RUNS); do for design in $(LONG_DESIGNS); do \
 	  case $$design in \
@@ -300,8 +302,8 @@ CASES_CHECK_DIR := build/cases-check
 cases:
 	python3 model/channel.py --out $(CASES_DIR)
 
-# The committed cases only: mse_long (2.06 million cycles, 67 MB, about 15 minutes to write) is
-# written under build/ for the long runs of the monitor (long-runs).
+# The committed cases only. mse_long (2.06 million cycles, 67 MB, about 15 minutes to write) and the
+# two long presetn cases (about 300,000 and 250,000 cycles) are written under build/ for the long runs.
 cases-check:
 	@rm -rf $(CASES_CHECK_DIR)
 	@python3 model/channel.py --out $(CASES_CHECK_DIR) $(notdir $(wildcard $(CASES_DIR)/*))
@@ -316,15 +318,15 @@ mse-check:
 mse-check-long: $(LONG_CASES_DIR)/mse_long/length.hex
 	python3 model/mse_check.py --long-case $(LONG_CASES_DIR)
 
-# The long monitor case is written under build/ when the model or the generator changes.
+# The long cases are written under build/ when the model or the generator changes.
 $(LONG_CASES_DIR)/cases.sum: FORCE
 	$(call content_sum,$(wildcard model/*.py))
 
-$(LONG_CASES_DIR)/mse_long/length.hex: $(LONG_CASES_DIR)/cases.sum
+$(LONG_CASES_DIR)/%/length.hex: $(LONG_CASES_DIR)/cases.sum
 	@mkdir -p $(LONG_CASES_DIR)
-	python3 model/channel.py --out $(LONG_CASES_DIR) mse_long > $(LONG_CASES_DIR)/mse_long.log 2>&1 \
-	  || { tail -5 $(LONG_CASES_DIR)/mse_long.log; exit 1; }
-	@tail -1 $(LONG_CASES_DIR)/mse_long.log
+	python3 model/channel.py --out $(LONG_CASES_DIR) $* > $(LONG_CASES_DIR)/$*.log 2>&1 \
+	  || { tail -5 $(LONG_CASES_DIR)/$*.log; exit 1; }
+	@tail -1 $(LONG_CASES_DIR)/$*.log
 
 .PHONY: cases cases-check mse-check mse-check-long
 

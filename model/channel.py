@@ -1169,11 +1169,7 @@ class PresetDriftCase(DriftCase):
             if not status & 0x2:
                 break
         self.walker_start = self.dsp_cycle
-        yield from self.write(A_CTRL, self.operating, gap=0)
-        self.ctrl_written = self.dsp_cycle
-        yield from self.write(A_FRAME, self.frame, gap=0)
-        self.frame_written = self.dsp_cycle
-        self.judged = self.frame_written + self.settle_after
+        yield from self.rewrite()
 
         # AFTER THE REWRITE
         yield from self.wait_dsp(self.judged - self.dsp_cycle)
@@ -1186,6 +1182,13 @@ class PresetDriftCase(DriftCase):
         yield from self.wait_dsp(self.judged + self.after_cycles - self.dsp_cycle)
         self.end = self.dsp_cycle
         yield from self.idle(8)
+
+    def rewrite(self):
+        yield from self.write(A_CTRL, self.operating, gap=0)
+        self.ctrl_written = self.dsp_cycle
+        yield from self.write(A_FRAME, self.frame, gap=0)
+        self.frame_written = self.dsp_cycle
+        self.judged = self.frame_written + self.settle_after
 
     def far_bits(self):
         """The far end's bits as a string, three a pair."""
@@ -1335,6 +1338,222 @@ class PresetDriftCase(DriftCase):
                 signed(self.reads["integrator before"], 20), signed(self.reads["integrator after"], 20),
                 mean, needed, self.reads["ctrl"], self.reads["frame"]))
         return failures
+
+
+class FreezeHoldCase(DriftCase):
+    """A trained link with the far end on frequency, then firmware freezes
+    every loop but the FFE and clears the DFE taps and the FFE's post-cursor
+    taps, so that the FFE alone learns the post-cursors again. The frozen
+    timing loop ramps at the frequency it has learned, about 0 here, so the
+    code must hold and the FFE must train at the phase of the freeze."""
+
+    ppm = 0
+    delay = 12                  # ECHO_DELAY
+    steady_freeze = 0x07
+    hold_freeze = 0x1B          # only the FFE loop runs
+    lock_cycles = 16000         # three whole blocks of the frequency measurement
+    # The integrator is seeded 100 LSB of P a cycle off, so that the frozen ramp shows whether the
+    # loop measured its frequency or kept the seed's.
+    integrator_seed = 1600
+    adapt_cycles = 20000
+    judged_cycles = 5000
+
+    # FREEZE LIMITS
+    settle_cycles = 300
+    hold_codes = 2
+    # With the DFE taps cleared the FFE's F2 also scales the precursor, and the equalized cursor
+    # falls to about 54, so L is loaded with that. F2 then settles near its zero-forcing value of
+    # -77.9 from the AFE's pulse at code 64. Its 2,500-cycle means wander by about 2, and 2 codes of
+    # phase move it by less than 1.
+    alone_level = 54
+    post_cursor = -77
+    post_cursor_tolerance = 4
+
+    def __init__(self, name, seed):
+        super().__init__(name, seed)
+        self.channel = DelayedEchoChannel(seed, self.skew, self.ppm, self.delay)
+        self.frozen = []
+        self.taps = []
+        self.reads = {}
+
+    def dsp_sink(self, cycle, outputs):
+        super().dsp_sink(cycle, outputs)
+        self.frozen.append(bool(self.model.dsp.copy[A_CTRL] & 0x10))
+        self.taps.append(list(self.model.dsp.path.coef.ffe))
+
+    pair_phase_now = PresetDriftCase.pair_phase_now
+    at_rail = SteadyCase.at_rail
+    clipped = SteadyCase.clipped
+
+    def script(self):
+        afe = self.channel.afe
+        self.best = afe.best_code(self.ffe)
+        level, h1, h2 = afe.trained(self.best, self.ffe)
+        yield from self.start_up()
+
+        # TRAINED LINK FROM SEEDS
+        yield from self.write(A_CTRL, ctrl_value(0x1F, 1, 0, self.delay))
+        yield from self.seeds(2 * DC_OFFSET, h1, h2, level, self.ffe, 0)
+        yield from self.write(A_PHASE_SEED, self.best << 13)
+        yield from self.write(A_INTEG_SEED, self.integrator_seed)
+        yield from self.write(A_GAIN, gain_value(0, 0, 0, 0, self.kp, self.ki))
+        yield from self.write(A_CTRL, ctrl_value(self.steady_freeze, 1, 0, self.delay))
+        yield from self.write(A_LOAD, 0x1F)
+        self.channel.origin = 6 * (self.dsp_cycle + 1)
+        yield from self.wait_dsp(20)
+        self.pair_phase = self.pair_phase_now()
+        yield from self.write(A_CTRL, ctrl_value(self.steady_freeze, 1, self.pair_phase, self.delay))
+        self.start = self.dsp_cycle
+        yield from self.wait_dsp(self.lock_cycles)
+        self.reads["integrator"], _ = yield from self.read(A_STAT_INTEG)
+        self.reads["level"], _ = yield from self.read(A_STAT_LEVEL)
+
+        # FFE ALONE
+        self.freeze_written = self.dsp_cycle
+        yield from self.write(A_CTRL, ctrl_value(self.hold_freeze, 1, self.pair_phase, self.delay))
+        yield from self.write(A_H1_SEED, 0)
+        yield from self.write(A_H2_SEED, 0)
+        yield from self.write(A_LEVEL_SEED, self.alone_level)
+        yield from self.write(A_FFE_SEED + 8, 0)
+        yield from self.write(A_FFE_SEED + 12, 0)
+        yield from self.write(A_LOAD, 0x0C)
+        yield from self.wait_dsp(self.adapt_cycles)
+        self.end = self.dsp_cycle
+
+        # TAPS OVER APB
+        # Every loop is held first, so that the status copy and the model's taps agree exactly.
+        yield from self.write(A_CTRL, ctrl_value(0x1F, 1, self.pair_phase, self.delay))
+        yield from self.wait_dsp(100)
+        for tap in range(4):
+            self.reads["ffe%d" % tap], _ = yield from self.read(A_STAT_FFE + 4 * tap)
+        yield from self.idle(8)
+
+    def check(self):
+        failures = []
+        last = len(self.codes)
+        offsets = {cycle: self.nearest(6 * cycle)[1] / 256 for cycle in range(self.start, last)}
+
+        # lock before the freeze
+        frozen_at = next((cycle for cycle in range(self.freeze_written, last) if self.frozen[cycle]), None)
+        if frozen_at is None:
+            return ["the timing loop never froze"]
+        locked = [offsets[cycle] for cycle in range(self.start, frozen_at)]
+        outside = [index for index, offset in enumerate(locked) if abs(offset) > self.band]
+        after = outside[-1] + 1 if outside else 0
+        settle = next((index for index in range(after, len(locked))
+                       if abs(locked[index]) <= self.window), len(locked))
+        if settle > self.settle_cycles:
+            failures.append("phase not within %d codes of the best phase, and within %d until the freeze, "
+                            "by %d cycles after the start" % (self.window, self.band, self.settle_cycles))
+        settled = self.start + settle
+
+        # code and sampling phase while frozen
+        code_at_freeze = self.codes[frozen_at]
+        moves = [(code - code_at_freeze + 64) % 128 - 64 for code in self.codes[frozen_at:]]
+        if max(abs(move) for move in moves) > self.hold_codes:
+            failures.append("phase code moved %+d to %+d from %d while frozen, more than %d" % (
+                min(moves), max(moves), code_at_freeze, self.hold_codes))
+        phase_at_freeze = offsets[frozen_at + AFE_DELAY]
+        phases = [offsets[cycle] - phase_at_freeze for cycle in range(frozen_at + AFE_DELAY, last)]
+        if max(abs(phase) for phase in phases) > self.hold_codes:
+            failures.append("sampling phase moved %+.1f to %+.1f codes while frozen, more than %d" % (
+                min(phases), max(phases), self.hold_codes))
+
+        repeats = [index for index in range(6 * settled - 6, 6 * last)
+                   if self.nearest(index)[0] != self.nearest(index - 1)[0] + 1]
+        if repeats:
+            failures.append("%d far-end symbols sampled twice or skipped, the first in cycle %d" % (
+                len(repeats), repeats[0] // 6))
+
+        # decisions in operation and at the end of the adaptation
+        judged = self.end - self.judged_cycles
+        errors = {"operation": 0, "end": 0}
+        clipped_errors = {"operation": 0, "end": 0}
+        for stretch, first, stop in (("operation", settled, self.freeze_written), ("end", judged, self.end)):
+            for cycle in range(first, stop):
+                for lane in range(6):
+                    if self.decisions[cycle][lane] == self.far_for_decision(cycle, lane):
+                        continue
+                    errors[stretch] += 1
+                    if self.clipped(6 * (cycle - 5) + lane):
+                        clipped_errors[stretch] += 1
+        unclipped = {key: errors[key] - clipped_errors[key] for key in errors}
+        if unclipped["operation"] or unclipped["end"]:
+            failures.append("%d decision errors on unclipped samples before the freeze and %d in the last "
+                            "%d cycles" % (unclipped["operation"], unclipped["end"], self.judged_cycles))
+
+        # FFE taps
+        # F2 walks about 10 either way at step 1, so its mean over the judged cycles is compared.
+        walk = [self.taps[cycle][2] for cycle in range(judged, self.end)]
+        post_cursor = sum(walk) / len(walk)
+        if abs(post_cursor - self.post_cursor) > self.post_cursor_tolerance:
+            failures.append("FFE tap 2 averages %.1f over the last %d cycles, not within %d of %d" % (
+                post_cursor, self.judged_cycles, self.post_cursor_tolerance, self.post_cursor))
+        taps = self.taps[-1]
+        read = [signed(self.reads["ffe%d" % tap], 9) for tap in range(4)]
+        if read != taps:
+            failures.append("STAT_FFE reads %s, the model holds %s" % (read, taps))
+
+        self.summary = (
+            "best code %d, pair phase %d, ECHO_DELAY %d, settled %d cycles after the start; STAT_INTEG %d "
+            "and STAT_LEVEL %d before the freeze; timing frozen at cycle %d with code %d and I %d, codes %d "
+            "to %d (sampling phase %+.1f to %+.1f codes from the freeze) over %d cycles; %d symbols sampled "
+            "twice or skipped; FFE taps %s at the end, F2 mean %.1f (%d to %d) over the last %d cycles, "
+            "STAT_FFE %s; decision errors %d before the freeze and %d in the last %d cycles (%d and %d on "
+            "clipped samples)" % (
+                self.best, self.pair_phase, self.delay, settle, signed(self.reads["integrator"], 20),
+                signed(self.reads["level"], 10), frozen_at, code_at_freeze, self.integrators[frozen_at],
+                code_at_freeze + min(moves), code_at_freeze + max(moves), min(phases), max(phases),
+                last - frozen_at, len(repeats),
+                " ".join("%d" % tap for tap in taps), post_cursor, min(walk), max(walk), self.judged_cycles,
+                " ".join("%d" % tap for tap in read), errors["operation"], errors["end"],
+                self.judged_cycles, clipped_errors["operation"], clipped_errors["end"]))
+        return failures
+
+
+class PresetHoldCase(PresetDriftCase):
+    """presetn alone as in preset_drift, but firmware writes FRAME and CTRL
+    again only long after the walker has ended. The link first runs for two
+    of the timing loop's frequency measurements, and the frozen loop must
+    hold the symbol alignment on the frequency that it has learned."""
+
+    lock_cycles = 36000
+    settle_after = 4000         # from the CTRL write to the first frame judged
+    after_cycles = 6000
+
+    def rewrite(self):
+        while True:
+            status, _ = yield from self.read(A_STATUS)
+            if not status & 0x4:
+                break
+        self.walker_end = self.dsp_cycle
+        yield from self.wait_dsp(self.hold_cycles)
+        yield from self.write(A_FRAME, self.frame)
+        self.frame_written = self.dsp_cycle
+        yield from self.write(A_CTRL, self.operating)
+        self.ctrl_written = self.dsp_cycle
+        self.judged = self.ctrl_written + self.settle_after
+
+    def check(self):
+        failures = super().check()
+        self.summary += "; walker ended at %d, held for %d cycles" % (
+            self.walker_end, self.ctrl_written - self.walker_end)
+        return failures
+
+
+class PresetHoldFastCase(PresetHoldCase):
+    """The far end 200 ppm fast, FRAME and CTRL written 2 ms after the walker."""
+
+    hold_cycles = 250000
+
+
+class PresetHoldSlowCase(PresetHoldCase):
+    """The far end 200 ppm slow and the echo 17 cycles behind, FRAME and CTRL
+    written 1.6 ms after the walker."""
+
+    ppm = -200
+    delay = 17
+    hold_cycles = 200000
 
 
 class MonitorCase(Case):
@@ -1668,9 +1887,12 @@ CASES = {
     "drift": (DriftCase, 17, 2500),
     "steady": (SteadyCase, 18, 48000),
     "preset_drift": (PresetDriftCase, 22, 2500),
+    "freeze_hold": (FreezeHoldCase, 23, 9000),
     "mse_noise": (MonitorNoiseCase, 19, 12000),
     "mse_reset": (MonitorResetCase, 20, 20000),
     "mse_long": (MonitorLongCase, 21, 440000),
+    "preset_hold_fast": (PresetHoldFastCase, 24, 150000),
+    "preset_hold_slow": (PresetHoldSlowCase, 26, 120000),
 }
 
 
