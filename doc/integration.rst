@@ -262,21 +262,21 @@ error in operation (interface specification, section Slicer-error monitor):
   likely a burst of noise than drift.
 
 After ``presetn`` alone the freeze bits return to 1 and every loop stops with
-its coefficients kept. The timing loop keeps the frequency that it has learned
-while it is frozen, so the symbol alignment holds for a far end up to 200 ppm
-off. ``presetn`` also returns ``FRAME_OFFSET``, ``ECHO_DELAY``, ``PAIR_PHASE``
-and ``CURSOR`` to their defaults and the walker carries them, so the frames
-restart at pair 0 until ``FRAME`` is written. Firmware therefore writes
-``CTRL`` and ``FRAME`` again, and every other register that it had set away
-from its reset value, as soon as ``STATUS.WALKER_ACTIVE`` is 1. The writes wait
-for the walker, and the link then carries data again without training. The
-data is wrong while the walker runs (about 660 cycles), since it carries the
-reset ``ECHO_DELAY``, ``PAIR_PHASE`` and ``FRAME_OFFSET``. The held ``I`` is the
-value of one cycle, which wanders by about 500 around its mean, so the frozen
-ramp can be off by 0.004 codes a cycle. ``CTRL`` must therefore be written
-within 2,000 cycles (16 us) of the walker's end. In the model the phase was
-then at most 11 codes off, 40 codes after 10,000 cycles, and a symbol slipped
-after 20,000. After ``rst_dsp_n``
+its coefficients kept. The frozen timing loop follows the frequency that it
+measured while it ran (specification, section Frozen loop), so the symbol
+alignment holds for a far end up to 200 ppm off. In the model the phase moved
+at most 16 codes in 2 ms after a link brought up as in Start-up, and a symbol
+slips only at 64 (run record Release 1.7). The measurement needs 8,208 cycles
+of the running loop after its last load or freeze, and before that the frozen
+loop ramps at the previous measurement or the seed. ``presetn`` also returns
+``FRAME_OFFSET``, ``ECHO_DELAY``, ``PAIR_PHASE`` and ``CURSOR`` to their
+defaults and the walker carries them, so the frames restart at pair 0 until
+``FRAME`` is written. Firmware therefore writes ``CTRL`` and ``FRAME`` again,
+and every other register that it had set away from its reset value, once it
+has restarted. Writes made while ``STATUS.WALKER_ACTIVE`` is 1 wait for the
+walker. The link then carries data again without training. The data is wrong
+until the writes are done, since the block runs with the reset
+``ECHO_DELAY``, ``PAIR_PHASE`` and ``FRAME_OFFSET``. After ``rst_dsp_n``
 alone the coefficients return to the seeds that the walker carries and the
 phase seed is stale, so firmware starts again from step 2.
 
@@ -992,10 +992,6 @@ Release 1.6 repairs the register block and the timing loop. For the chip top:
   never takes a request raised before its reset, so the walker's seeds load
   as after a long reset, and every ``CAP_DATA_LO`` read waits for its own
   word.
-* After ``presetn`` alone firmware writes ``CTRL``, ``FRAME`` and every other
-  register that it had set away from its reset value, within 2,000 clk_dsp
-  cycles of the walker's end (section Refresh). The link keeps its symbol
-  alignment meanwhile.
 * After either reset the first status transfer is taken two pclk edges later
   than before, with ``DSP_RST_P``'s synchronizer. A status read stays at most
   about 230 ns old.

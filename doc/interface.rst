@@ -46,7 +46,10 @@ functional operation.
 Port behaviour:
 
 * ``afe_phase_code`` is ``P[19:13]``. It is 0 while clk_dsp is in reset and
-  holds its value while the timing loop is frozen or ``RUN`` is 0.
+  holds its value while ``RUN`` is 0. While the timing loop is frozen with
+  ``RUN`` = 1 it follows the frequency that the loop has learned
+  (specification, section Frozen loop), so it holds for a far end on
+  frequency.
 * ``rs_valid`` is high in the cycles that carry an RS symbol, about 9 in 10.
   There is no backpressure. ``rs_frame_start`` is high with the first symbol of
   each frame. ``rs_symbol`` and ``rs_frame_start`` are 0 when ``rs_valid`` is

@@ -200,8 +200,8 @@ from zero. ``rnd(x, 0)`` is ``x``, and for ``m`` > 0 it is
 proportional term is added modulo 2^20 like the rest of the sum. ``I >>> 4`` is
 an arithmetic shift and keeps its floor. While ``RUN`` is 0, ``I`` and ``P``
 hold. While the loop is frozen (``FRZ_TIMING`` = 1) with ``RUN`` = 1, ``I``
-holds and ``P`` still advances by ``I >>> 4`` each cycle, so the code goes on
-ramping at the frequency that the integrator has learned. ``afe_phase_code`` is
+holds and ``P`` advances by the learned frequency ``FREQ`` each cycle (section
+Frozen loop), so the code follows the far end's clock. ``afe_phase_code`` is
 ``P[19:13]`` straight from the register.
 
 A sample presented in port cycle ``n`` therefore moves ``afe_phase_code`` first
@@ -261,6 +261,42 @@ integrator holds up to 4 codes a cycle (5,200 ppm).
 In the model the chosen gains lock from a quarter UI off in about 150 cycles,
 take up a 200 ppm offset in about 800 and then hold the phase within 6 codes
 (verification notes, section Timing-loop lock).
+
+Frozen loop
+~~~~~~~~~~~
+
+A frozen loop must go on following the far end's clock, for milliseconds after
+``presetn`` alone and for as long as firmware holds it. ``I`` cannot serve as
+that rate. With ``KI`` = 0 it moves by the whole detector output every cycle
+and wanders by several hundred around its mean, so the ``I >>> 4`` of one cycle
+can be 30 LSB of ``P`` a cycle off, a symbol in about 35,000 cycles. The block
+therefore measures ``P``'s mean advance while the loop runs and keeps it as
+``FREQ`` (24 bits, two's complement, 8 fraction bits):
+
+* In every 16th cycle in which the loop runs, ``P[19:6]`` is marked, and the
+  marks are unwrapped into a position modulo 2^30.
+* The positions of 256 marks (a block of 4,096 cycles) are summed. At the end
+  of each block after the first, ``FREQ`` becomes the difference of the last
+  two blocks' sums shifted right by 6, floor. That difference is 2^14 times
+  ``P``'s advance a cycle in units of 64 LSB, the slope between the two
+  blocks' centres.
+* A cycle in which the loop does not run starts a new measurement, and so does
+  a timing load, which also sets ``FREQ`` to 16 times the seed of ``I``.
+  Otherwise ``FREQ`` keeps its value until two new blocks are complete, that
+  is for at least 8,208 running cycles. Reset sets it to 0.
+* While the loop is frozen with ``RUN`` = 1, ``P`` advances each cycle by
+  ``FREQ >>> 8`` plus the carry of an 8-bit fraction register that adds
+  ``FREQ[7:0]``. The fraction register is cleared by reset and by a timing
+  load.
+
+The block sums average the jitter of ``P`` over 256 marks, so ``FREQ`` is far
+quieter than the advance between two marks. In the model at 200 ppm its error
+was 0.28 LSB of ``P`` a cycle rms and at most 0.83, against 1.9 and 5.2 for
+``P``'s advance over 4,096 cycles (run record Release 1.7), so a frozen loop
+drifts at most about 25 codes in 2 ms. A half UI (64 codes) would slip a
+symbol. The advance between two marks is taken as a 14-bit signed value,
+which holds 16 cycles at any rate within the range of ``I >>> 4``, and the
+block difference fits its 30 bits over the same range.
 
 Adaptation
 ----------

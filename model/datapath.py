@@ -12,6 +12,12 @@ PAIR_BITS = {
 
 FRAME_PAIRS = 1500
 
+# LEARNED FREQUENCY OF THE TIMING LOOP
+FREQ_TICKS = 16                 # running cycles from mark to mark
+FREQ_MARKS = 256                # marks in a block of 4,096 cycles
+FREQ_SHIFT = 6                  # from a difference of block sums (2^14 times a cycle's advance in
+                                # units of 64) to 8 fraction bits of a cycle's advance
+
 
 def transmit_symbol(code):
     return {0b00: 0, 0b01: 1, 0b11: -1, 0b10: 0}[code & 3]
@@ -33,6 +39,19 @@ class Coefficients:
         self.level = 128
         self.phase = 0
         self.integrator = 0
+        # the timing loop's learned frequency (FREQ): P's mean advance a cycle, 8 fraction bits
+        self.freq = 0
+        self.frac = 0               # fraction of the frozen ramp
+        self.fresh = True           # the next running cycle starts a new measurement
+        self.tick = 0               # running cycles since the last mark, modulo 16
+        self.mark = 0               # P[19:6] at the last mark
+        self.mark_last = 0          # P[19:6] at the mark before
+        self.primed = False         # mark and mark_last are both of this measurement
+        self.position = 0           # P[19:6] at mark_last, unwrapped from the start, modulo 2^30
+        self.count = 0              # marks in the current block
+        self.block = 0              # positions summed over the current block, modulo 2^30
+        self.block_last = 0         # the same over the block before
+        self.block_valid = False    # block_last is complete
 
     def copy(self):
         other = Coefficients()
@@ -215,9 +234,42 @@ class Datapath:
             updated.integrator = saturate(coef.integrator + round_shift(old.det, ki), 20)
             proportional = round_shift(old.det * 256, kp)
             updated.phase = (coef.phase + proportional + (coef.integrator >> 4)) % (1 << 20)
+            # FREQ: P is marked every 16 running cycles, and each block of 256 marks (4,096
+            # cycles) sums the unwrapped marks. FREQ is the difference of the last two blocks' sums,
+            # the slope of P between their centres. A cycle in which the loop does not run starts a
+            # new measurement.
+            if coef.fresh:
+                updated.tick = 0
+                updated.mark = coef.phase >> 6
+                updated.primed = False
+                updated.position = 0
+                updated.count = 0
+                updated.block = 0
+                updated.block_valid = False
+            else:
+                updated.tick = (coef.tick + 1) % FREQ_TICKS
+                if coef.tick == FREQ_TICKS - 1:
+                    updated.mark_last = coef.mark
+                    updated.mark = coef.phase >> 6
+                    updated.primed = True
+                    if coef.primed:
+                        position = (coef.position + signed(coef.mark - coef.mark_last, 14)) % (1 << 30)
+                        block = (coef.block + position) % (1 << 30)
+                        updated.position = position
+                        updated.count = (coef.count + 1) % FREQ_MARKS
+                        if coef.count == FREQ_MARKS - 1:
+                            if coef.block_valid:
+                                updated.freq = signed(block - coef.block_last, 30) >> FREQ_SHIFT
+                            updated.block_last = block
+                            updated.block = 0
+                            updated.block_valid = True
+                        else:
+                            updated.block = block
         elif run:
-            # frozen: I holds and P keeps the frequency, advancing by I >>> 4
-            updated.phase = (coef.phase + (coef.integrator >> 4)) % (1 << 20)
+            # frozen: I holds and P advances by FREQ, its fraction carried from cycle to cycle
+            carry, updated.frac = divmod(coef.frac + (coef.freq & 0xFF), 256)
+            updated.phase = (coef.phase + (coef.freq >> 8) + carry) % (1 << 20)
+        updated.fresh = not runs[4]
 
         # LOADS
         if load & 1:
@@ -233,6 +285,10 @@ class Datapath:
         if load & 16:
             updated.phase = taken_seeds["phase"]
             updated.integrator = taken_seeds["integrator"]
+            updated.freq = taken_seeds["integrator"] << 4
+            updated.frac = 0
+            updated.fresh = True
+            updated.tick = 0
         new.coef = updated
 
         # COUNTERS
