@@ -2,8 +2,8 @@
 SYNTH         := gatesyn
 SYNTH_THREADS := 8
 SYNTH_EFFORT  := medium
-# The compact level and ECO 2, whose power goal has the least margin, price switching and leakage.
-SYNTH_POWER   := $(if $(filter rxdsp_compact rxdsp_compact_eco2,$(LEVEL)),1)
+# Set to 1 to price switching and leakage (tools/README.rst); no level does since release 1.7.
+SYNTH_POWER   :=
 SYNTH_RUN      = $(SYNTH) tools/synth.tcl
 
 # LAYOUT
