@@ -147,7 +147,7 @@ ifneq ($(LEVEL),rxdsp_compact_eco2)
 $(eval $(call stage,floorplan,flow/1_floorplan.tcl,$(SYNTH_NETLIST),flow/scan_swap.tcl,1_floorplan.odb))
 $(eval $(call stage,place,flow/2_place.tcl,$(PNR_DIR)/1_floorplan.odb,flow/scan_stitch.tcl $(POWER_TEST_VCD) $(POWER_TEST_HOOK),2_place.odb))
 $(eval $(call stage,cts,flow/3_cts.tcl,$(PNR_DIR)/2_place.odb,$(POWER_TEST_VCD) $(POWER_TEST_HOOK),3_cts.odb))
-$(eval $(call stage,groute,flow/4_groute.tcl,$(PNR_DIR)/3_cts.odb,$(POWER_TEST_VCD) $(POWER_TEST_HOOK),4_groute.odb))
+$(eval $(call stage,groute,flow/4_groute.tcl,$(PNR_DIR)/3_cts.odb,$(POWER_TEST_VCD) $(POWER_TEST_HOOK) $(POWER_TEST_OFF_HOOK),4_groute.odb))
 
 # The stages that repair price power with the workload's activity.
 $(STAMP_DIR)/place.sum $(STAMP_DIR)/cts.sum $(STAMP_DIR)/groute.sum: $(POWER_TEST_VCD)
@@ -690,20 +690,21 @@ endif
 	$(MAKE) --no-print-directory final-digest
 
 # FINAL DIGESTS
-# Release 1.6 changed the RTL that every level shares, so no level keeps an earlier release's layout.
-# Each level's final DEF from a clean build must equal, byte for byte, the one of its working-copy
-# sign-off (run 28). ECO 2 starts from the compact level's, so its digest is checked first there.
-FINAL_DEF_SHA256_rxdsp              := fe20c57b4bd331816d5f0454f2e6b3286cbe2bf914469872773d4684cc84ffdb
-FINAL_DEF_SHA256_rxdsp_compact      := 98216c7b815fe0ca75da6e700d5a85d014d2d82268074bc7f3f9d51eaf998606
-FINAL_DEF_SHA256_rxdsp_compact_eco2 := 4e1e5e85168b74c15bcf978bcf20d19aea1249e31dc8307baa10baf95a4fd600
-FINAL_DEF_SHA256_rxdsp_sram2048     := 5f33f677ac220df44ea9e74d4d6b671063506d6aae7761a3a53a023c6d98eb3a
+# Release 1.7 changed the timing loop that every level shares, so no level keeps an earlier release's
+# layout. Each level's final DEF from a clean build must equal, byte for byte, the one of its
+# working-copy sign-off (run 29). ECO 2 starts from the compact level's, so its digest is checked
+# first there.
+FINAL_DEF_SHA256_rxdsp              := e961e7c1620daeffc4dc1e0014fa2d3585189e1f36b2069bb0364f8d12ac5f67
+FINAL_DEF_SHA256_rxdsp_compact      := 213933ba8fa3548a462b8801df5180894fd1fc3080916f80d6c02f763c3f267b
+FINAL_DEF_SHA256_rxdsp_compact_eco2 := f527a6751b3a5f23b3cfc2b7af22e1b6166eed3a5c7c8b00cdd0da1e261a1135
+FINAL_DEF_SHA256_rxdsp_sram2048     := 2ab205d88b903d4d2e5fe1460956b2b68a00e06e71590ad074852e3b0576470f
 DIGEST_DEF ?= $(PNR_DIR)/6_final.def
 
 final-digest:
 	@test -f $(DIGEST_DEF) || { echo "final digest: $(DIGEST_DEF) is missing"; exit 1; }
 	@sum=$$(sha256sum $(DIGEST_DEF) | cut -d' ' -f1); \
-	  if [ "$$sum" = "$(FINAL_DEF_SHA256_$(LEVEL))" ]; then echo "final digest: $(DIGEST_DEF) equals run 28's"; \
-	  else echo "final digest: FAIL, $(DIGEST_DEF) has $$sum, run 28 had $(FINAL_DEF_SHA256_$(LEVEL))"; exit 1; fi
+	  if [ "$$sum" = "$(FINAL_DEF_SHA256_$(LEVEL))" ]; then echo "final digest: $(DIGEST_DEF) equals run 29's"; \
+	  else echo "final digest: FAIL, $(DIGEST_DEF) has $$sum, run 29 had $(FINAL_DEF_SHA256_$(LEVEL))"; exit 1; fi
 
 # ECO 2 ABSTRACT
 # A metal-only change keeps the block's abstract: ECO 2's LEF must equal rxdsp_compact's pin for pin,

@@ -876,8 +876,9 @@ Long runs
 ~~~~~~~~~
 
 Windows of W = 3 to 7 and the wrap of the count take about a million cycles
-each, and ``mse_long`` two million, against about 35,000 for a whole sign-off
-run, so three runs stay outside the sign-off bench:
+each, ``mse_long`` two million and the two long ``presetn`` cases 299,000 and
+249,000, against about 35,000 for a whole sign-off run, so five runs stay
+outside the sign-off bench:
 
 ========================== ========== ======================================================
 plusargs                   review     checks
@@ -885,9 +886,13 @@ plusargs                   review     checks
 +test=mse_sizes            ER-1       one window at each of W = 3 to 7
 +test=mse_wrap             ER-5       257 windows at W = 0, the count from 255 to 1
 +test=cases +case=mse_long ER-1, ER-5 the Python model's ``mse_long``, W = 1 to 7 and the wrap
++test=cases                           ``presetn`` alone at +200 ppm, ``CTRL`` and ``FRAME``
++case=preset_hold_fast                written 2 ms after the walker
++test=cases                           the same at -200 ppm with ``ECHO_DELAY`` 17, written
++case=preset_hold_slow                1.6 ms after the walker
 ========================== ========== ======================================================
 
-``make long-runs`` runs the three on the RTL, the synthesized netlist and the
+``make long-runs`` runs the five on the RTL, the synthesized netlist and the
 final netlist side by side, and passes only when each simulation exits with
 status 0 and ends with ``BENCH PASS``. ``make signoff`` runs it after the
 sign-off command, followed by the model check with ``mse_long``.
@@ -1636,13 +1641,80 @@ Not checked
   test was written that shows the hazard on the release 1.5 block (a pclk
   take within setup of the holding register's reload, or a stale take that
   reports an aborted capture as done).
-* Only +200 ppm with ``ECHO_DELAY`` 5 is stored. The frozen ramp uses the
-  ``I`` of one cycle, which wanders by about 500 around its mean, so the
-  alignment lasts for a limited time: 11 codes off after 2,000 cycles, 40
-  after 10,000, and a slip after 20,000 in runs of the model that were not
-  stored (integration notes, Refresh).
+* Only +200 ppm with ``ECHO_DELAY`` 5 is stored. The long holds after
+  ``presetn`` alone are checked by the long runs (section Frozen timing loop).
 * The unit proofs against release 1.1 leave out the register block and the
   timing loop, which changed on purpose. The testbench judges both.
 * The AFE model applies every code change at once. The integration notes now
   ask the AFE to apply a change of more than one code one code a cycle, and
   that is not modelled.
+
+Frozen timing loop
+------------------
+
+Release 1.7 ramps a frozen timing loop at the frequency that it measured while
+it ran (specification, section Frozen loop) instead of the held ``I >>> 4``.
+The three cases below were added to the generator before the change (commit
+f3e96fc) and the generator refused each of them on the release 1.6 model. Each
+one judges the link in the model's closed loop, as ``preset_drift`` does, and
+the replay holds the RTL to the model pin for pin.
+
+====================== ======================================== ====================== ====================
+case                   stimulus                                 release 1.6 model      release 1.7 model
+====================== ======================================== ====================== ====================
+``freeze_hold``        0 ppm, ``I`` seeded 1,600 off, 16,000    code 64 to 51, F2      code 64 to 64, F2
+                       cycles running, then ``CTRL[4:0]`` =     mean -81.7, refused    mean -76.7, written
+                       0x1B with the DFE taps and F2, F3
+                       cleared, 20,000 cycles
+``preset_hold_fast``   ``presetn`` alone at +200 ppm,           606 symbols sampled    phase -4.8 to +1.2
+                       ``ECHO_DELAY`` 5, ``FRAME`` and ``CTRL`` twice or skipped,      codes in the hold,
+                       written 250,000 cycles (2 ms) after      refused                written
+                       the walker
+``preset_hold_slow``   the same at -200 ppm, ``ECHO_DELAY``     409 symbols sampled    phase -9.8 to +1.8
+                       17, written 200,000 cycles (1.6 ms)      twice or skipped, 98   codes in the hold,
+                       after the walker                         (0,0) pairs after,     written
+                                                                refused
+====================== ======================================== ====================== ====================
+
+``freeze_hold`` (37,665 cycles) is stored and replayed in the sign-off
+testbench's ``cases`` run. Its checks are the code and the sampling phase
+within 2 codes of the freeze for the whole 20,000 cycles, no far-end symbol
+sampled twice or skipped, no decision error on an unclipped sample before the
+freeze or in the last 5,000 cycles, the mean of F2 over those cycles within 4
+of -77 (its zero-forcing value from the AFE's pulse is -77.9), and the
+``STAT_FFE`` reads. ``L`` is loaded with 54, the cursor that the FFE alone
+leaves. The two ``presetn`` cases are written under ``build/`` and replayed by
+the long runs.
+
+The estimator was chosen on 70,000 cycles of the model's locked loop at +200
+and -200 ppm, over windows every 997 cycles:
+
+=========================================== ================ ================
+estimate of ``P``'s advance a cycle         error rms (LSB)  worst (LSB)
+=========================================== ================ ================
+advance over 4,096 cycles                   1.81, 1.94       3.72, 5.20
+advance over 16,384 cycles                  0.47, 0.56       1.40, 1.36
+difference of two 4,096-cycle block means   0.28, 0.28       0.82, 0.72
+(marks every 16 cycles, ``P[19:6]``)
+difference of two 8,192-cycle block means   0.08, 0.09       0.23, 0.22
+=========================================== ================ ================
+
+The longer blocks would need 16,400 running cycles before the first
+measurement, more than a link brought up as in the integration notes'
+Start-up may have run before ``presetn`` (about 22,500 cycles with 9,000 in
+operation). Three runs of that sequence at +200 and -200 ppm, with
+``presetn`` alone 9,000 cycles into operation and ``CTRL`` written 250,000
+cycles after the walker, kept the phase within -2.8 to +15.8 codes over the
+hold with no symbol slipped and no (0,0) pair after the rewrite. These runs,
+the estimator comparison and the variants of the slow case (a hold of
+250,000 cycles with seed 25) were not stored.
+
+Not checked
+~~~~~~~~~~~
+
+* Holds longer than 2 ms are not run. The drift grows with the hold, at most
+  about 0.8 LSB of ``P`` a cycle in the comparison above.
+* The measurement's block and mark counters are reached only by stretches of
+  at least 8,208 running cycles, in ``steady``, ``freeze_hold`` and the long
+  runs.
+* A far end whose frequency changes while the loop is frozen is not modelled.
