@@ -1511,6 +1511,133 @@ class FreezeHoldCase(DriftCase):
         return failures
 
 
+class RefreezeCase(DriftCase):
+    """A trained link with the far end 200 ppm fast, and firmware freezes the
+    timing loop twice: briefly, then again after the loop has run for more
+    than one block of the frequency measurement and less than two. The
+    restarted measurement has no slope of its own yet, so the second freeze
+    must ramp at the frequency measured before the first, and the sampling
+    phase must stay with the far end through both."""
+
+    ppm = 200
+    delay = 9                   # ECHO_DELAY
+    steady_freeze = 0x07
+    timing_freeze = 0x17        # the operating configuration with FRZ_TIMING
+    lock_cycles = 9000          # two whole blocks of the frequency measurement after the load
+    # The integrator is seeded 100 LSB of P a cycle off, so that a ramp at the load's frequency
+    # walks 0.6 codes in 50 cycles and shows at once.
+    integrator_offset = 1600
+    first_hold = 300
+    rerun_cycles = 6000
+    second_hold = 3000
+    after_cycles = 1000
+
+    # REFREEZE LIMITS
+    settle_cycles = 300
+    block_cycles = 4096         # 256 marks of 16 running cycles
+
+    def __init__(self, name, seed):
+        super().__init__(name, seed)
+        self.channel = DelayedEchoChannel(seed, self.skew, self.ppm, self.delay)
+        self.frozen = []
+
+    def dsp_sink(self, cycle, outputs):
+        super().dsp_sink(cycle, outputs)
+        self.frozen.append(bool(self.model.dsp.copy[A_CTRL] & 0x10))
+
+    pair_phase_now = PresetDriftCase.pair_phase_now
+    at_rail = SteadyCase.at_rail
+    clipped = SteadyCase.clipped
+
+    def script(self):
+        afe = self.channel.afe
+        self.best = afe.best_code(self.ffe)
+        level, h1, h2 = afe.trained(self.best, self.ffe)
+        integrator = round(self.needed_integrator()) + self.integrator_offset
+        yield from self.start_up()
+
+        # TRAINED LINK FROM SEEDS
+        yield from self.write(A_CTRL, ctrl_value(0x1F, 1, 0, self.delay))
+        yield from self.seeds(2 * DC_OFFSET, h1, h2, level, self.ffe, 0)
+        yield from self.write(A_PHASE_SEED, self.best << 13)
+        yield from self.write(A_INTEG_SEED, integrator & 0xFFFFF)
+        yield from self.write(A_GAIN, gain_value(0, 0, 0, 0, self.kp, self.ki))
+        yield from self.write(A_CTRL, ctrl_value(self.steady_freeze, 1, 0, self.delay))
+        yield from self.write(A_LOAD, 0x1F)
+        self.channel.origin = 6 * (self.dsp_cycle + 1)
+        yield from self.wait_dsp(20)
+        self.pair_phase = self.pair_phase_now()
+        yield from self.write(A_CTRL, ctrl_value(self.steady_freeze, 1, self.pair_phase, self.delay))
+        self.start = self.dsp_cycle
+        yield from self.wait_dsp(self.lock_cycles)
+
+        # TWO FREEZES
+        for freeze, cycles in ((self.timing_freeze, self.first_hold), (self.steady_freeze, self.rerun_cycles),
+                               (self.timing_freeze, self.second_hold), (self.steady_freeze, self.after_cycles)):
+            yield from self.write(A_CTRL, ctrl_value(freeze, 1, self.pair_phase, self.delay), gap=0)
+            yield from self.wait_dsp(cycles)
+        self.end = self.dsp_cycle
+        yield from self.status_reads()
+        yield from self.idle(8)
+
+    def check(self):
+        failures = []
+        offsets = {cycle: self.nearest(6 * cycle)[1] / 256 for cycle in range(self.start, self.end)}
+
+        # the two freezes, and the running stretch between them
+        stretches = []
+        for cycle in range(self.start, self.end):
+            if self.frozen[cycle] and not self.frozen[cycle - 1]:
+                stretches.append([cycle, self.end])
+            elif stretches and not self.frozen[cycle] and self.frozen[cycle - 1]:
+                stretches[-1][1] = cycle
+        if len(stretches) != 2:
+            return ["the timing loop froze %d times, 2 expected" % len(stretches)]
+        between = stretches[1][0] - stretches[0][1]
+        if not self.block_cycles + 16 < between < 2 * self.block_cycles + 16:
+            failures.append("the loop ran %d cycles between the freezes, not more than one block of the "
+                            "measurement and less than two" % between)
+
+        # sampling phase from the lock to the end
+        phases = [offsets[cycle] for cycle in range(self.start, self.end)]
+        outside = [index for index, phase in enumerate(phases) if abs(phase) > self.band]
+        after = outside[-1] + 1 if outside else 0
+        settle = next((index for index in range(after, len(phases))
+                       if abs(phases[index]) <= self.window), len(phases))
+        if settle > self.settle_cycles:
+            failures.append("phase not within %d codes of the best phase, and within %d until the end, "
+                            "by %d cycles after the start" % (self.window, self.band, self.settle_cycles))
+        settled = self.start + settle
+
+        repeats = [index for index in range(6 * settled - 6, 6 * self.end)
+                   if self.nearest(index)[0] != self.nearest(index - 1)[0] + 1]
+        if repeats:
+            failures.append("%d far-end symbols sampled twice or skipped, the first in cycle %d" % (
+                len(repeats), repeats[0] // 6))
+
+        errors = clipped = 0
+        for cycle in range(settled, self.end):
+            for lane in range(6):
+                if self.decisions[cycle][lane] == self.far_for_decision(cycle, lane):
+                    continue
+                errors += 1
+                if self.clipped(6 * (cycle - 5) + lane):
+                    clipped += 1
+        if errors - clipped:
+            failures.append("%d decision errors on unclipped samples after the lock" % (errors - clipped))
+
+        held = [[offsets[cycle] for cycle in range(first + AFE_DELAY, last)] for first, last in stretches]
+        self.summary = (
+            "best code %d, pair phase %d, ECHO_DELAY %d, settled %d cycles after the start; timing frozen at "
+            "cycles %d to %d and %d to %d, %d running cycles between; sampling phase %+.1f to %+.1f codes in "
+            "the first freeze and %+.1f to %+.1f in the second, %+.1f to %+.1f from the lock to the end; %d "
+            "symbols sampled twice or skipped; %d decision errors (%d on clipped samples)" % (
+                self.best, self.pair_phase, self.delay, settle, stretches[0][0], stretches[0][1],
+                stretches[1][0], stretches[1][1], between, min(held[0]), max(held[0]), min(held[1]),
+                max(held[1]), min(phases[settle:]), max(phases[settle:]), len(repeats), errors, clipped))
+        return failures
+
+
 class PresetHoldCase(PresetDriftCase):
     """presetn alone as in preset_drift, but firmware writes FRAME and CTRL
     again only long after the walker has ended. The link first runs for two
@@ -1888,6 +2015,7 @@ CASES = {
     "steady": (SteadyCase, 18, 48000),
     "preset_drift": (PresetDriftCase, 22, 2500),
     "freeze_hold": (FreezeHoldCase, 23, 9000),
+    "refreeze": (RefreezeCase, 27, 6000),
     "mse_noise": (MonitorNoiseCase, 19, 12000),
     "mse_reset": (MonitorResetCase, 20, 20000),
     "mse_long": (MonitorLongCase, 21, 440000),
