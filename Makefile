@@ -694,10 +694,10 @@ endif
 # layout. Each level's final DEF from a clean build must equal, byte for byte, the one of its
 # working-copy sign-off (run 29). ECO 2 starts from the compact level's, so its digest is checked
 # first there.
-FINAL_DEF_SHA256_rxdsp              := e961e7c1620daeffc4dc1e0014fa2d3585189e1f36b2069bb0364f8d12ac5f67
-FINAL_DEF_SHA256_rxdsp_compact      := 213933ba8fa3548a462b8801df5180894fd1fc3080916f80d6c02f763c3f267b
-FINAL_DEF_SHA256_rxdsp_compact_eco2 := f527a6751b3a5f23b3cfc2b7af22e1b6166eed3a5c7c8b00cdd0da1e261a1135
-FINAL_DEF_SHA256_rxdsp_sram2048     := 2ab205d88b903d4d2e5fe1460956b2b68a00e06e71590ad074852e3b0576470f
+FINAL_DEF_SHA256_rxdsp              := e5ab9f65a28c2e7795e6891ebfedccec3b7c28ab172db1f3b178455fc88eacfb
+FINAL_DEF_SHA256_rxdsp_compact      := a8dca398c02a3421b0feecad32355853dc1c7c28fd78e9230bdfb37ee9b9374e
+FINAL_DEF_SHA256_rxdsp_compact_eco2 := d0de3ff668fa23e07c2e71c8178f090f73b6fe2b3068402448283dde88ede0b0
+FINAL_DEF_SHA256_rxdsp_sram2048     := 1068a58fc8551a5cc0e5cc7ae4667cfc4b9cd524f2361eb5a1152a4862f379f9
 DIGEST_DEF ?= $(PNR_DIR)/6_final.def
 
 final-digest:

@@ -937,7 +937,15 @@ serve the goal:
 * Placement, the tree and timing repair price power with the workload's port
   activity, a window of 2,050 cycles of training from the ``workload`` run on
   the RTL, and setup repair gives slack beyond its target back for area and
-  power.
+  power. The setup repair after global route leaves the activity aside, since
+  with it the repair held early inputs back against glitches with about 950
+  cells, which the zero-delay figure counts only as cost (run record Release
+  1.7).
+* The timing loop's frequency measurement (section Frozen loop) clocks its
+  mark registers only in every 16th running cycle, its block registers and
+  ``FREQ`` only at a block's end or a load, and the frozen ramp's fraction
+  register only while the loop is frozen, each through a clock gate of its
+  own.
 
 Gating the held loops further and restructuring arithmetic for glitches do
 not move the workload's figure, since a held loop already stops its
@@ -952,8 +960,11 @@ outline, with spare cells in the base layers for later metal-only fixes. The
 RTL, ``design.json`` and the testbench are the ones of ``rxdsp``, so the two
 levels have the same function bit for bit. Up to release 1.5 both were laid
 out from one synthesized netlist. From release 1.6 the compact level has a
-synthesis of its own that prices switching power (``-power`` in the tools
-notes), because its power goal has the least margin. Both levels are signed
+synthesis of its own. Release 1.6 priced switching power in it, because its
+power goal had the least margin; from release 1.7 it runs at the higher
+effort instead, which gives the smaller netlist, because the release 1.7
+timing loop took the level over its utilization bound at the medium effort
+(section Outline below, tools notes). Both levels are signed
 off side by side, each with its own layout settings (``flow/rxdsp_compact.tcl`` is read after the shared
 ``flow/settings.tcl``), sign-off configuration and build folders.
 
@@ -985,6 +996,12 @@ repairs and the spare cells and reached 68.8%, and the bound leaves 1.2
 points above that, as 58% does above the 56.8% that ``rxdsp`` places at.
 Utilization is not among the locked limits, since the sign-off command
 measures it over the bounding box of the cells.
+
+The release 1.7 timing loop adds 165 registers and about 19,000 um2 of placed
+cells. At the medium synthesis effort the level then placed at 70.2%, over
+the bound, and the CI floorplan check failed. The bound and the outline stay
+as derived; the level's synthesis runs at the higher effort, whose netlist is
+12,900 um2 smaller, and it places at 69.6% (run record Release 1.7).
 
 The SRAM column is release 1.2's, flush with the north and east core edges.
 With its halo it covers about 804 x 945 um, from x = 723.8 um to the east core

@@ -248,6 +248,13 @@ bit 5 of the scaled FFE sum inverted in the  The 14-bit compare with 511 depends
 positive saturation compare                  and 9 to 12 only.
 ============================================ ===============================================
 
+On the release 1.7 RTL the draw on ``rxdsp`` (run 29) also left a control
+mutant of the frequency measurement alive: ``block_valid`` stuck at 1 under
+``mark_count == 255``, so that the first block after a restart is taken as a
+slope against the sum from before the restart. A port does show it, in a
+freeze between one and two blocks after a restart, so it got the stored case
+``refreeze`` (section Frozen timing loop), which fails on it.
+
 Two earlier survivors are now settled by sign-off itself. The SRAM read enable
 held high during writes is set aside by its rule for RAM pins. It could only
 show where a read meets a write of the same pair, and the clk_dsp side now
@@ -1709,12 +1716,30 @@ hold with no symbol slipped and no (0,0) pair after the rewrite. These runs,
 the estimator comparison and the variants of the slow case (a hold of
 250,000 cycles with seed 25) were not stored.
 
+A fourth case, ``refreeze``, was added after sign-off's mutant draw on the
+release 1.7 RTL left a survivor in the measurement (section Mutation check):
+``block_valid`` set at the first mark of a block instead of at the block's
+end. After a restart that mutant takes the first block's sum against the last
+sum from before the restart as a slope. Only a freeze that falls between one
+and two blocks after a restart shows it, and no case froze the loop there.
+``refreeze`` (seed 27, +200 ppm, ``ECHO_DELAY`` 9, ``I`` seeded 1,600 off)
+runs a trained link for 9,000 cycles, freezes the timing loop for 300 cycles
+(``CTRL[4:0]`` = 0x17), lets it run for 6,000 cycles, freezes it for 3,000
+and lets it run for 1,000 more. The generator checks that the loop ran
+between 4,112 and 8,208 cycles between the freezes, the sampling phase within
+6 codes from the lock to the end (-3.6 to +1.4), no far-end symbol sampled
+twice or skipped, and no decision error on an unclipped sample. It is stored
+(20,865 cycles) and replayed in ``cases``. With the mutant written into a
+copy of ``rxdsp_timing.sv`` the replay had 4,164 mismatches, the first in
+cycle 16,697, just after the second freeze, while ``freeze_hold`` passed with
+the same mutant. The correct RTL replays it with 0 mismatches.
+
 Not checked
 ~~~~~~~~~~~
 
 * Holds longer than 2 ms are not run. The drift grows with the hold, at most
   about 0.8 LSB of ``P`` a cycle in the comparison above.
 * The measurement's block and mark counters are reached only by stretches of
-  at least 8,208 running cycles, in ``steady``, ``freeze_hold`` and the long
-  runs.
+  at least 8,208 running cycles, in ``steady``, ``freeze_hold``, ``refreeze``
+  and the long runs, and a restart between blocks only in ``refreeze``.
 * A far end whose frequency changes while the loop is frozen is not modelled.

@@ -2,19 +2,19 @@ name,figure,value
 rxdsp,bench_cycles,10498
 rxdsp,bench_rs_bits_per_cycle,9
 rxdsp,bench_tr_latency_cycles,8
-rxdsp,cell_area_um2,649546
+rxdsp,cell_area_um2,677492
 rxdsp,core_area_um2,2.15868e+06
 rxdsp,die_area_um2,2.20904e+06
-rxdsp,excepted_endpoints,11568
+rxdsp,excepted_endpoints,12054
 rxdsp,exceptions,10
-rxdsp,hold_slack_ns,0.081636
+rxdsp,hold_slack_ns,0.055781
 rxdsp,max_delays_ns,68
 rxdsp,period_ns,8
-rxdsp,power_mw,38.5903
-rxdsp,setup_slack_ns,0.4984
-rxdsp,synth_cells,38173
-rxdsp,timed_endpoints,24948
-rxdsp,wire_length_um,2.38087e+06
+rxdsp,power_mw,38.2982
+rxdsp,setup_slack_ns,0.552127
+rxdsp,synth_cells,40057
+rxdsp,timed_endpoints,25944
+rxdsp,wire_length_um,2.37897e+06
 rxdsp_compact,bench_cycles,10498
 rxdsp_compact,bench_rs_bits_per_cycle,9
 rxdsp_compact,bench_tr_latency_cycles,8

@@ -1,0 +1,102 @@
+Release 1.7: the frozen timing loop, every level laid out again
+================================================================
+
+Release 1.6 kept a frozen timing loop ramping by ``I >>> 4``, the integrator
+of the cycle in which the freeze took effect. With ``KI`` = 0 ``I`` moves by
+the whole detector output every cycle and wanders by several hundred around
+the far end's frequency, so that value is up to about 30 LSB of ``P`` a cycle
+off. After ``presetn`` alone the walker's reset ``CTRL`` item freezes the
+running loop, and at 200 ppm the code drifted from the far end by 0.5 to 1.3
+UI before a firmware write that came 0.8 to 2 ms later, and the loop then
+locked a symbol or a pair off. A loop that firmware froze on a far end on
+frequency walked off it by up to 32 codes in 20,000 cycles.
+
+Release 1.7 measures ``P``'s mean advance while the loop runs and ramps a
+frozen loop by it (specification, section Frozen loop): ``P[19:6]`` marked
+every 16 running cycles and unwrapped, 256 marks summed a block, and ``FREQ``
+the difference of the last two blocks' sums shifted right by 6. The tests
+came first (commit f3e96fc), the change in commit d5b4656, and two further
+commits put the measurement's block registers and the ramp's fraction
+register behind clock gates of their own (d036805, 82330f2).
+
+The work was done on a new machine with an empty ``build/``. Each level was
+laid out again with its own settings and floorplan and signed off whole from
+the working copy, one level at a time, with ``make LEVEL=...
+signoff-level SIGNOFF_ARGS=--record``.
+
+Tests before and after the change
+---------------------------------
+
+================================ ========================== =========================
+run                              release 1.6 RTL            release 1.7 RTL
+================================ ========================== =========================
+stored case ``freeze_hold``      refused by the generator:  written; replays with
+                                 code 64 to 51, F2 mean     0 mismatches
+                                 -81.7
+long case ``preset_hold_fast``   refused: 606 symbols       written; passes on the
+(+200 ppm, 2 ms)                 sampled twice or skipped   RTL and both netlists
+long case ``preset_hold_slow``   refused: 409 symbols       written; passes on the
+(-200 ppm, 1.6 ms)               sampled twice or skipped,  RTL and both netlists
+                                 98 (0,0) pairs after
+================================ ========================== =========================
+
+The cases ``preset_drift``, ``sweep`` and ``mse_reset`` were written again,
+since their phase codes after a freeze follow the new ramp. The verification
+notes (section Frozen timing loop) give the checks of each case and the
+comparison of estimators that chose the block length.
+
+A mutant that survived
+----------------------
+
+``rxdsp``'s sign-off drew one control mutant of the new measurement that no
+run caught: ``block_valid`` stuck at 1 under ``mark_count == 255``, which
+takes the first block after a restart as a slope against the last sum from
+before the restart. Only a freeze between one and two blocks after a restart
+shows it. The stored case ``refreeze`` (commit 6508f85) freezes the loop for
+300 cycles, lets it run for 6,000 and freezes it for 3,000 at +200 ppm. On
+the RTL it replays with 0 mismatches; with the mutant written into a copy of
+``rxdsp_timing.sv`` it had 4,164 mismatches from cycle 16,697, just after the
+second freeze, while ``freeze_hold`` passed with the same mutant. ``rxdsp``'s
+whole sign-off below ran before this case was added.
+
+Layout changes
+--------------
+
+Setup repair after global route. The first layouts of the release 1.7 RTL
+came out at 38.87 to 38.92 mW on ``rxdsp``, against the goal of 38.7 mW. The
+setup repair on global routes, priced with the workload's activity, had
+inserted 909 to 977 cells that hold early inputs back against glitches,
+which sign-off's zero-delay power counts only as cost. That repair now runs
+without the activity, and hold repair keeps it (commits 4a2add8 and c3f45aa).
+On the same netlist ``rxdsp`` then took 38.30 mW.
+
+Synthesis of the compact level. The measurement adds 165 registers (82 to
+247 in ``u_timing``). The CI run of the earlier commits failed the compact
+level's floorplan check: at the medium synthesis effort the level placed at
+70.2% against its own bound of 70% (cells 660,500 um2), where release 1.6
+placed at 69.1% (641,383 um2). The placement's own repairs were the same in
+both (+4.4% of cell area at its first timing-driven pass, +4.5% in release
+1.6), so the growth is the RTL's. Keeping the placer from its early repairs,
+and a power-priced netlist, did not help: the placer reported 70.6% and
+71.0% against 70.7% for the medium netlist. At the higher effort
+the netlist is 12,900 um2 smaller and the level places at 69.6%, so the
+compact level and ECO 2 now synthesize at that effort (commit 3681cfd).
+
+Power of the compact level. Sign-off's power check on the new compact layout
+gave 38.75 mW. Against release 1.6's compact level (38.63 mW) the clock tree
+buffers take 5.56 mW against 5.28, the registers 16.41 against 16.36 and the
+port buffers 0.18 against 0.11, while the rebuffer cells fell from 2.51 to
+2.22 mW. ``rxdsp``'s tree of the same RTL takes 5.19 mW. Two tries, judged by
+sign-off's power and slack checks on the compact level:
+
+=================================================== ========= ======== =======
+try                                                 power mW  setup ns hold ns
+=================================================== ========= ======== =======
+flow as committed                                   38.747    +0.132   +0.064
+spare slack given to power after global route       38.749    +0.133   +0.062
+the same after the tree and after global route      38.703    +0.170   +0.054
+=================================================== ========= ======== =======
+
+Neither closes the goal, and ECO 2 adds its six inverters on top, so both
+levels' ``power_mw`` goals stand in ``signoff/pending`` with their figures
+and the flow was left as committed.
