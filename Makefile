@@ -154,6 +154,16 @@ $(STAMP_DIR)/place.sum $(STAMP_DIR)/cts.sum $(STAMP_DIR)/groute.sum: $(POWER_TES
 $(eval $(call stage,route,flow/5_route.tcl,$(PNR_DIR)/4_groute.odb,,5_route.odb))
 endif
 
+# ELECTRICAL REPAIR ON THE ROUTED DATABASE
+# The compact level repairs its routed nets against the router's own extraction before the final
+# stage (flow/5_repair.tcl, with the options of flow/rxdsp_compact.tcl); the other levels go from
+# the routed database straight to the final stage.
+ROUTED_REPAIR := $(filter rxdsp_compact,$(LEVEL))
+FINAL_INPUT   := $(if $(ROUTED_REPAIR),5_repair,5_route)
+ifneq ($(ROUTED_REPAIR),)
+$(eval $(call stage,repair,flow/5_repair.tcl,$(PNR_DIR)/5_route.odb,,5_repair.odb))
+endif
+
 # ECO
 # Repairs what the last sign-off run left on the routed database, with that run's parasitics, and
 # routes only the changed nets. It writes 5_eco.odb beside the routed database; the final stage is
@@ -220,13 +230,13 @@ eco2-ndr-check:
 
 .PHONY: eco-base eco2-ndr-check
 else
-$(STAMP_DIR)/final.sum: $(PNR_DIR)/5_route.odb FORCE
-	$(call content_sum,$(PNR_DIR)/5_route.odb flow/6_final.tcl flow/gds.py $(FLOW_COMMON))
+$(STAMP_DIR)/final.sum: $(PNR_DIR)/$(FINAL_INPUT).odb FORCE
+	$(call content_sum,$(PNR_DIR)/$(FINAL_INPUT).odb flow/6_final.tcl flow/gds.py $(FLOW_COMMON))
 
 $(PNR_DIR)/6_final.gds: $(STAMP_DIR)/final.sum
-	@echo "final: flow/6_final.tcl, flow/gds.py"
+	@echo "final: flow/6_final.tcl from $(FINAL_INPUT), flow/gds.py"
 	@start=$$(date +%s); \
-	  $(PNR_RUN) flow/6_final.tcl > $(LOG_DIR)/final.log 2>&1 || { tail -30 $(LOG_DIR)/final.log; exit 1; }; \
+	  FINAL_FROM=$(FINAL_INPUT) $(PNR_RUN) flow/6_final.tcl > $(LOG_DIR)/final.log 2>&1 || { tail -30 $(LOG_DIR)/final.log; exit 1; }; \
 	  echo "final $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/times.txt
 	$(KLAYOUT_RUN) -r flow/gds.py -rd def_file=$(PNR_DIR)/6_final.def -rd gds_file=$@ -rd map_file=$(GDS_MAP) \
 	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" > $(LOG_DIR)/gds.log 2>&1 \
@@ -695,8 +705,8 @@ endif
 # working-copy sign-off (run 29). ECO 2 starts from the compact level's, so its digest is checked
 # first there.
 FINAL_DEF_SHA256_rxdsp              := e5ab9f65a28c2e7795e6891ebfedccec3b7c28ab172db1f3b178455fc88eacfb
-FINAL_DEF_SHA256_rxdsp_compact      := a8dca398c02a3421b0feecad32355853dc1c7c28fd78e9230bdfb37ee9b9374e
-FINAL_DEF_SHA256_rxdsp_compact_eco2 := d0de3ff668fa23e07c2e71c8178f090f73b6fe2b3068402448283dde88ede0b0
+FINAL_DEF_SHA256_rxdsp_compact      := d41e3025699c424f401d69f65a3731841cabb162bfdb54cedb154f565804b152
+FINAL_DEF_SHA256_rxdsp_compact_eco2 := f9d0ae2cba591b69401dff692c2dbd032f2102774c524ba189cae0240677eef3
 FINAL_DEF_SHA256_rxdsp_sram2048     := 1068a58fc8551a5cc0e5cc7ae4667cfc4b9cd524f2361eb5a1152a4862f379f9
 DIGEST_DEF ?= $(PNR_DIR)/6_final.def
 

@@ -20,6 +20,13 @@ set tm1_spacing 2.80
 # PLACEMENT
 set place_density 0.62
 
+# REPAIR ON THE ROUTED DATABASE
+# Sign-off's slow corner takes 1.12 times the extraction rules' capacitance. On the first release
+# 1.7 layout one capture register's output, routed from the lower pair's channel to the upper one,
+# came to 300.6 fF there against its limit of 300 fF, which the router's own figures met. The routed
+# nets are therefore repaired with 12% of each capacitance limit in hand (flow/5_repair.tcl).
+set routed_design_args {-cap_margin 12}
+
 # SPARE CELLS
 # Groups on a grid over the standard-cell area, about 1% of the logic cells. Each group holds the
 # gates below, inputs tied and outputs open, dont_touch and outside the chains, and two scan flops
