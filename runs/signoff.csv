@@ -18,19 +18,19 @@ rxdsp,wire_length_um,2.37897e+06
 rxdsp_compact,bench_cycles,10498
 rxdsp_compact,bench_rs_bits_per_cycle,9
 rxdsp_compact,bench_tr_latency_cycles,8
-rxdsp_compact,cell_area_um2,666870
+rxdsp_compact,cell_area_um2,676042
 rxdsp_compact,core_area_um2,1.79666e+06
 rxdsp_compact,die_area_um2,1.84263e+06
-rxdsp_compact,excepted_endpoints,11568
+rxdsp_compact,excepted_endpoints,12054
 rxdsp_compact,exceptions,10
-rxdsp_compact,hold_slack_ns,0.077261
+rxdsp_compact,hold_slack_ns,0.064463
 rxdsp_compact,max_delays_ns,68
 rxdsp_compact,period_ns,8
-rxdsp_compact,power_mw,38.6292
-rxdsp_compact,setup_slack_ns,0.492286
-rxdsp_compact,synth_cells,39112
-rxdsp_compact,timed_endpoints,24961
-rxdsp_compact,wire_length_um,2.39738e+06
+rxdsp_compact,power_mw,38.7474
+rxdsp_compact,setup_slack_ns,0.132442
+rxdsp_compact,synth_cells,38737
+rxdsp_compact,timed_endpoints,25959
+rxdsp_compact,wire_length_um,2.41208e+06
 rxdsp_compact_eco2,bench_cycles,10498
 rxdsp_compact_eco2,bench_rs_bits_per_cycle,9
 rxdsp_compact_eco2,bench_tr_latency_cycles,8
@@ -50,17 +50,17 @@ rxdsp_compact_eco2,wire_length_um,2.40401e+06
 rxdsp_sram2048,bench_cycles,10498
 rxdsp_sram2048,bench_rs_bits_per_cycle,9
 rxdsp_sram2048,bench_tr_latency_cycles,8
-rxdsp_sram2048,cell_area_um2,630812
+rxdsp_sram2048,cell_area_um2,657415
 rxdsp_sram2048,core_area_um2,1.67378e+06
 rxdsp_sram2048,die_area_um2,1.71816e+06
-rxdsp_sram2048,excepted_endpoints,11254
+rxdsp_sram2048,excepted_endpoints,11740
 rxdsp_sram2048,exceptions,12
-rxdsp_sram2048,hold_slack_ns,0.091943
+rxdsp_sram2048,hold_slack_ns,0.088439
 rxdsp_sram2048,max_delays_ns,68
 rxdsp_sram2048,multicycles,3
 rxdsp_sram2048,period_ns,8
-rxdsp_sram2048,power_mw,37.0599
-rxdsp_sram2048,setup_slack_ns,0.605413
-rxdsp_sram2048,synth_cells,37211
-rxdsp_sram2048,timed_endpoints,23179
-rxdsp_sram2048,wire_length_um,2.03388e+06
+rxdsp_sram2048,power_mw,37.9822
+rxdsp_sram2048,setup_slack_ns,0.288348
+rxdsp_sram2048,synth_cells,39155
+rxdsp_sram2048,timed_endpoints,24172
+rxdsp_sram2048,wire_length_um,2.18997e+06
