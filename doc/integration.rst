@@ -1019,6 +1019,46 @@ The port groups' slacks against the hand-off SDC and the views were checked
 by each level's hand-off checks (2 of 2 each) and not compared group by group
 with release 1.5's.
 
+Release 1.7
+-----------
+
+Release 1.7 repairs the frozen timing loop. For the chip top:
+
+* After ``presetn`` alone the frozen timing loop follows the far end with the
+  frequency that it measured while it ran, so firmware writes ``CTRL`` and
+  ``FRAME`` again whenever it has restarted, with no time limit from the loop
+  (section Refresh). The data is wrong until those writes are done.
+* While the timing loop is frozen with ``RUN`` = 1, ``afe_phase_code`` keeps
+  moving at that frequency (interface specification, Port behaviour). It
+  holds while ``RUN`` is 0, and it holds for a far end on frequency. The AFE
+  follows it as while the loop runs.
+* The measurement needs 8,208 cycles of the running loop after a timing load
+  or a freeze. A freeze before then ramps at the previous measurement, or at
+  16 times the seed of ``I`` after a load (specification, Frozen loop). The
+  loop runs for far longer than that in Start-up.
+
+Every level was laid out again on its own floorplan, so each needs its new
+GDS, netlist, LEF and Liberty views from its ``build/views*`` folder. Ports,
+pins, pin order and outline are unchanged (frozen checks and the pin
+comparison), and ECO 2 takes spare groups 10 and 11 as before. The compact
+level and ECO 2 are synthesized at the higher effort, to keep the compact
+level within its utilization bound. Figures of run 29:
+
+================================ ============== ============== ============== ==============
+figure                           ``rxdsp``      compact        ECO 2          one-SRAM
+================================ ============== ============== ============== ==============
+power on the workload (mW)       38.30          38.75          ECO2_POWER          37.98
+setup, slow corner (ns)          +0.552         +0.132         ECO2_SETUP         +0.288
+hold, fast corner (ns)           +0.056         +0.064         ECO2_HOLD         +0.088
+clk_dsp insertion, skew (ns)     1.827, 0.275   1.682, 0.229   ECO2_CLOCK   1.548, 0.171
+static IR drop, VDD (%)          0.168          0.085          ECO2_IR          0.072
+================================ ============== ============== ============== ==============
+
+The compact level and ECO 2 miss the power goal of 38.7 mW (run record
+Release 1.7). The port groups' slacks against the hand-off SDC and the views
+were checked by each level's hand-off checks and not compared group by group
+with release 1.6's.
+
 Not checked
 -----------
 
@@ -1040,7 +1080,8 @@ Not checked
   (``make extra-rules``) and found nothing: ``rxdsp`` and ``rxdsp_compact`` in
   run 21, ``rxdsp_compact_eco2`` in run 23, ``rxdsp_sram2048`` in run 26. On
   release 1.6's layouts they ran to an end on ``rxdsp`` only (no error, run
-  28). The release runs leave them out of
+  28), and on release 1.7's layouts they were not run. The release runs leave
+  them out of
   sign-off's drc, as sign-off does above 10,000 cells. The density rules were
   not run on the block.
 * The AFE was modelled with a delay of 2 cycles from a phase code to its

@@ -1100,6 +1100,23 @@ came out 49 ps longer (1.647 ns at the slow corner, run 21), with the leaves
 less full than in release 1.2 (5.63 sinks a leaf on clk_dsp against 5.98),
 and well within the limit of 2.7 ns.
 
+Repair on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture registers of a pair sit in the channels between the macros, but
+the placer need not keep each in its own pair's channel: in one trial layout a
+write-data register of the upper pair stood in the lower pair's channel, and
+its net, with a scan connection, ran about 2 mm. Detailed routing can make
+such a net longer than its global route, and sign-off's slow corner takes 1.12
+times the extraction rules' capacitance. On the first release 1.7 layout one
+such output came to 300.6 fF against its limit of 300 fF, where the router's
+own figures met it. From release 1.7 the compact level therefore repairs its
+routed database before the final stage (``flow/5_repair.tcl``): against the
+router's own extraction, with 12% of each capacitance limit in hand, moving
+only new and resized cells and routing only the changed nets. On the release
+1.7 layout it resized one cell and added one buffer (run record Release 1.7).
+ECO 2 starts from the compact final DEF, after this repair.
+
 ECO 2: offset-binary ADC samples
 --------------------------------
 

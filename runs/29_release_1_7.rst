@@ -100,3 +100,27 @@ the same after the tree and after global route      38.703    +0.170   +0.054
 Neither closes the goal, and ECO 2 adds its six inverters on top, so both
 levels' ``power_mw`` goals stand in ``signoff/pending`` with their figures
 and the flow was left as committed.
+
+The compact level's electrical check
+------------------------------------
+
+The compact level's first whole sign-off of the release 1.7 layout (digest
+a8dca398) stopped at the electrical check, in both modes at the slow
+corner::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_capture.g_pair[0].sram_write_data[30]$_DFF_PP0_/Q 300.6 fF (at most 300)
+
+The router's own extraction met the limit; sign-off's slow corner takes 1.12
+times the rules' capacitance. A first fix kept 12% of each capacitance limit
+in hand in the repair after global route. That moved the placement and left
+``sram_write_data[45]`` of the same pair at 347.7 fF (311.3 fF at the typical
+corner), at 38.80 mW: its register stood in the lower pair's channel, and the
+net, with its scan connection, ran from x = 749 um to the core's east edge
+in the upper channel. That fix was taken out again. The compact level now
+repairs its routed database instead (commit 0c5e995): the router's own
+extraction, 12% of each capacitance limit in hand, only new and resized cells
+moving and only changed nets routed again. On the first layout it found two
+outputs within the margin, resized one cell and inserted one buffer, and
+detailed routing ended with no violation. Sign-off's electrical, slack, power,
+antenna and routing checks then passed on it (setup +0.132 ns, hold +0.064
+ns, 38.748 mW). The whole sign-off below is of this layout.
