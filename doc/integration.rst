@@ -1047,11 +1047,11 @@ level within its utilization bound. Figures of run 29:
 ================================ ============== ============== ============== ==============
 figure                           ``rxdsp``      compact        ECO 2          one-SRAM
 ================================ ============== ============== ============== ==============
-power on the workload (mW)       38.30          38.75          ECO2_POWER          37.98
-setup, slow corner (ns)          +0.552         +0.132         ECO2_SETUP         +0.288
-hold, fast corner (ns)           +0.056         +0.064         ECO2_HOLD         +0.088
-clk_dsp insertion, skew (ns)     1.827, 0.275   1.682, 0.229   ECO2_CLOCK   1.548, 0.171
-static IR drop, VDD (%)          0.168          0.085          ECO2_IR          0.072
+power on the workload (mW)       38.30          38.75          38.78          37.98
+setup, slow corner (ns)          +0.552         +0.132         +0.130         +0.288
+hold, fast corner (ns)           +0.056         +0.064         +0.064         +0.088
+clk_dsp insertion, skew (ns)     1.827, 0.275   1.682, 0.229   1.682, 0.229   1.548, 0.171
+static IR drop, VDD (%)          0.168          0.085          0.085          0.072
 ================================ ============== ============== ============== ==============
 
 The compact level and ECO 2 miss the power goal of 38.7 mW (run record

@@ -70,7 +70,7 @@ netlist synthesized with ``-power 1``            38.63     +0.492   +0.077
 ================================================ ========= ======== ========
 
 At a price of 10 the router inserted 1,194 cells that hold early inputs back
-against glitches (RSZ-9990), which sign-off's zero-delay power does not
+against glitches, which sign-off's zero-delay power does not
 count. The price and the slack given back were taken out of the flow again.
 The power-priced netlist on ``rxdsp`` gave 38.78 mW, with 850 such
 cells and two hold misses of 9 ps at SRAM data inputs, so ``rxdsp`` keeps the
@@ -82,7 +82,7 @@ ECO 2 on the new compact layout
 -------------------------------
 
 The ECO stage first stopped in detailed routing: the held wiring shut in the
-output pins of ``spare_11_inv1_a`` and ``spare_11_inv1_b`` (DRT-0073, no
+output pins of ``spare_11_inv1_a`` and ``spare_11_inv1_b`` (no
 access point). The stage now also routes every signal net whose Metal1 or
 Metal2 wiring crosses a reconnected spare, grown by one track, and writes the
 routed and touched nets one name a word, since the splice missed names with

@@ -97,7 +97,12 @@ spare slack given to power after global route       38.749    +0.133   +0.062
 the same after the tree and after global route      38.703    +0.170   +0.054
 =================================================== ========= ======== =======
 
-Neither closes the goal, and ECO 2 adds its six inverters on top, so both
+Before the synthesis effort changed, on the first compact layouts of this
+RTL, the power-priced netlist of release 1.6's compact flow gave 39.20 mW and
+the default netlist 38.90 mW (commit 4a2add8), so the power price was
+dropped from the compact synthesis.
+
+Neither try closes the goal, and ECO 2 adds its six inverters on top, so both
 levels' ``power_mw`` goals stand in ``signoff/pending`` with their figures
 and the flow was left as committed.
 
@@ -124,3 +129,73 @@ outputs within the margin, resized one cell and inserted one buffer, and
 detailed routing ended with no violation. Sign-off's electrical, slack, power,
 antenna and routing checks then passed on it (setup +0.132 ns, hold +0.064
 ns, 38.748 mW). The whole sign-off below is of this layout.
+
+Results
+-------
+
+Each level was signed off whole from the working copy with ``make
+LEVEL=... signoff-level SIGNOFF_ARGS=--record``: ``rxdsp`` at c3f45aa (bench
+of 12 stored cases), the one-SRAM level at 4e8b710, and the compact level and
+ECO 2 at 0c5e995 (bench of 13 stored cases, with ``refreeze``). The files that
+changed between these commits are read by no level but the compact level and
+ECO 2 (their synthesis effort and routed repair), plus the stored case and
+documents.
+
+================================ ============== ============== ============== ==============
+figure                           ``rxdsp``      compact        ECO 2          one-SRAM
+================================ ============== ============== ============== ==============
+sign-off                         PASS, 30       OPEN, 29       OPEN, 29       PASS, 30
+                                                (power goal)   (power goal)
+power on the workload (mW)       38.30          38.75          38.78          37.98
+power, operating configuration   35.84          36.36          36.39          35.52
+setup, slow corner (ns)          +0.552         +0.132         +0.130         +0.288
+hold, fast corner (ns)           +0.056         +0.064         +0.064         +0.088
+clk_dsp insertion, skew (ns)     1.827, 0.275   1.682, 0.229   1.682, 0.229   1.548, 0.171
+decision loop (ns)               +0.966         +1.090         +1.090         +0.536
+static IR drop VDD, VSS          0.168%,        0.085%,        0.085%,        0.072%,
+                                 0.111%         0.103%         0.104%         0.067%
+synthesized cells                40,057         38,737         38,768         39,155
+utilization, placed (own check)  58.0%          69.6%          as compact     67.2%
+mutants caught                   28 of 30,      28 of 30,      28 of 30,      28 of 30,
+                                 19 of 20       20 of 20       20 of 20       20 of 20
+line, branch coverage            1,138/1,142,   1,138/1,142,   1,138/1,142,   1,111/1,115,
+                                 423/428        423/428        423/428        415/420
+own checks                       8 of 8         6 of 6         9 of 9         11 of 11
+hand-off checks                  2 of 2         2 of 2         2 of 2         2 of 2
+================================ ============== ============== ============== ==============
+
+The two mutant survivors of every level are the two that every released level
+has (``take`` of the integrator seed's clock gate and ``ffe`` ``scaled[33]``,
+verification notes, Mutation check). ``rxdsp``'s third, mutant 107
+(``block_valid``), was drawn again on the compact level and ECO 2 and caught
+by ``refreeze`` in the ``cases`` run. The one-SRAM level's two-cycle read has
++6.098 ns of setup and +3.008 ns of hold on the final layout. ECO 2 rerouted 20
+nets (15 rewired and rerouted in its splice, 6 new), and its ADC MSB inputs
+have +1.571 ns of setup and +0.205 ns of hold against +2.668 and +0.218 ns on
+the compact level. The long runs (``mse_long``, ``mse_sizes``, ``mse_wrap``,
+``preset_hold_fast``, ``preset_hold_slow``) passed on every level's RTL and
+netlists (the compact level: its netlists). The global routes left no gcell
+over its real capacity.
+
+The kit's extra DRC rules (``make extra-rules``) ran to an end on ``rxdsp``'s
+GDS with no marker (272 rule categories in the maximum rule set's report, 53
+minutes). On the compact and one-SRAM levels' GDS they were started and had
+not ended when this was written, and on ECO 2's GDS they were not run.
+
+Final DEFs, held by ``make final-digest``:
+
+=================== =====================
+level               sha256
+=================== =====================
+``rxdsp``           e5ab9f65...eacfb
+``rxdsp_compact``   d41e3025...4b152
+ECO 2               f9d0ae2c...7eef3
+``rxdsp_sram2048``  1068a58f...379f9
+=================== =====================
+
+The layouts repeat exactly: ``rxdsp``'s final DEF, built before the synthesis
+effort of the compact level was changed, was built again by the own checks
+after that change (the tools file is among every stage's inputs) and came out
+byte for byte the same, and so did rebuilds of ``rxdsp`` and the one-SRAM
+level from global route on, after a flow edit that left their commands the
+same (the global-route margin above, since taken out).

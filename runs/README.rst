@@ -88,6 +88,14 @@ run commit     stage reached          setup WNS TNS    hold      GR        DRC  
                and signed off whole:  +0.492,          +0.077,                      67.1%
                PASS (``--record``,    +0.605           +0.092
                working copy)
+29  c3f45aa,   release 1.7 RTL, four  +0.552,   0      +0.056,   0         0        59%, 71%,      ``29_release_1_7.rst``
+    4e8b710,   levels laid out again  +0.132,          +0.064,                      71% and
+    0c5e995    and signed off whole:  +0.130,          +0.064,                      68.6%
+               PASS for ``rxdsp`` and +0.288           +0.088
+               one-SRAM, OPEN for
+               compact and ECO 2
+               (power goal), working
+               copy
 === ========== ====================== ========= ====== ========= ========= ======== ============== ============================
 
 ``signoff.csv`` holds the figures of run 18 for ``rxdsp``, written by ``make
@@ -127,3 +135,13 @@ layout figures) are those of the runs named above. ``extra_rules.txt`` adds
 run 28's extra rules on ``rxdsp``. Run 28's DRC column is sign-off's. Its global routes left no gcell over
 its real capacity, and 446 (``rxdsp``), 862 (compact) and 4 (one-SRAM) gcell
 edges above the router's adjusted capacity.
+
+Run 29 wrote every level's rows of ``signoff.csv`` again, since the release
+1.7 RTL moved every level's figures. The excerpts without a prefix, and those
+whose names start with ``compact_``, ``eco2_`` and ``sram2048_``, were
+written again from run 29's logs, the one-SRAM level's and the compact
+level's layout figures too. ``extra_rules.txt`` adds run 29's extra rules.
+Run 29's first compact sign-off, which failed its electrical check, is in its
+record. Its global routes left no gcell over its real capacity, and 417
+(``rxdsp``), 511 (compact) and 14 (one-SRAM) gcell edges above the router's
+adjusted capacity.

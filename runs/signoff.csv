@@ -34,19 +34,19 @@ rxdsp_compact,wire_length_um,2.41189e+06
 rxdsp_compact_eco2,bench_cycles,10498
 rxdsp_compact_eco2,bench_rs_bits_per_cycle,9
 rxdsp_compact_eco2,bench_tr_latency_cycles,8
-rxdsp_compact_eco2,cell_area_um2,666870
+rxdsp_compact_eco2,cell_area_um2,676051
 rxdsp_compact_eco2,core_area_um2,1.79666e+06
 rxdsp_compact_eco2,die_area_um2,1.84263e+06
-rxdsp_compact_eco2,excepted_endpoints,11568
+rxdsp_compact_eco2,excepted_endpoints,12054
 rxdsp_compact_eco2,exceptions,10
-rxdsp_compact_eco2,hold_slack_ns,0.077261
+rxdsp_compact_eco2,hold_slack_ns,0.064503
 rxdsp_compact_eco2,max_delays_ns,68
 rxdsp_compact_eco2,period_ns,8
-rxdsp_compact_eco2,power_mw,38.68
-rxdsp_compact_eco2,setup_slack_ns,0.492285
-rxdsp_compact_eco2,synth_cells,39146
-rxdsp_compact_eco2,timed_endpoints,24961
-rxdsp_compact_eco2,wire_length_um,2.40401e+06
+rxdsp_compact_eco2,power_mw,38.7753
+rxdsp_compact_eco2,setup_slack_ns,0.130099
+rxdsp_compact_eco2,synth_cells,38768
+rxdsp_compact_eco2,timed_endpoints,25959
+rxdsp_compact_eco2,wire_length_um,2.41374e+06
 rxdsp_sram2048,bench_cycles,10498
 rxdsp_sram2048,bench_rs_bits_per_cycle,9
 rxdsp_sram2048,bench_tr_latency_cycles,8
