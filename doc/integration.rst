@@ -1080,7 +1080,8 @@ Not checked
   (``make extra-rules``) and found nothing: ``rxdsp`` and ``rxdsp_compact`` in
   run 21, ``rxdsp_compact_eco2`` in run 23, ``rxdsp_sram2048`` in run 26. On
   release 1.6's layouts they ran to an end on ``rxdsp`` only (no error, run
-  28), and on release 1.7's layouts they were not run. The release runs leave
+  28), and on release 1.7's layouts on ``rxdsp``, the compact level and the
+  one-SRAM level (no error, run 29), not on ECO 2. The release runs leave
   them out of
   sign-off's drc, as sign-off does above 10,000 cells. The density rules were
   not run on the block.

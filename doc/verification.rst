@@ -253,7 +253,9 @@ mutant of the frequency measurement alive: ``block_valid`` stuck at 1 under
 ``mark_count == 255``, so that the first block after a restart is taken as a
 slope against the sum from before the restart. A port does show it, in a
 freeze between one and two blocks after a restart, so it got the stored case
-``refreeze`` (section Frozen timing loop), which fails on it.
+``refreeze`` (section Frozen timing loop), which fails on it. In ``rxdsp``'s
+second whole sign-off and on the compact level and ECO 2 the same mutant was
+drawn again and caught by the ``cases`` run.
 
 Two earlier survivors are now settled by sign-off itself. The SRAM read enable
 held high during writes is set aside by its rule for RAM pins. It could only

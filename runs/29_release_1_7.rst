@@ -179,8 +179,15 @@ over its real capacity.
 
 The kit's extra DRC rules (``make extra-rules``) ran to an end on ``rxdsp``'s
 GDS with no marker (272 rule categories in the maximum rule set's report, 53
-minutes). On the compact and one-SRAM levels' GDS they were started and had
-not ended when this was written, and on ECO 2's GDS they were not run.
+minutes), and on the compact level's (42 minutes) and the one-SRAM level's
+(45 minutes) with no marker either. On ECO 2's GDS they were not run.
+
+``rxdsp`` was signed off whole a second time at ba6d9a9 (``signoff run
+signoff/rxdsp.toml --record``), with ``refreeze`` in the bench and the same
+final DEF, which make rebuilt and held to its digest first: SIGNOFF PASS, 30
+passed, the same power, slack and IR figures, 28 of 30 and 20 of 20
+mutants, mutant 107 caught by ``cases``. The bench's RTL runs took 40.3 s
+against 36.9 s with 12 cases.
 
 Final DEFs, held by ``make final-digest``:
 
