@@ -206,3 +206,23 @@ after that change (the tools file is among every stage's inputs) and came out
 byte for byte the same, and so did rebuilds of ``rxdsp`` and the one-SRAM
 level from global route on, after a flow edit that left their commands the
 same (the global-route margin above, since taken out).
+
+CI
+--
+
+``.ci/run`` in a fresh clone of ba6d9a9 passed all 26 steps in 523 s (8.7
+minutes), with no other run on the machine. The compact floorplan check,
+which the CI run of the earlier commits failed at 70.2%, passed at 69.6%. The
+three function chains, with the bench of 13 stored cases, coverage and
+mutants, took 417 s (``rxdsp``), 421 s (ECO 2) and 400 s (one-SRAM level).
+
+Not run
+-------
+
+* The clean-clone release run (``make signoff`` with ``--release``): the
+  compact level's and ECO 2's power goals are open, so it could not pass.
+* The kit's extra DRC rules on ECO 2's GDS.
+* Holds after ``presetn`` alone longer than 2 ms, and a far end whose
+  frequency changes while the loop is frozen.
+* Further analysis of the compact clock tree's power.
+
