@@ -702,19 +702,20 @@ endif
 # FINAL DIGESTS
 # Release 1.7 changed the timing loop that every level shares, so no level keeps an earlier release's
 # layout. Each level's final DEF from a clean build must equal, byte for byte, the one of its
-# working-copy sign-off (run 29). ECO 2 starts from the compact level's, so its digest is checked
-# first there.
+# working-copy sign-off: run 29 for rxdsp and the one-SRAM level, run 30 for the compact level and
+# ECO 2, whose clock tree was built again for power. ECO 2 starts from the compact level's, so its
+# digest is checked first there.
 FINAL_DEF_SHA256_rxdsp              := e5ab9f65a28c2e7795e6891ebfedccec3b7c28ab172db1f3b178455fc88eacfb
-FINAL_DEF_SHA256_rxdsp_compact      := d41e3025699c424f401d69f65a3731841cabb162bfdb54cedb154f565804b152
-FINAL_DEF_SHA256_rxdsp_compact_eco2 := f9d0ae2cba591b69401dff692c2dbd032f2102774c524ba189cae0240677eef3
+FINAL_DEF_SHA256_rxdsp_compact      := ab2a4c4afef2e7c25c7c88a1b4962fb6e4addc64205116a00e37d30bcafa6ef2
+FINAL_DEF_SHA256_rxdsp_compact_eco2 := 326b044d26dcf3ffb78d656c3d33e1a721c6fcc7f85147b4c680b8c1ae66cdb2
 FINAL_DEF_SHA256_rxdsp_sram2048     := 1068a58fc8551a5cc0e5cc7ae4667cfc4b9cd524f2361eb5a1152a4862f379f9
 DIGEST_DEF ?= $(PNR_DIR)/6_final.def
 
 final-digest:
 	@test -f $(DIGEST_DEF) || { echo "final digest: $(DIGEST_DEF) is missing"; exit 1; }
 	@sum=$$(sha256sum $(DIGEST_DEF) | cut -d' ' -f1); \
-	  if [ "$$sum" = "$(FINAL_DEF_SHA256_$(LEVEL))" ]; then echo "final digest: $(DIGEST_DEF) equals run 29's"; \
-	  else echo "final digest: FAIL, $(DIGEST_DEF) has $$sum, run 29 had $(FINAL_DEF_SHA256_$(LEVEL))"; exit 1; fi
+	  if [ "$$sum" = "$(FINAL_DEF_SHA256_$(LEVEL))" ]; then echo "final digest: $(DIGEST_DEF) equals its sign-off run's"; \
+	  else echo "final digest: FAIL, $(DIGEST_DEF) has $$sum, its sign-off run had $(FINAL_DEF_SHA256_$(LEVEL))"; exit 1; fi
 
 # ECO 2 ABSTRACT
 # A metal-only change keeps the block's abstract: ECO 2's LEF must equal rxdsp_compact's pin for pin,

@@ -20,6 +20,15 @@ set tm1_spacing 2.80
 # PLACEMENT
 set place_density 0.62
 
+# CLOCK TREE
+# Sign-off holds register clock pins to 150 ps at the typical corner. From the layout constraints'
+# 0.22 ns the tree aims at 169 ps at the slow corner, which came to 104 ps at the typical one on the
+# release 1.7 layout: the tree was sized for a slew that sign-off does not ask, and took 5.56 mW of
+# the workload's 38.75 mW against the goal of 38.7 mW. The compact level aims its leaves at 200 ps
+# at the slow corner (118 ps at the typical one, a fifth under the limit), which builds clk_dsp's
+# tree with 641 buffers where 746 stood (run record "Release 1.7: the compact clock tree for power").
+lappend cts_args -max_slew 0.20
+
 # REPAIR ON THE ROUTED DATABASE
 # Sign-off's slow corner takes 1.12 times the extraction rules' capacitance. On the first release
 # 1.7 layout one capture register's output, routed from the lower pair's channel to the upper one,

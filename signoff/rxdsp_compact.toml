@@ -2,10 +2,10 @@ include = ["signoff/rxdsp_compact.limits.toml", "signoff/rxdsp_common.toml"]
 design = "design.json"
 
 # LEVEL rxdsp_compact
-# rxdsp's RTL laid out in the compact outline, with spare cells, from a synthesis of its own that
-# prices switching power. Its design file is rxdsp's. It shares the macro, modes, port environment, unread inputs, scan
-# and crossings with the other levels through signoff/rxdsp_common.toml; its layout's files, frozen
-# interface and decks' settings are its own.
+# rxdsp's RTL laid out in the compact outline, with spare cells, from a synthesis of its own at the
+# higher effort, which gives the smaller netlist. Its design file is rxdsp's. It shares the macro,
+# modes, port environment, unread inputs, scan and crossings with the other levels through
+# signoff/rxdsp_common.toml; its layout's files, frozen interface and decks' settings are its own.
 
 # POWER
 [power]
