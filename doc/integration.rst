@@ -1042,20 +1042,24 @@ GDS, netlist, LEF and Liberty views from its ``build/views*`` folder. Ports,
 pins, pin order and outline are unchanged (frozen checks and the pin
 comparison), and ECO 2 takes spare groups 10 and 11 as before. The compact
 level and ECO 2 are synthesized at the higher effort, to keep the compact
-level within its utilization bound. Figures of run 29:
+level within its utilization bound, and the compact level builds its clock
+tree for a slower leaf slew than the other levels, 118 ps at the typical
+corner (specification, Compact derivative, Clock tree). Figures of run 29
+(``rxdsp``, one-SRAM level) and run 30 (compact level, ECO 2):
 
 ================================ ============== ============== ============== ==============
 figure                           ``rxdsp``      compact        ECO 2          one-SRAM
 ================================ ============== ============== ============== ==============
-power on the workload (mW)       38.30          38.75          38.78          37.98
-setup, slow corner (ns)          +0.552         +0.132         +0.130         +0.288
-hold, fast corner (ns)           +0.056         +0.064         +0.064         +0.088
-clk_dsp insertion, skew (ns)     1.827, 0.275   1.682, 0.229   1.682, 0.229   1.548, 0.171
-static IR drop, VDD (%)          0.168          0.085          0.085          0.072
+power on the workload (mW)       38.30          38.29          38.31          37.98
+setup, slow corner (ns)          +0.552         +0.087         +0.086         +0.288
+hold, fast corner (ns)           +0.056         +0.046         +0.047         +0.088
+clk_dsp insertion, skew (ns)     1.827, 0.275   1.660, 0.238   1.662, 0.239   1.548, 0.171
+static IR drop, VDD (%)          0.168          0.082          0.082          0.072
 ================================ ============== ============== ============== ==============
 
-The compact level and ECO 2 miss the power goal of 38.7 mW (run record
-Release 1.7). The port groups' slacks against the hand-off SDC and the views
+Every level meets the power goal of 38.7 mW (run records Release 1.7: the
+frozen timing loop, every level laid out again, and Release 1.7: the compact
+clock tree for power). The port groups' slacks against the hand-off SDC and the views
 were checked by each level's hand-off checks and not compared group by group
 with release 1.6's.
 
@@ -1080,11 +1084,10 @@ Not checked
   (``make extra-rules``) and found nothing: ``rxdsp`` and ``rxdsp_compact`` in
   run 21, ``rxdsp_compact_eco2`` in run 23, ``rxdsp_sram2048`` in run 26. On
   release 1.6's layouts they ran to an end on ``rxdsp`` only (no error, run
-  28), and on release 1.7's layouts on ``rxdsp``, the compact level and the
-  one-SRAM level (no error, run 29), not on ECO 2. The release runs leave
-  them out of
-  sign-off's drc, as sign-off does above 10,000 cells. The density rules were
-  not run on the block.
+  28), and on release 1.7's layouts on every level (no error; ``rxdsp`` and
+  the one-SRAM level in run 29, the compact level and ECO 2 in run 30). The
+  release runs leave them out of sign-off's drc, as sign-off does above
+  10,000 cells. The density rules were not run on the block.
 * The AFE was modelled with a delay of 2 cycles from a phase code to its
   samples, and the channel with one pulse shape (section AFE and the
   verification notes).

@@ -1093,12 +1093,23 @@ a group's flops into use moves ``scan_en`` to ``SCE`` and puts its enable on
 Clock tree
 ~~~~~~~~~~
 
-The root stays at the southwest corner, and the tree settings are release
-1.2's. The far corner of the column is about 2.7 mm from the clock pin,
+The root stays at the southwest corner, and up to release 1.6 the tree
+settings were release 1.2's. The far corner of the column is about 2.7 mm from the clock pin,
 against 2.96 mm in release 1.2, so we expected a shorter insertion delay. It
 came out 49 ps longer (1.647 ns at the slow corner, run 21), with the leaves
 less full than in release 1.2 (5.63 sinks a leaf on clk_dsp against 5.98),
 and well within the limit of 2.7 ns.
+
+From release 1.7 the compact level aims its leaves at 0.20 ns at the slow
+corner (``flow/rxdsp_compact.tcl``), where the layout constraints' 0.22 ns
+gave an aim of 169 ps. The release 1.7 layout with that aim came out at
+104 ps at the typical corner against sign-off's 150 ps, and its clock-tree
+buffers took 5.56 mW of 38.75, over the power goal of 38.7 mW. With the new
+aim clk_dsp's tree has 641 buffers where it had 746, the typical-corner slew
+is 118 ps, a fifth under the limit, and the level takes 38.29 mW; setup
+falls from +0.132 to +0.087 ns and hold from +0.064 to +0.046 ns (run record
+Release 1.7: the compact clock tree for power). The other levels keep
+release 1.2's aim, since they meet the goal with it.
 
 Repair on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1579,4 +1590,8 @@ record Release 1.5) adds ``rxdsp_sram2048``, the capture buffer in one
 handshakes after a short ``rst_dsp_n`` (section Configuration handshake) and
 keeps a frozen timing loop's frequency (section Timing recovery), so that
 every level is laid out and signed off again from the repaired RTL (run
-record Release 1.6: the four levels signed off).
+record Release 1.6: the four levels signed off). Release 1.7 measures the
+running timing loop's frequency and ramps a frozen loop at it (sections
+Timing recovery and Frozen loop), and every level is laid out and signed off
+again (run records Release 1.7: the frozen timing loop, every level laid out
+again, and Release 1.7: the compact clock tree for power).

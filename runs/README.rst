@@ -96,6 +96,12 @@ run commit     stage reached          setup WNS TNS    hold      GR        DRC  
                compact and ECO 2
                (power goal), working
                copy
+30  bfd8f2f    compact level with its +0.087,   0      +0.046,   0         0        71.1% (both)   ``30_compact_clock_power.rst``
+               tree aimed at 0.20 ns, +0.086           +0.047
+               and ECO 2, signed off
+               whole: PASS for both
+               (``--record``, working
+               copy)
 === ========== ====================== ========= ====== ========= ========= ======== ============== ============================
 
 ``signoff.csv`` holds the figures of run 18 for ``rxdsp``, written by ``make
@@ -145,3 +151,12 @@ Run 29's first compact sign-off, which failed its electrical check, is in its
 record. Its global routes left no gcell over its real capacity, and 417
 (``rxdsp``), 511 (compact) and 14 (one-SRAM) gcell edges above the router's
 adjusted capacity.
+
+Run 30 wrote the compact level's and ECO 2's rows of ``signoff.csv`` again.
+The excerpts whose names start with ``compact_`` and ``eco2_`` were written
+again from run 30's logs, with the compact layout figures, the compact
+congestion map, the ECO 2 stage report and ``eco2_wires.png``;
+``eco2_pin_compare.txt`` is new. ``extra_rules.txt`` adds run 30's extra
+rules on both levels. The other levels' excerpts are run 29's. Its global
+route left no gcell over its real capacity, and 704 gcell edges above the
+router's adjusted capacity.
