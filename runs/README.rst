@@ -102,6 +102,11 @@ run commit     stage reached          setup WNS TNS    hold      GR        DRC  
                whole: PASS for both
                (``--record``, working
                copy)
+31  6e07cc9    release 1.7: clean     +0.552,   0      +0.056,   0         0        as runs 29     ``31_release_1_7.rst``
+               clone beside the lock, +0.087,          +0.046,                      and 30
+               ``make signoff``, four +0.086,          +0.047,
+               levels PASS with       +0.288           +0.088
+               ``--release``
 === ========== ====================== ========= ====== ========= ========= ======== ============== ============================
 
 ``signoff.csv`` holds the figures of run 18 for ``rxdsp``, written by ``make
@@ -160,3 +165,7 @@ congestion map, the ECO 2 stage report and ``eco2_wires.png``;
 rules on both levels. The other levels' excerpts are run 29's. Its global
 route left no gcell over its real capacity, and 704 gcell edges above the
 router's adjusted capacity.
+
+Run 31, the release run, wrote no row of ``signoff.csv``: its ``record``
+check held every level's figures to the rows of runs 29 and 30.
+``release_1_7_signoff.txt`` is its excerpt.
