@@ -257,13 +257,14 @@ $(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.gds
 # LONG MONITOR RUNS
 # The long runs do not fit the sign-off bench, whose runs must stay under 40 s together: mse_long
 # replayed pin for pin, mse_sizes (a window at each W from 3 to 7), mse_wrap (257 windows at W = 0)
-# and the two presetn-alone cases whose firmware writes CTRL 1.6 and 2 ms after the walker. Each
+# and the four presetn-alone cases whose firmware writes CTRL 1 to 2 ms after the walker, two of
+# them soon after a start-up with no wait between its steps. Each
 # runs on the RTL, the synthesized netlist and the final netlist, all side by side. A run passes
 # only when the simulator exits 0 and the bench's last line is BENCH PASS.
 LONG_DIR        := $(CHECK_DIR)/long
 LONG_CASES_DIR  := build/cases-long
 LONG_BENCH       = $(addprefix $(if $(filter rxdsp_compact_eco2,$(LEVEL)),$(ECO_COPY)/),tb/rxdsp_model.sv tb/rxdsp_tb.sv)
-LONG_CASES      := mse_long preset_hold_fast preset_hold_slow
+LONG_CASES      := mse_long preset_hold_fast preset_hold_slow quick_preset_fast quick_preset_slow
 LONG_RUNS       := $(foreach case,$(LONG_CASES),$(case):+test=cases,+case=$(case),+cases_dir=$(LONG_CASES_DIR)/) \
                    mse_sizes:+test=mse_sizes mse_wrap:+test=mse_wrap
 
@@ -313,7 +314,7 @@ cases:
 	python3 model/channel.py --out $(CASES_DIR)
 
 # The committed cases only. mse_long (2.06 million cycles, 67 MB, about 15 minutes to write) and the
-# two long presetn cases (about 300,000 and 250,000 cycles) are written under build/ for the long runs.
+# four long presetn cases (150,000 to 300,000 cycles each) are written under build/ for the long runs.
 cases-check:
 	@rm -rf $(CASES_CHECK_DIR)
 	@python3 model/channel.py --out $(CASES_CHECK_DIR) $(notdir $(wildcard $(CASES_DIR)/*))

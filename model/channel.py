@@ -895,10 +895,12 @@ class SteadyCase(DriftCase):
                 self.margins[1] = min(self.margins[1], margin)
 
     # FIRMWARE
+    echo_lag = 12               # symbols from a transmit symbol to its echo's first tap
+
     def capture_seeds(self):
         """Offset and echo seeds from the capture buffer: the offset from the
         mean of the samples, and echo tap j from the correlation of each sample
-        with the transmit symbol 12 + j symbols before it."""
+        with the transmit symbol echo_lag + j symbols before it."""
         yield from self.write(A_CAP_CTRL, 1)
         while True:
             status, _ = yield from self.read(A_CAP_STATUS)
@@ -922,7 +924,7 @@ class SteadyCase(DriftCase):
         offset = (4 * total + count) // (2 * count)
         echo = []
         for tap in range(ECHO_TAPS):
-            lag = 12 + tap
+            lag = self.echo_lag + tap
             correlation = 0
             power = 0
             for index in range(lag, count):
@@ -1127,6 +1129,10 @@ class PresetDriftCase(DriftCase):
         self.demap[key] = count
 
     def script(self):
+        yield from self.link_up()
+        yield from self.preset_alone()
+
+    def link_up(self):
         afe = self.channel.afe
         self.best = afe.best_code(self.ffe)
         level, h1, h2 = afe.trained(self.best, self.ffe)
@@ -1159,6 +1165,7 @@ class PresetDriftCase(DriftCase):
         yield from self.demap_count("before end")
         self.reads["integrator before"], _ = yield from self.read(A_STAT_INTEG)
 
+    def preset_alone(self):
         # PRESETN ALONE
         self.presetn = 0
         yield from self.idle(1)
@@ -1683,6 +1690,135 @@ class PresetHoldSlowCase(PresetHoldCase):
     hold_cycles = 200000
 
 
+class QuickPresetCase(PresetHoldCase):
+    """Start-up as the integration notes give it, with no wait between the
+    steps, and presetn alone soon after step 8. The far end is 200 ppm off,
+    and firmware writes FRAME and CTRL again 1 or 2 ms after the walker. The
+    frozen loop must ramp at the far end's frequency although the loop has
+    run only some 8,000 to 13,000 cycles since step 5."""
+
+    capture_words = 256
+    train_freeze = 0x04
+    tap_wait = 15               # pclk cycles, 300 ns from the ECHO_SEL write to the first read
+    status_round = 8            # pclk cycles, 160 ns from read to read
+    reads_per_tap = 12
+    demap_first = 150           # cycles from the PAIR_PHASE write to the first STAT_DEMAP read
+    frames_before = 0           # presetn may come before a whole frame has passed step 8
+
+    capture_seeds = SteadyCase.capture_seeds
+
+    @property
+    def echo_lag(self):
+        return 12 + 6 * self.delay
+
+    def status_read(self, address):
+        value, _ = yield from self.read(address, gap=0)
+        width = 12 if address == A_STAT_ECHO else 10
+        return signed(value, width)
+
+    def link_up(self):
+        afe = self.channel.afe
+        self.best = afe.best_code(self.ffe)
+        level, h1, h2 = afe.trained(self.best, self.ffe)
+        yield from self.start_up()                                             # step 1
+        yield from self.write(A_CTRL, ctrl_value(0x1F, 1, 0, self.delay))
+        offset, echo = yield from self.capture_seeds()                         # step 2
+
+        # steps 3 and 4: seeds, gains, FRAME, load
+        yield from self.write(A_OFFSET_SEED, offset & 0x3FF)
+        yield from self.write(A_H1_SEED, h1 & 0x3FF)
+        yield from self.write(A_H2_SEED, h2 & 0x3FF)
+        yield from self.write(A_LEVEL_SEED, level & 0x3FF)
+        yield from self.write(A_PHASE_SEED, self.best << 13)
+        yield from self.write(A_INTEG_SEED, 0)
+        for tap in range(4):
+            yield from self.write(A_FFE_SEED + 4 * tap, self.ffe[tap] & 0x1FF)
+        for tap in range(ECHO_TAPS):
+            yield from self.write(A_ECHO_SEED + 4 * tap, echo[tap] & 0xFFF)
+        yield from self.write(A_GAIN, gain_value(0, 0, 0, 0, self.kp, self.ki))
+        yield from self.write(A_FRAME, self.frame)
+        yield from self.write(A_LOAD, 0x1F)
+        # The far end's pairs start one symbol into a cycle, so the trained PAIR_PHASE is 1.
+        self.channel.origin = 6 * (self.dsp_cycle + 1) + 1
+
+        # step 5: training
+        yield from self.write(A_CTRL, ctrl_value(self.train_freeze, 1, 0, self.delay), gap=0)
+        self.step5 = self.dsp_cycle
+
+        # step 6: a dozen status rounds of each echo tap and of the offset
+        offset_total = offset_count = 0
+        echo_totals = [0] * ECHO_TAPS
+        for tap in range(ECHO_TAPS):
+            yield from self.write(A_ECHO_SEL, tap, gap=self.tap_wait)
+            for _ in range(self.reads_per_tap):
+                first = self.pclk_cycle
+                echo_totals[tap] += yield from self.status_read(A_STAT_ECHO)
+                offset_total += yield from self.status_read(A_STAT_OFFSET)
+                offset_count += 1
+                yield from self.idle(max(0, first + self.status_round - self.pclk_cycle))
+        offset = (2 * offset_total + offset_count) // (2 * offset_count)
+        echo = [(2 * total + self.reads_per_tap) // (2 * self.reads_per_tap) for total in echo_totals]
+
+        # step 7: the pair phase whose count of (0, 0) pairs does not grow
+        grown = {}
+        for pair_phase in (0, 1):
+            yield from self.write(A_CTRL, ctrl_value(self.train_freeze, 1, pair_phase, self.delay), gap=0)
+            written = self.dsp_cycle
+            yield from self.wait_dsp(written + self.demap_first - self.dsp_cycle)
+            before, _ = yield from self.read(A_STAT_DEMAP, gap=0)
+            yield from self.wait_dsp(written + self.demap_first + self.demap_cycles - self.dsp_cycle)
+            after, _ = yield from self.read(A_STAT_DEMAP, gap=0)
+            grown[pair_phase] = (after - before) & 0xFFFF
+        self.pair_phase = min(grown, key=lambda phase: grown[phase])
+
+        # step 8: the operating configuration
+        self.operating = ctrl_value(self.steady_freeze, 1, self.pair_phase, self.delay)
+        yield from self.write(A_CTRL, self.operating, gap=0)
+        yield from self.write(A_OFFSET_SEED, offset & 0x3FF, gap=0)
+        for tap in range(ECHO_TAPS):
+            yield from self.write(A_ECHO_SEED + 4 * tap, echo[tap] & 0xFFF, gap=0)
+        yield from self.write(A_LOAD, 0x03, gap=0)
+        self.start = self.step8 = self.dsp_cycle
+        yield from self.demap_count("before")
+        yield from self.wait_dsp(self.demap_cycles)
+        yield from self.demap_count("before end")
+        self.reads["integrator before"], _ = yield from self.read(A_STAT_INTEG)
+        yield from self.wait_dsp(self.step8 + self.after_step8 - self.dsp_cycle)
+
+    def rewrite(self):
+        yield from super().rewrite()
+        # FREQ has not changed since the freeze: the loop has run for fewer cycles than a result takes.
+        self.frozen_freq = self.model.dsp.path.coef.freq
+
+    def check(self):
+        failures = super().check()
+        needed = 16 * (self.needed_integrator() - 7.5)
+        self.summary = ("step 5 at %d, step 8 at %d (%d cycles later), presetn %d cycles after step 8; "
+                        "FREQ frozen at %d against %.0f, %+.2f LSB of P a cycle; %s" % (
+                            self.step5, self.step8, self.step8 - self.step5, self.preset - self.step8,
+                            self.frozen_freq, needed, (self.frozen_freq - needed) / 256, self.summary))
+        return failures
+
+
+class QuickPresetFastCase(QuickPresetCase):
+    """The far end 200 ppm fast, presetn 3,800 cycles after step 8, FRAME and
+    CTRL written 2 ms after the walker."""
+
+    delay = 9
+    after_step8 = 3800
+    hold_cycles = 250000
+
+
+class QuickPresetSlowCase(QuickPresetCase):
+    """The far end 200 ppm slow and the echo 23 cycles behind, presetn 1,200
+    cycles after step 8, FRAME and CTRL written 1 ms after the walker."""
+
+    ppm = -200
+    delay = 23
+    after_step8 = 1200
+    hold_cycles = 125000
+
+
 class MonitorCase(Case):
     """The trained link of the testbench's closed form with every loop held
     but timing, and noise for a chosen SNR at the slicer. The model's window
@@ -2021,6 +2157,8 @@ CASES = {
     "mse_long": (MonitorLongCase, 21, 440000),
     "preset_hold_fast": (PresetHoldFastCase, 24, 150000),
     "preset_hold_slow": (PresetHoldSlowCase, 26, 120000),
+    "quick_preset_fast": (QuickPresetFastCase, 28, 120000),
+    "quick_preset_slow": (QuickPresetSlowCase, 29, 70000),
 }
 
 
