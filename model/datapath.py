@@ -14,9 +14,10 @@ FRAME_PAIRS = 1500
 
 # LEARNED FREQUENCY OF THE TIMING LOOP
 FREQ_TICKS = 16                 # running cycles from mark to mark
-FREQ_MARKS = 256                # marks in a block of 4,096 cycles
-FREQ_SHIFT = 6                  # from a difference of block sums (2^14 times a cycle's advance in
-                                # units of 64) to 8 fraction bits of a cycle's advance
+FREQ_SETTLE = 96                # ticks of 16 running cycles from a restart to the first mark
+FREQ_MARKS = 128                # marks in a block of 2,048 cycles
+FREQ_SPANS = {1: 4, 2: 5, 4: 6, 8: 7}  # blocks from the reference to a result: shift of the difference
+FREQ_WIDTH = 32                 # unwrapped positions and block sums, modulo 2^32
 
 
 def transmit_symbol(code):
@@ -43,15 +44,18 @@ class Coefficients:
         self.freq = 0
         self.frac = 0               # fraction of the frozen ramp
         self.fresh = True           # the next running cycle starts a new measurement
-        self.tick = 0               # running cycles since the last mark, modulo 16
+        self.tick = 0               # running cycles since the last tick, modulo 16
+        self.settle = 0             # ticks since the restart, up to FREQ_SETTLE
         self.mark = 0               # P[19:6] at the last mark
         self.mark_last = 0          # P[19:6] at the mark before
         self.primed = False         # mark and mark_last are both of this measurement
-        self.position = 0           # P[19:6] at mark_last, unwrapped from the start, modulo 2^30
+        self.position = 0           # P[19:6] at mark_last, unwrapped from the first mark
         self.count = 0              # marks in the current block
-        self.block = 0              # positions summed over the current block, modulo 2^30
-        self.block_last = 0         # the same over the block before
-        self.block_valid = False    # block_last is complete
+        self.block = 0              # positions summed over the current block
+        self.reference = 0          # the same over the reference block
+        self.referenced = False     # the reference block is complete
+        self.blocks = 0             # blocks completed since the reference block
+        self.steady = False         # FREQ_SPANS' longest span has been reached
 
     def copy(self):
         other = Coefficients()
@@ -234,35 +238,55 @@ class Datapath:
             updated.integrator = saturate(coef.integrator + round_shift(old.det, ki), 20)
             proportional = round_shift(old.det * 256, kp)
             updated.phase = (coef.phase + proportional + (coef.integrator >> 4)) % (1 << 20)
-            # FREQ: P is marked every 16 running cycles, and each block of 256 marks (4,096
-            # cycles) sums the unwrapped marks. FREQ is the difference of the last two blocks' sums,
-            # the slope of P between their centres. A cycle in which the loop does not run starts a
-            # new measurement.
+            # FREQ: after a restart the loop settles for 1,536 running cycles, and P is then marked
+            # every 16. Each block of 128 marks (2,048 cycles) sums the unwrapped marks. The first
+            # block is the reference, and FREQ becomes the difference of a later block's sum and the
+            # reference's, the slope of P between their centres, 1, 2, 4 and 8 blocks after it. The
+            # block 8 after the reference becomes the next reference.
             if coef.fresh:
                 updated.tick = 0
-                updated.mark = coef.phase >> 6
-                updated.primed = False
-                updated.position = 0
-                updated.count = 0
-                updated.block = 0
-                updated.block_valid = False
+                updated.settle = 0
             else:
                 updated.tick = (coef.tick + 1) % FREQ_TICKS
-                if coef.tick == FREQ_TICKS - 1:
+                if coef.tick == FREQ_TICKS - 1 and coef.settle < FREQ_SETTLE:
+                    updated.settle = coef.settle + 1
+                    if coef.settle == FREQ_SETTLE - 1:
+                        updated.mark = coef.phase >> 6
+                        updated.primed = False
+                        updated.position = 0
+                        updated.count = 0
+                        updated.block = 0
+                        updated.referenced = False
+                        updated.blocks = 0
+                        updated.steady = False
+                elif coef.tick == FREQ_TICKS - 1:
                     updated.mark_last = coef.mark
                     updated.mark = coef.phase >> 6
                     updated.primed = True
                     if coef.primed:
-                        position = (coef.position + signed(coef.mark - coef.mark_last, 14)) % (1 << 30)
-                        block = (coef.block + position) % (1 << 30)
+                        modulo = 1 << FREQ_WIDTH
+                        position = (coef.position + signed(coef.mark - coef.mark_last, 14)) % modulo
+                        block = (coef.block + position) % modulo
                         updated.position = position
                         updated.count = (coef.count + 1) % FREQ_MARKS
                         if coef.count == FREQ_MARKS - 1:
-                            if coef.block_valid:
-                                updated.freq = signed(block - coef.block_last, 30) >> FREQ_SHIFT
-                            updated.block_last = block
                             updated.block = 0
-                            updated.block_valid = True
+                            blocks = coef.blocks + 1
+                            change = signed((block - coef.reference) % modulo, FREQ_WIDTH)
+                            if not coef.referenced:
+                                updated.reference = block
+                                updated.referenced = True
+                                updated.blocks = 0
+                            elif blocks in FREQ_SPANS and (blocks == max(FREQ_SPANS) or not coef.steady):
+                                updated.freq = signed((change >> FREQ_SPANS[blocks]) & 0xFFFFFF, 24)
+                                if blocks == max(FREQ_SPANS):
+                                    updated.reference = block
+                                    updated.blocks = 0
+                                    updated.steady = True
+                                else:
+                                    updated.blocks = blocks
+                            else:
+                                updated.blocks = blocks
                         else:
                             updated.block = block
         elif run:
@@ -289,6 +313,7 @@ class Datapath:
             updated.frac = 0
             updated.fresh = True
             updated.tick = 0
+            updated.settle = 0
         new.coef = updated
 
         # COUNTERS
