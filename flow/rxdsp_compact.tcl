@@ -28,6 +28,12 @@ set place_density 0.62
 # at the slow corner (118 ps at the typical one, a fifth under the limit), which builds clk_dsp's
 # tree with 641 buffers where 746 stood (run record "Release 1.7: the compact clock tree for power").
 lappend cts_args -max_slew 0.20
+# A leaf cluster is filled up to the fanout limit of 8 or to a span of 300 um. On the release 1.8
+# layout the span held the leaves of clk_dsp to 6.1 sinks on average: 601 leaves and 707 tree
+# buffers, 6.09 mW in the clock network and 39.05 mW in all. A span of 450 um fills them to 6.9
+# (533 leaves, 637 buffers, 5.61 mW, 38.55 mW), with the slew aim, the skew bound and sign-off's
+# clock checks met (run record "Release 1.8").
+lappend cts_args -sink_clustering_max_diameter 450
 
 # REPAIR ON THE ROUTED DATABASE
 # Sign-off's slow corner takes 1.12 times the extraction rules' capacitance. On the first release
