@@ -1,9 +1,9 @@
 # SYNTHESIS
 SYNTH         := gatesyn
 SYNTH_THREADS := 8
-# The compact level and ECO 2, whose utilization bound has the least margin, take the higher effort,
-# which gives the smaller netlist (tools/README.rst).
-SYNTH_EFFORT  := $(if $(filter rxdsp_compact rxdsp_compact_eco2,$(LEVEL)),high,medium)
+# rxdsp, the compact level and ECO 2, whose utilization bounds have the least margin, take the
+# higher effort, which gives the smaller netlist (tools/README.rst).
+SYNTH_EFFORT  := $(if $(filter rxdsp rxdsp_compact rxdsp_compact_eco2,$(LEVEL)),high,medium)
 # Set to 1 to price switching and leakage (tools/README.rst); no level does since release 1.7.
 SYNTH_POWER   :=
 SYNTH_RUN      = $(SYNTH) tools/synth.tcl
