@@ -701,15 +701,14 @@ endif
 	$(MAKE) --no-print-directory final-digest
 
 # FINAL DIGESTS
-# Release 1.7 changed the timing loop that every level shares, so no level keeps an earlier release's
+# Release 1.8 changed the timing loop that every level shares, so no level keeps an earlier release's
 # layout. Each level's final DEF from a clean build must equal, byte for byte, the one of its
-# working-copy sign-off: run 29 for rxdsp and the one-SRAM level, run 30 for the compact level and
-# ECO 2, whose clock tree was built again for power. ECO 2 starts from the compact level's, so its
-# digest is checked first there.
-FINAL_DEF_SHA256_rxdsp              := e5ab9f65a28c2e7795e6891ebfedccec3b7c28ab172db1f3b178455fc88eacfb
-FINAL_DEF_SHA256_rxdsp_compact      := ab2a4c4afef2e7c25c7c88a1b4962fb6e4addc64205116a00e37d30bcafa6ef2
-FINAL_DEF_SHA256_rxdsp_compact_eco2 := 326b044d26dcf3ffb78d656c3d33e1a721c6fcc7f85147b4c680b8c1ae66cdb2
-FINAL_DEF_SHA256_rxdsp_sram2048     := 1068a58fc8551a5cc0e5cc7ae4667cfc4b9cd524f2361eb5a1152a4862f379f9
+# working-copy sign-off in run 32. ECO 2 starts from the compact level's, so its digest is checked
+# first there.
+FINAL_DEF_SHA256_rxdsp              := e0dac2a0bf8cd3cce82ddf107b7b0216d0d85d9aa2ea6120bc24649fcc71d285
+FINAL_DEF_SHA256_rxdsp_compact      := db63202a69b2ac1ab8cf3467bacb55c4d42f57b80ab83fe93dc5aaec6edc314b
+FINAL_DEF_SHA256_rxdsp_compact_eco2 := ebb3e41404088e3b371f36e27b008e6e55ffe7d62da63f263df0e55c4f5147d2
+FINAL_DEF_SHA256_rxdsp_sram2048     := bb4956f7f2ec6b56f2ac9a6cfdebf622b127c7a735bd28443700c1e1348dcf8c
 DIGEST_DEF ?= $(PNR_DIR)/6_final.def
 
 final-digest:
