@@ -273,30 +273,69 @@ can be 30 LSB of ``P`` a cycle off, a symbol in about 35,000 cycles. The block
 therefore measures ``P``'s mean advance while the loop runs and keeps it as
 ``FREQ`` (24 bits, two's complement, 8 fraction bits):
 
-* In every 16th cycle in which the loop runs, ``P[19:6]`` is marked, and the
-  marks are unwrapped into a position modulo 2^30.
-* The positions of 256 marks (a block of 4,096 cycles) are summed. At the end
-  of each block after the first, ``FREQ`` becomes the difference of the last
-  two blocks' sums shifted right by 6, floor. That difference is 2^14 times
-  ``P``'s advance a cycle in units of 64 LSB, the slope between the two
-  blocks' centres.
-* A cycle in which the loop does not run starts a new measurement, and so does
-  a timing load, which also sets ``FREQ`` to 16 times the seed of ``I``.
-  Otherwise ``FREQ`` keeps its value until two new blocks are complete, that
-  is for at least 8,208 running cycles. Reset sets it to 0.
+* A restart of the measurement is a cycle in which the loop does not run, or
+  a timing load. The first cycle after it in which the loop runs is running
+  cycle 0. Running cycles 0 to 1,535 are left to the loop's settling.
+* Running cycle 1,536 takes the first mark of ``P[19:6]``, and every 16th
+  running cycle after it the next. The marks are unwrapped into positions
+  modulo 2^32, counted from the first mark.
+* The blocks hold the positions of the marks after the first, 128 to a
+  block (2,048 cycles), and sum them. The first block is the reference.
+* At the mark that follows the last mark of the block 1, 2, 4 and 8 blocks
+  after the reference, ``FREQ`` becomes the difference of that block's sum
+  and the reference's, shifted right by 4, 5, 6 and 7, floor. The difference is 2^7 times the
+  span between the blocks' centres (2,048, 4,096, 8,192 or 16,384 cycles)
+  times ``P``'s advance a cycle in units of 64 LSB, so each result is the
+  slope between the two blocks' centres. Those marks are running cycles
+  5,648, 7,696, 11,792 and 19,984, and ``FREQ`` holds the new value from the
+  next running cycle on.
+* The block 8 after a reference is the next reference, so from running cycle
+  19,984 on ``FREQ`` takes a result over a span of 16,384 cycles every
+  16,384 running cycles.
+* ``FREQ`` changes only at those marks and at a timing load, which sets it to
+  16 times the seed of ``I``. A restart keeps it, so a freeze before the
+  first result after a restart ramps at the ``FREQ`` from before the
+  restart, or at 16 times the seed after a timing load. Reset sets it to 0.
 * While the loop is frozen with ``RUN`` = 1, ``P`` advances each cycle by
   ``FREQ >>> 8`` plus the carry of an 8-bit fraction register that adds
   ``FREQ[7:0]``. The fraction register is cleared by reset and by a timing
   load.
 
-The block sums average the jitter of ``P`` over 256 marks, so ``FREQ`` is far
-quieter than the advance between two marks. In the model at 200 ppm its error
-was 0.28 LSB of ``P`` a cycle rms and at most 0.83, against 1.9 and 5.2 for
-``P``'s advance over 4,096 cycles (run record Release 1.7), so a frozen loop
-drifts at most about 25 codes in 2 ms. A half UI (64 codes) would slip a
-symbol. The advance between two marks is taken as a 14-bit signed value,
-which holds 16 cycles at any rate within the range of ``I >>> 4``, and the
-block difference fits its 30 bits over the same range.
+A result's error comes from the jitter of ``P`` left in the block sums, and
+from the settling of the loop and of the other loops while the reference
+block is summed. It falls as the span grows. In the model, after a start-up
+with no wait between its steps and a far end 200 ppm fast or slow, the
+errors were as below (``scripts/freq_error.py``, 24 runs for each detector
+gain; run record Release 1.8). A frozen loop drifts by the error times the
+hold, ``250,000 x error / 8,192`` codes in 2 ms. In the model a loop that
+locked again from 34 codes off kept its alignment, and one from 42 codes off
+slipped a symbol while it locked again; a half UI (64 codes) slips one
+whatever the loop does.
+
+====== ============= ======== ============= ============= ============= ==========
+result running cycle span     K = 1.5       K = 3         K = 6         2 ms drift
+                     (cycles) rms, largest  rms, largest  rms, largest  at largest
+====== ============= ======== ============= ============= ============= ==========
+1      5,648         2,048    1.85, 5.49    1.31, 3.30    1.00, 1.91    168 codes
+2      7,696         4,096    1.02, 2.61    0.91, 1.70    0.80, 1.30    80 codes
+3      11,792        8,192    0.58, 1.10    0.64, 1.05    0.76, 1.14    35 codes
+4      19,984        16,384   0.24, 0.68    0.12, 0.25    0.11, 0.25    21 codes
+5      36,368        16,384   0.14, 0.27    0.16, 0.29    0.16, 0.27    9 codes
+====== ============= ======== ============= ============= ============= ==========
+
+The errors are in LSB of ``P`` a cycle; the far end at 200 ppm moves ``P`` by
+1,258 LSB a cycle. The gains of 1.5 and 6 come from FFE seeds scaled to a
+cursor of 64 and 255 in the model's channel, whose own gain is about 3.
+
+So a hold of 2 ms keeps the alignment once the span of 16,384 cycles stands,
+from running cycle 19,984 after the last restart. Before that a hold keeps it
+for about 30 codes' worth of drift: at the largest errors above, about
+0.36 ms after the first result, 0.75 ms after the second and 1.7 ms after the
+third.
+
+The advance between two marks is taken as a 14-bit signed value, which holds
+16 cycles at any rate within the range of ``I >>> 4``, and the difference over
+16,384 cycles fits its 32 bits over the same range.
 
 Adaptation
 ----------
@@ -695,11 +734,13 @@ One-domain resets
     The registers return to their defaults and the walker carries the defaults
     to clk_dsp. ``CONFIG_DONE`` taken with ``RUN`` = 1 does nothing, so the
     coefficients keep their adapted values. The freeze bits return to 1, so
-    every loop stops adapting until firmware clears them. The timing loop
-    keeps its frequency while it is frozen (section Timing recovery), so the
-    code follows a far end up to 200 ppm off and the block keeps its symbol
-    alignment while firmware writes ``CTRL`` and ``FRAME`` again (integration
-    notes, section Refresh, gives the time allowed).
+    every loop stops adapting until firmware clears them. The frozen timing
+    loop ramps at its measured frequency ``FREQ`` (section Frozen loop), so
+    the code follows a far end up to 200 ppm off and the block keeps its
+    symbol alignment while firmware writes ``CTRL`` and ``FRAME`` again, for
+    as long as ``FREQ``'s error allows: 2 ms once the loop has run 19,984
+    cycles since its last restart, less before (section Frozen loop;
+    integration notes, section Refresh).
 
 ``RUN`` is what makes the first power-up behave like ``rst_dsp_n`` alone: the
 seeds load once the whole configuration has arrived.
@@ -747,7 +788,10 @@ route, with no overflow, +0.37 ns of setup and +0.10 ns of hold slack there,
 and the detailed router left no violation. The bound thus admits about 7%
 more cells than the frozen netlist, which is what a change of synthesis
 settings alone can add, and a netlist that grows beyond it needs a new
-outline and a new review of the floorplan.
+outline and a new review of the floorplan. Release 1.7's RTL placed at 58.0% and release 1.8's at
+58.1% with synthesis at medium effort; from release 1.8 ``rxdsp`` is
+synthesized at high effort, which gives 55.7% at the floorplan and 57.5%
+placed (run record Release 1.8).
 
 ================= ===========================================================
 region            contents
@@ -1100,16 +1144,16 @@ came out 49 ps longer (1.647 ns at the slow corner, run 21), with the leaves
 less full than in release 1.2 (5.63 sinks a leaf on clk_dsp against 5.98),
 and well within the limit of 2.7 ns.
 
-From release 1.7 the compact level aims its leaves at 0.20 ns at the slow
-corner (``flow/rxdsp_compact.tcl``), where the layout constraints' 0.22 ns
-gave an aim of 169 ps. The release 1.7 layout with that aim came out at
-104 ps at the typical corner against sign-off's 150 ps, and its clock-tree
-buffers took 5.56 mW of 38.75, over the power goal of 38.7 mW. With the new
-aim clk_dsp's tree has 641 buffers where it had 746, the typical-corner slew
-is 118 ps, a fifth under the limit, and the level takes 38.29 mW; setup
-falls from +0.132 to +0.087 ns and hold from +0.064 to +0.046 ns (run record
-Release 1.7: the compact clock tree for power). The other levels keep
-release 1.2's aim, since they meet the goal with it.
+The compact level aims its leaves at 0.20 ns at the slow corner and lets a
+leaf cluster span up to 450 um (``flow/rxdsp_compact.tcl``). From the layout
+constraints' 0.22 ns the tree aimed at 169 ps, which came to 104 ps at the
+typical corner against sign-off's 150 ps, so the tree was sized beyond
+need; with 0.20 ns the typical-corner slew is about 120 ps. At the tree's
+default span of 300 um the leaves of clk_dsp held 6.1 sinks on average on
+the release 1.8 placement (707 buffers, 39.05 mW on the workload). At 450 um
+they hold 6.9 (533 leaves, 637 buffers), and the level takes 38.55 mW
+against the goal of at most 38.7 mW (run record Release 1.8). The other
+levels keep release 1.2's settings, since they meet the goal with them.
 
 Repair on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1594,4 +1638,7 @@ record Release 1.6: the four levels signed off). Release 1.7 measures the
 running timing loop's frequency and ramps a frozen loop at it (sections
 Timing recovery and Frozen loop), and every level is laid out and signed off
 again (run records Release 1.7: the frozen timing loop, every level laid out
-again, and Release 1.7: the compact clock tree for power).
+again, and Release 1.7: the compact clock tree for power). Release 1.8 leaves the
+loop's settling out of the frequency measurement and gives its first result
+5,648 running cycles after a restart (section Frozen loop), and every level
+is laid out and signed off again (run record Release 1.8).
