@@ -262,13 +262,22 @@ error in operation (interface specification, section Slicer-error monitor):
   likely a burst of noise than drift.
 
 After ``presetn`` alone the freeze bits return to 1 and every loop stops with
-its coefficients kept. The frozen timing loop follows the frequency that it
-measured while it ran (specification, section Frozen loop), so the symbol
-alignment holds for a far end up to 200 ppm off. In the model the phase moved
-at most 16 codes in 2 ms after a link brought up as in Start-up, and a symbol
-slips only at 64 (run record Release 1.7). The measurement needs 8,208 cycles
-of the running loop after its last load or freeze, and before that the frozen
-loop ramps at the previous measurement or the seed. ``presetn`` also returns
+its coefficients kept. The frozen timing loop ramps at the frequency
+``FREQ`` that it measured while it ran (specification, section Frozen loop),
+so the symbol alignment holds for a far end up to 200 ppm off for as long as
+``FREQ``'s error allows. The measurement starts again at every cycle in
+which the timing loop does not run and at every timing load, and gives its
+first result 5,648 running cycles later; before that a freeze ramps at the
+previous result, or at 16 times the seed of ``I`` after a timing load. The
+results sharpen as the loop runs on: in the model the 2 ms after ``presetn``
+kept the alignment once the loop had run 19,984 cycles since its last
+restart, and about 0.35, 0.75 and 1.7 ms after its first three results
+(5,648, 7,696 and 11,792 running cycles). After a start-up as in Start-up
+with no wait between the steps, 43 of 48 random runs of ``presetn`` 700 to
+4,800 cycles after step 8 and a rewrite 1 to 2 ms after the walker kept it;
+the five others, with holds of 1.4 to 2 ms, slipped a symbol (run record
+Release 1.8). Firmware therefore writes ``CTRL`` and ``FRAME``
+as soon as it has restarted. ``presetn`` also returns
 ``FRAME_OFFSET``, ``ECHO_DELAY``, ``PAIR_PHASE`` and ``CURSOR`` to their
 defaults and the walker carries them, so the frames restart at pair 0 until
 ``FRAME`` is written. Firmware therefore writes ``CTRL`` and ``FRAME`` again,
@@ -1026,16 +1035,15 @@ Release 1.7 repairs the frozen timing loop. For the chip top:
 
 * After ``presetn`` alone the frozen timing loop follows the far end with the
   frequency that it measured while it ran, so firmware writes ``CTRL`` and
-  ``FRAME`` again whenever it has restarted, with no time limit from the loop
-  (section Refresh). The data is wrong until those writes are done.
+  ``FRAME`` again once it has restarted (section Refresh). The data is wrong
+  until those writes are done.
 * While the timing loop is frozen with ``RUN`` = 1, ``afe_phase_code`` keeps
   moving at that frequency (interface specification, Port behaviour). It
   holds while ``RUN`` is 0, and it holds for a far end on frequency. The AFE
   follows it as while the loop runs.
-* The measurement needs 8,208 cycles of the running loop after a timing load
-  or a freeze. A freeze before then ramps at the previous measurement, or at
-  16 times the seed of ``I`` after a load (specification, Frozen loop). The
-  loop runs for far longer than that in Start-up.
+* Release 1.7's measurement gave its first result 8,208 running cycles after
+  a timing load or a freeze, from a first block that held the loop's
+  settling. Release 1.8 replaces it (section Release 1.8).
 
 Every level was laid out again on its own floorplan, so each needs its new
 GDS, netlist, LEF and Liberty views from its ``build/views*`` folder. Ports,
@@ -1063,6 +1071,46 @@ clock tree for power). The port groups' slacks against the hand-off SDC and the 
 were checked by each level's hand-off checks and not compared group by group
 with release 1.6's.
 
+Release 1.8
+-----------
+
+Release 1.8 repairs the frozen timing loop's frequency measurement. For the
+chip top:
+
+* The measurement leaves the loop's settling out and gives its first result
+  5,648 running cycles after a restart (a cycle in which the timing loop does
+  not run, or a timing load), then sharper ones at 7,696, 11,792 and 19,984,
+  and from then on every 16,384 cycles (specification, Frozen loop). A freeze
+  before the first result ramps at the previous result, or at 16 times the
+  seed of ``I`` after a timing load. Firmware writes ``CTRL`` and ``FRAME``
+  again as soon as it has restarted after ``presetn`` alone; how long a
+  frozen loop keeps the alignment depends on how long the loop had run
+  since its last restart (section Refresh).
+* Ports, pins, pin order and outline are unchanged (frozen checks and the pin
+  comparison), and ECO 2 takes spare groups 10 and 11 as before. Every level
+  was laid out again, so each needs its new GDS, netlist, LEF and Liberty
+  views from its ``build/views*`` folder. ``rxdsp`` is now synthesized at the
+  higher effort, like the compact level and ECO 2, and the compact level's
+  clock tree lets a leaf cluster span up to 450 um (specification,
+  Floorplan; Compact derivative, Clock tree).
+
+Figures of run 32:
+
+================================ ============== ============== ============== ==============
+figure                           ``rxdsp``      compact        ECO 2          one-SRAM
+================================ ============== ============== ============== ==============
+power on the workload (mW)       38.30          38.55          38.58          37.95
+setup, slow corner (ns)          +0.459         +0.332         +0.331         +0.552
+hold, fast corner (ns)           +0.063         +0.063         +0.063         +0.106
+clk_dsp insertion, skew (ns)     1.678, 0.188   1.964, 0.504   1.964, 0.504   1.454, 0.179
+static IR drop, VDD (%)          0.160          0.116          0.116          0.069
+================================ ============== ============== ============== ==============
+
+Every level meets the power goal of 38.7 mW (run record Release 1.8). The
+port groups' slacks against the hand-off SDC and the views were checked by
+each level's hand-off checks (2 of 2 each) and not compared group by group
+with release 1.7's.
+
 Not checked
 -----------
 
@@ -1084,8 +1132,9 @@ Not checked
   (``make extra-rules``) and found nothing: ``rxdsp`` and ``rxdsp_compact`` in
   run 21, ``rxdsp_compact_eco2`` in run 23, ``rxdsp_sram2048`` in run 26. On
   release 1.6's layouts they ran to an end on ``rxdsp`` only (no error, run
-  28), and on release 1.7's layouts on every level (no error; ``rxdsp`` and
-  the one-SRAM level in run 29, the compact level and ECO 2 in run 30). The
+  28), on release 1.7's layouts on every level (no error; ``rxdsp`` and
+  the one-SRAM level in run 29, the compact level and ECO 2 in run 30), and
+  on release 1.8's layouts on every level (no error, run 32). The
   release runs leave them out of sign-off's drc, as sign-off does above
   10,000 cells. The density rules were not run on the block.
 * The AFE was modelled with a delay of 2 cycles from a phase code to its

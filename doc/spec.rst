@@ -307,10 +307,10 @@ block is summed. It falls as the span grows. In the model, after a start-up
 with no wait between its steps and a far end 200 ppm fast or slow, the
 errors were as below (``scripts/freq_error.py``, 24 runs for each detector
 gain; run record Release 1.8). A frozen loop drifts by the error times the
-hold, ``250,000 x error / 8,192`` codes in 2 ms. In the model a loop that
-locked again from 34 codes off kept its alignment, and one from 42 codes off
-slipped a symbol while it locked again; a half UI (64 codes) slips one
-whatever the loop does.
+hold, ``250,000 x error / 8,192`` codes in 2 ms. In the model loops that
+locked again from up to 37 codes off kept their alignment, and loops from
+about 41 codes off or more slipped a symbol while they locked again (run
+record Release 1.8); a half UI (64 codes) slips one whatever the loop does.
 
 ====== ============= ======== ============= ============= ============= ==========
 result running cycle span     K = 1.5       K = 3         K = 6         2 ms drift

@@ -248,14 +248,10 @@ bit 5 of the scaled FFE sum inverted in the  The 14-bit compare with 511 depends
 positive saturation compare                  and 9 to 12 only.
 ============================================ ===============================================
 
-On the release 1.7 RTL the draw on ``rxdsp`` (run 29) also left a control
-mutant of the frequency measurement alive: ``block_valid`` stuck at 1 under
-``mark_count == 255``, so that the first block after a restart is taken as a
-slope against the sum from before the restart. A port does show it, in a
-freeze between one and two blocks after a restart, so it got the stored case
-``refreeze`` (section Frozen timing loop), which fails on it. In ``rxdsp``'s
-second whole sign-off and on the compact level and ECO 2 the same mutant was
-drawn again and caught by the ``cases`` run.
+The frequency measurement's control mutants that the draw on release 1.8's
+``rxdsp`` landed on (the block counter's wrap stuck at 1, the settling count
+taken every cycle, the first mark inverted and the 16-cycle tick inverted)
+were caught by the ``cases`` run (run 32).
 
 Two earlier survivors are now settled by sign-off itself. The SRAM read enable
 held high during writes is set aside by its rule for RAM pins. It could only
@@ -1661,87 +1657,82 @@ Not checked
 Frozen timing loop
 ------------------
 
-Release 1.7 ramps a frozen timing loop at the frequency that it measured while
-it ran (specification, section Frozen loop) instead of the held ``I >>> 4``.
-The three cases below were added to the generator before the change (commit
-f3e96fc) and the generator refused each of them on the release 1.6 model. Each
-one judges the link in the model's closed loop, as ``preset_drift`` does, and
-the replay holds the RTL to the model pin for pin.
+A frozen timing loop ramps at ``FREQ``, the frequency that it measured while
+it ran (specification, section Frozen loop). The cases below judge it in the
+model's closed loop, as ``preset_drift`` does, and the replay holds the RTL
+to the model pin for pin. The figures are the generator's on the release 1.8
+model (run record Release 1.8).
 
-====================== ======================================== ====================== ====================
-case                   stimulus                                 release 1.6 model      release 1.7 model
-====================== ======================================== ====================== ====================
-``freeze_hold``        0 ppm, ``I`` seeded 1,600 off, 16,000    code 64 to 51, F2      code 64 to 64, F2
-                       cycles running, then ``CTRL[4:0]`` =     mean -81.7, refused    mean -76.7, written
-                       0x1B with the DFE taps and F2, F3
-                       cleared, 20,000 cycles
-``preset_hold_fast``   ``presetn`` alone at +200 ppm,           606 symbols sampled    phase -4.8 to +1.2
-                       ``ECHO_DELAY`` 5, ``FRAME`` and ``CTRL`` twice or skipped,      codes in the hold,
-                       written 250,000 cycles (2 ms) after      refused                written
-                       the walker
-``preset_hold_slow``   the same at -200 ppm, ``ECHO_DELAY``     409 symbols sampled    phase -9.8 to +1.8
-                       17, written 200,000 cycles (1.6 ms)      twice or skipped, 98   codes in the hold,
-                       after the walker                         (0,0) pairs after,     written
-                                                                refused
-====================== ======================================== ====================== ====================
+====================== ============================================= ==========================
+case                   stimulus                                      result
+====================== ============================================= ==========================
+``freeze_hold``        0 ppm, ``I`` seeded 1,600 off, 16,000 cycles  code 63 to 64, F2 mean
+                       running, then ``CTRL[4:0]`` = 0x1B with the   -77.2, written and stored
+                       DFE taps and F2, F3 cleared, 20,000 cycles
+``refreeze``           +200 ppm, ``ECHO_DELAY`` 9, ``I`` seeded      phase -1.3 to -0.3 and
+                       1,600 off, 9,000 cycles running, frozen for   -1.8 to -0.8 codes in
+                       300, running for 5,000, frozen for 3,000      the freezes, stored
+``preset_hold_fast``   ``presetn`` alone at +200 ppm after 36,000    phase -3.5 to +3.3 codes
+                       cycles of a link trained from seeds,          in the hold, long run
+                       ``ECHO_DELAY`` 5, ``FRAME`` and ``CTRL``
+                       written 250,000 cycles (2 ms) after the
+                       walker
+``preset_hold_slow``   the same at -200 ppm, ``ECHO_DELAY`` 17,      phase -3.2 to +2.2 codes,
+                       written 200,000 cycles (1.6 ms) after         long run
+``quick_preset_fast``  Start-up steps 1 to 8 with no wait between    ``FREQ`` 1.02 LSB a cycle
+                       them (step 8 6,220 cycles after step 5),      off, phase -33.8 to +3.6
+                       +200 ppm, ``ECHO_DELAY`` 9, ``presetn`` 3,800 codes, long run
+                       cycles after step 8, rewrite 2 ms after the
+                       walker
+``quick_preset_slow``  the same at -200 ppm, ``ECHO_DELAY`` 23,      ``FREQ`` 0.64 off, phase
+                       ``presetn`` 1,200 cycles after step 8,        -13.6 to +1.8 codes, long
+                       rewrite 1 ms after the walker                 run
+====================== ============================================= ==========================
 
-``freeze_hold`` (37,665 cycles) is stored and replayed in the sign-off
-testbench's ``cases`` run. Its checks are the code and the sampling phase
-within 2 codes of the freeze for the whole 20,000 cycles, no far-end symbol
-sampled twice or skipped, no decision error on an unclipped sample before the
-freeze or in the last 5,000 cycles, the mean of F2 over those cycles within 4
-of -77 (its zero-forcing value from the AFE's pulse is -77.9), and the
-``STAT_FFE`` reads. ``L`` is loaded with 54, the cursor that the FFE alone
-leaves. The two ``presetn`` cases are written under ``build/`` and replayed by
-the long runs.
+The ``presetn`` cases check that no far-end symbol is sampled twice or
+skipped, that no decision on an unclipped sample is wrong before ``presetn``
+or after the rewrite, that ``STAT_DEMAP_INVALID`` does not grow, that whole
+frames after the rewrite carry the far end's bits, and the integrator after
+the rewrite. The quick cases leave out whole frames before ``presetn``, which
+need not fit between step 8 and ``presetn``. In the quick cases step 6 reads
+``STAT_ECHO`` and ``STAT_OFFSET`` once a status round, a dozen rounds a tap,
+and step 7 tries both pair phases with ``STAT_DEMAP_INVALID`` read 150 and
+650 cycles after each write. ``refreeze`` lets the loop run between its
+freezes for longer than the measurement settles and for less than its first
+result takes, and the generator checks that bound (1,536 to 5,648 running
+cycles), so its second freeze must ramp at the result from before the first.
+``freeze_hold`` and ``refreeze`` are replayed in the sign-off bench's
+``cases`` run, and the four long cases, written under ``build/``, in the long
+runs on the RTL and both netlists of every level.
 
-The estimator was chosen on 70,000 cycles of the model's locked loop at +200
-and -200 ppm, over windows every 997 cycles:
+``scripts/quick_preset_sweep.py`` runs the quick case in the model with
+random parameters (+200 or -200 ppm, ``ECHO_DELAY`` 0 to 31, ``presetn`` 700
+to 4,800 cycles after step 8, rewrite 125,000 to 250,000 cycles after the
+walker) and applies its checks. Of 48 runs (seeds 1000 to 1047, run
+record Release 1.8) 43 passed. In the five misses ``FREQ`` at the freeze was
+1.41 to 2.36 LSB a cycle off (the first or second result after step 5,
+``presetn`` 1,139 to 3,961 cycles after step 8) and the hold 171,463 to
+246,745 cycles, so the phase drifted by about 41 to 55 codes (the error
+times the hold), and each slipped a symbol while it locked again after the
+rewrite. The passing runs drifted by up to 37 codes. Every miss was off to the
+same side: the second and third results after step 5 also hold the shift
+of the lock point when step 8 loads the averaged offset and echo taps. On
+the release 1.7 model 3 of the first 24 runs passed.
 
-=========================================== ================ ================
-estimate of ``P``'s advance a cycle         error rms (LSB)  worst (LSB)
-=========================================== ================ ================
-advance over 4,096 cycles                   1.81, 1.94       3.72, 5.20
-advance over 16,384 cycles                  0.47, 0.56       1.40, 1.36
-difference of two 4,096-cycle block means   0.28, 0.28       0.82, 0.72
-(marks every 16 cycles, ``P[19:6]``)
-difference of two 8,192-cycle block means   0.08, 0.09       0.23, 0.22
-=========================================== ================ ================
-
-The longer blocks would need 16,400 running cycles before the first
-measurement, more than a link brought up as in the integration notes'
-Start-up may have run before ``presetn`` (about 22,500 cycles with 9,000 in
-operation). Three runs of that sequence at +200 and -200 ppm, with
-``presetn`` alone 9,000 cycles into operation and ``CTRL`` written 250,000
-cycles after the walker, kept the phase within -2.8 to +15.8 codes over the
-hold with no symbol slipped and no (0,0) pair after the rewrite. These runs,
-the estimator comparison and the variants of the slow case (a hold of
-250,000 cycles with seed 25) were not stored.
-
-A fourth case, ``refreeze``, was added after sign-off's mutant draw on the
-release 1.7 RTL left a survivor in the measurement (section Mutation check):
-``block_valid`` set at the first mark of a block instead of at the block's
-end. After a restart that mutant takes the first block's sum against the last
-sum from before the restart as a slope. Only a freeze that falls between one
-and two blocks after a restart shows it, and no case froze the loop there.
-``refreeze`` (seed 27, +200 ppm, ``ECHO_DELAY`` 9, ``I`` seeded 1,600 off)
-runs a trained link for 9,000 cycles, freezes the timing loop for 300 cycles
-(``CTRL[4:0]`` = 0x17), lets it run for 6,000 cycles, freezes it for 3,000
-and lets it run for 1,000 more. The generator checks that the loop ran
-between 4,112 and 8,208 cycles between the freezes, the sampling phase within
-6 codes from the lock to the end (-3.6 to +1.4), no far-end symbol sampled
-twice or skipped, and no decision error on an unclipped sample. It is stored
-(20,865 cycles) and replayed in ``cases``. With the mutant written into a
-copy of ``rxdsp_timing.sv`` the replay had 4,164 mismatches, the first in
-cycle 16,697, just after the second freeze, while ``freeze_hold`` passed with
-the same mutant. The correct RTL replays it with 0 mismatches.
+``scripts/freq_error.py`` measures ``FREQ``'s error after the same start-up
+for detector gains of about 1.5, 3 and 6; its figures are in the
+specification (section Frozen loop).
 
 Not checked
 ~~~~~~~~~~~
 
-* Holds longer than 2 ms are not run. The drift grows with the hold, at most
-  about 0.8 LSB of ``P`` a cycle in the comparison above.
-* The measurement's block and mark counters are reached only by stretches of
-  at least 8,208 running cycles, in ``steady``, ``freeze_hold``, ``refreeze``
-  and the long runs, and a restart between blocks only in ``refreeze``.
+* Holds longer than 2 ms are not run.
+* A ``presetn`` in the first 5,648 running cycles after step 5 ramps at the
+  seed of ``I`` (0 in Start-up) and loses the alignment within a few hundred
+  cycles; no case runs it. Start-up's rules let firmware take steps 5 to 8
+  in about 5,000 cycles (a dozen status rounds for each of 16 taps and one
+  wait of 500 cycles), so such a ``presetn`` can come after step 8.
+* The detector gains of 1.5 and 6 come from scaling the FFE seeds in the
+  model (cursor 64 and 255); the sweep and the stored cases run the
+  channel's own gain of about 3.
 * A far end whose frequency changes while the loop is frozen is not modelled.

@@ -107,6 +107,11 @@ run commit     stage reached          setup WNS TNS    hold      GR        DRC  
                ``make signoff``, four +0.086,          +0.047,
                levels PASS with       +0.288           +0.088
                ``--release``
+32  3ce3a50,   release 1.8 RTL, four  +0.459,   0      +0.063,   0         0        58.7%, 71.0%,  ``32_release_1_8.rst``
+    9b81e0e    levels laid out again  +0.332,          +0.063,                      71.0% and
+               and signed off whole:  +0.331,          +0.063,                      69.1%
+               PASS (``--record``,    +0.552           +0.106
+               working copy)
 === ========== ====================== ========= ====== ========= ========= ======== ============== ============================
 
 ``signoff.csv`` holds the figures of run 18 for ``rxdsp``, written by ``make
@@ -169,3 +174,11 @@ router's adjusted capacity.
 Run 31, the release run, wrote no row of ``signoff.csv``: its ``record``
 check held every level's figures to the rows of runs 29 and 30.
 ``release_1_7_signoff.txt`` is its excerpt.
+
+Run 32 wrote every level's rows of ``signoff.csv`` again, since the release
+1.8 RTL moved every level's figures. The excerpts without a prefix, and those
+whose names start with ``compact_``, ``eco2_`` and ``sram2048_``, were
+written again from run 32's logs, ``eco2_stage.txt`` from
+``build/pnr-eco2/reports/eco2.rpt`` and ``pin_compare.txt`` is new. Its
+global routes left no gcell over its real capacity, and 521 (``rxdsp``), 991
+(compact) and 3 (one-SRAM) gcell edges above the router's adjusted capacity.
