@@ -14,7 +14,7 @@ from registers import (CONFIG, ECHO_TAPS, A_ID, A_CTRL, A_GAIN, A_LOAD, A_FRAME,
                        A_CAP_STATUS, A_CAP_ADDR, A_CAP_LO, A_CAP_HI)
 from rxdsp import Rxdsp, simulate
 from afe import Afe, AFE_DELAY, CODES_PER_UI
-from datapath import FRAME_PAIRS, FREQ_MARKS, FREQ_SETTLE, FREQ_TICKS, transmit_symbol
+from datapath import FRAME_PAIRS, FREQ_SETTLE, FREQ_TICKS, transmit_symbol
 from fixed import signed
 
 # 3B2T pairs for three bits, as the demapper reads them back
@@ -1521,16 +1521,16 @@ class FreezeHoldCase(DriftCase):
 class RefreezeCase(DriftCase):
     """A trained link with the far end 200 ppm fast, and firmware freezes the
     timing loop twice: briefly, then again after the loop has run for longer
-    than the frequency measurement settles and for less than its first result
-    takes. The restarted measurement has no slope of its own yet, so the
-    second freeze must ramp at the frequency measured before the first, and
-    the sampling phase must stay with the far end through both."""
+    than the frequency measurement settles. The fitted line goes on through
+    the restart with the gains it had reached, so the second freeze must ramp
+    at the frequency learned before the first and refined since, and the
+    sampling phase must stay with the far end through both."""
 
     ppm = 200
     delay = 9                   # ECHO_DELAY
     steady_freeze = 0x07
     timing_freeze = 0x17        # the operating configuration with FRZ_TIMING
-    lock_cycles = 9000          # the frequency measurement's first two results after the load
+    lock_cycles = 9000          # FREQ follows the fit from 5,632 running cycles after the load
     # The integrator is seeded 100 LSB of P a cycle off, so that a ramp at the load's frequency
     # walks 0.6 codes in 50 cycles and shows at once.
     integrator_offset = 1600
@@ -1541,9 +1541,8 @@ class RefreezeCase(DriftCase):
 
     # REFREEZE LIMITS
     settle_cycles = 300
-    # running cycles from a restart to the first mark, and to the first result 257 marks later
+    # running cycles from a restart to the first mark
     settle_running = FREQ_TICKS * FREQ_SETTLE
-    first_result = settle_running + FREQ_TICKS * (2 * FREQ_MARKS + 1)
 
     def __init__(self, name, seed):
         super().__init__(name, seed)
@@ -1603,10 +1602,9 @@ class RefreezeCase(DriftCase):
         if len(stretches) != 2:
             return ["the timing loop froze %d times, 2 expected" % len(stretches)]
         between = stretches[1][0] - stretches[0][1]
-        if not self.settle_running < between <= self.first_result:
+        if not self.settle_running < between:
             failures.append("the loop ran %d cycles between the freezes, not more than the %d of the "
-                            "measurement's settling and at most the %d to its first result" % (
-                                between, self.settle_running, self.first_result))
+                            "measurement's settling" % (between, self.settle_running))
 
         # sampling phase from the lock to the end
         phases = [offsets[cycle] for cycle in range(self.start, self.end)]
@@ -1790,7 +1788,7 @@ class QuickPresetCase(PresetHoldCase):
 
     def rewrite(self):
         yield from super().rewrite()
-        # FREQ has not changed since the freeze: the loop has run for fewer cycles than a result takes.
+        # FREQ has not changed since the freeze: it moves only at marks, which need a running loop.
         self.frozen_freq = self.model.dsp.path.coef.freq
 
     def check(self):

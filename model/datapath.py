@@ -15,9 +15,30 @@ FRAME_PAIRS = 1500
 # LEARNED FREQUENCY OF THE TIMING LOOP
 FREQ_TICKS = 16                 # running cycles from mark to mark
 FREQ_SETTLE = 96                # ticks of 16 running cycles from a restart to the first mark
-FREQ_MARKS = 128                # marks in a block of 2,048 cycles
-FREQ_SPANS = {1: 4, 2: 5, 4: 6, 8: 7}  # blocks from the reference to a result: shift of the difference
-FREQ_WIDTH = 32                 # unwrapped positions and block sums, modulo 2^32
+FREQ_MARKS_MAX = 1023           # marks counted since a timing load, where the gains stop falling
+FREQ_TRUSTED = 256              # marks after which FREQ follows the fitted slope
+# gains of the line fit for 2^j <= n < 2^(j+1), by the two bits below n's leading one: the
+# position's share is (r >> (j-2)) less or plus shifts of it, the slope's (r << 8) >> (2j-2)
+FREQ_POSITION_TERMS = {0: ((0, 1), (3, -1)), 1: ((2, 1), (1, 1)), 2: ((3, 1), (1, 1)), 3: ((5, 1), (1, 1))}
+FREQ_SLOPE_TERMS = {0: ((0, 1), (3, 1)), 1: ((2, 1), (1, 1)), 2: ((4, 1), (1, 1)), 3: ((1, 1), (4, -1))}
+
+
+def line_gains(count, innovation):
+    """The fit's steps of position and slope for the count'th mark since a timing
+    load: near the least-squares gains 2(2n-1)/(n(n+1)) and 6/(n(n+1)), each as
+    two shifts of the innovation, floor."""
+    wide = innovation << 8
+    if count == 2:
+        return innovation, wide
+    if count == 3:
+        return innovation - (innovation >> 2), wide >> 1
+    octave = count.bit_length() - 1
+    quarter = (count >> (octave - 2)) & 3
+    base = innovation >> (octave - 2)
+    base_wide = wide >> (2 * octave - 2)
+    position = sum(sign * (base >> shift) for shift, sign in FREQ_POSITION_TERMS[quarter])
+    slope = sum(sign * (base_wide >> shift) for shift, sign in FREQ_SLOPE_TERMS[quarter])
+    return position, slope
 
 
 def transmit_symbol(code):
@@ -46,16 +67,9 @@ class Coefficients:
         self.fresh = True           # the next running cycle starts a new measurement
         self.tick = 0               # running cycles since the last tick, modulo 16
         self.settle = 0             # ticks since the restart, up to FREQ_SETTLE
-        self.mark = 0               # P[19:6] at the last mark
-        self.mark_last = 0          # P[19:6] at the mark before
-        self.primed = False         # mark and mark_last are both of this measurement
-        self.position = 0           # P[19:6] at mark_last, unwrapped from the first mark
-        self.count = 0              # marks in the current block
-        self.block = 0              # positions summed over the current block
-        self.reference = 0          # the same over the reference block
-        self.referenced = False     # the reference block is complete
-        self.blocks = 0             # blocks completed since the reference block
-        self.steady = False         # FREQ_SPANS' longest span has been reached
+        self.count = 0              # marks since the last timing load, up to FREQ_MARKS_MAX
+        self.line = 0               # the fitted line's P[19:6] at the last mark, 10 fraction bits
+        self.slope = 0              # its advance a mark in the same units, 8 more fraction bits
 
     def copy(self):
         other = Coefficients()
@@ -239,56 +253,32 @@ class Datapath:
             proportional = round_shift(old.det * 256, kp)
             updated.phase = (coef.phase + proportional + (coef.integrator >> 4)) % (1 << 20)
             # FREQ: after a restart the loop settles for 1,536 running cycles, and P is then marked
-            # every 16. Each block of 128 marks (2,048 cycles) sums the unwrapped marks. The first
-            # block is the reference, and FREQ becomes the difference of a later block's sum and the
-            # reference's, the slope of P between their centres, 1, 2, 4 and 8 blocks after it. The
-            # block 8 after the reference becomes the next reference.
+            # every 16. A line is fitted to the marks, recursively and with falling gains, and FREQ
+            # follows its slope once 256 marks have been taken since the last timing load.
             if coef.fresh:
                 updated.tick = 0
                 updated.settle = 0
             else:
                 updated.tick = (coef.tick + 1) % FREQ_TICKS
-                if coef.tick == FREQ_TICKS - 1 and coef.settle < FREQ_SETTLE:
-                    updated.settle = coef.settle + 1
-                    if coef.settle == FREQ_SETTLE - 1:
-                        updated.mark = coef.phase >> 6
-                        updated.primed = False
-                        updated.position = 0
-                        updated.count = 0
-                        updated.block = 0
-                        updated.referenced = False
-                        updated.blocks = 0
-                        updated.steady = False
-                elif coef.tick == FREQ_TICKS - 1:
-                    updated.mark_last = coef.mark
-                    updated.mark = coef.phase >> 6
-                    updated.primed = True
-                    if coef.primed:
-                        modulo = 1 << FREQ_WIDTH
-                        position = (coef.position + signed(coef.mark - coef.mark_last, 14)) % modulo
-                        block = (coef.block + position) % modulo
-                        updated.position = position
-                        updated.count = (coef.count + 1) % FREQ_MARKS
-                        if coef.count == FREQ_MARKS - 1:
-                            updated.block = 0
-                            blocks = coef.blocks + 1
-                            change = signed((block - coef.reference) % modulo, FREQ_WIDTH)
-                            if not coef.referenced:
-                                updated.reference = block
-                                updated.referenced = True
-                                updated.blocks = 0
-                            elif blocks in FREQ_SPANS and (blocks == max(FREQ_SPANS) or not coef.steady):
-                                updated.freq = signed((change >> FREQ_SPANS[blocks]) & 0xFFFFFF, 24)
-                                if blocks == max(FREQ_SPANS):
-                                    updated.reference = block
-                                    updated.blocks = 0
-                                    updated.steady = True
-                                else:
-                                    updated.blocks = blocks
-                            else:
-                                updated.blocks = blocks
-                        else:
-                            updated.block = block
+                if coef.tick == FREQ_TICKS - 1:
+                    mark = (coef.phase >> 6) << 10
+                    count = min(coef.count + 1, FREQ_MARKS_MAX)
+                    marked = coef.settle >= FREQ_SETTLE - 1
+                    if marked and coef.count >= FREQ_TRUSTED:
+                        updated.freq = signed(coef.slope >> 8, 24)
+                    if coef.settle < FREQ_SETTLE - 1:
+                        updated.settle = coef.settle + 1
+                    elif coef.settle == FREQ_SETTLE - 1:
+                        updated.settle = FREQ_SETTLE
+                        updated.line = mark
+                        updated.count = count
+                    else:
+                        predicted = (coef.line + (coef.slope >> 8)) % (1 << 24)
+                        innovation = signed((mark - predicted) % (1 << 24), 24)
+                        position, slope = line_gains(count, innovation)
+                        updated.line = (predicted + position) % (1 << 24)
+                        updated.slope = signed((coef.slope + slope) % (1 << 32), 32)
+                        updated.count = count
         elif run:
             # frozen: I holds and P advances by FREQ, its fraction carried from cycle to cycle
             carry, updated.frac = divmod(coef.frac + (coef.freq & 0xFF), 256)
@@ -310,6 +300,8 @@ class Datapath:
             updated.phase = taken_seeds["phase"]
             updated.integrator = taken_seeds["integrator"]
             updated.freq = taken_seeds["integrator"] << 4
+            updated.slope = taken_seeds["integrator"] << 12
+            updated.count = 0
             updated.frac = 0
             updated.fresh = True
             updated.tick = 0
