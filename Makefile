@@ -701,14 +701,14 @@ endif
 	$(MAKE) --no-print-directory final-digest
 
 # FINAL DIGESTS
-# Release 1.8 changed the timing loop that every level shares, so no level keeps an earlier release's
+# Release 1.9 changed the timing loop that every level shares, so no level keeps an earlier release's
 # layout. Each level's final DEF from a clean build must equal, byte for byte, the one of its
-# working-copy sign-off in run 32. ECO 2 starts from the compact level's, so its digest is checked
+# working-copy sign-off in run 33. ECO 2 starts from the compact level's, so its digest is checked
 # first there.
-FINAL_DEF_SHA256_rxdsp              := e0dac2a0bf8cd3cce82ddf107b7b0216d0d85d9aa2ea6120bc24649fcc71d285
-FINAL_DEF_SHA256_rxdsp_compact      := db63202a69b2ac1ab8cf3467bacb55c4d42f57b80ab83fe93dc5aaec6edc314b
-FINAL_DEF_SHA256_rxdsp_compact_eco2 := ebb3e41404088e3b371f36e27b008e6e55ffe7d62da63f263df0e55c4f5147d2
-FINAL_DEF_SHA256_rxdsp_sram2048     := bb4956f7f2ec6b56f2ac9a6cfdebf622b127c7a735bd28443700c1e1348dcf8c
+FINAL_DEF_SHA256_rxdsp              := 855a5635b640c6fde555497d58e2f115026a3b19b75fc1e5461e9b9e665925b1
+FINAL_DEF_SHA256_rxdsp_compact      := 23a32c9b031c9e123917aaa4571ce9d5b08217277cc6086fe7abe47a6785035e
+FINAL_DEF_SHA256_rxdsp_compact_eco2 := d0258857525042385d0c99c6fd4747a7731040e9645534fd4a5d31abe7814e37
+FINAL_DEF_SHA256_rxdsp_sram2048     := c9bab92ad7f8a40675646e2e77ba0884af60ebeebf309f63956eda4a71dd429c
 DIGEST_DEF ?= $(PNR_DIR)/6_final.def
 
 final-digest:
