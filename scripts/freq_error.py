@@ -34,13 +34,13 @@ class FrequencyRun(QuickPresetCase):
 
     def __init__(self, name, seed):
         super().__init__(name, seed)
-        self.samples = {}
+        self.freq_samples = {}
 
     def dsp_sink(self, cycle, outputs):
         super().dsp_sink(cycle, outputs)
-        step5 = getattr(self, "step5", None)
+        step5 = self.__dict__.get("step5")
         if step5 is not None and cycle - step5 in TIMES:
-            self.samples[cycle - step5] = self.model.dsp.path.coef.freq
+            self.freq_samples[cycle - step5] = self.model.dsp.path.coef.freq
 
     def script(self):
         yield from self.link_up()
@@ -57,9 +57,9 @@ def run(job):
     except Exception as error:
         return job, None, "run stopped: %r" % error
     needed = 16 * (case.needed_integrator() - 7.5)
-    if sorted(case.samples) != TIMES:
-        return job, None, "FREQ sampled at %d of %d times" % (len(case.samples), len(TIMES))
-    return job, {time: (case.samples[time] - needed) / 256 for time in TIMES}, None
+    if sorted(case.freq_samples) != TIMES:
+        return job, None, "FREQ sampled at %d of %d times" % (len(case.freq_samples), len(TIMES))
+    return job, {time: (case.freq_samples[time] - needed) / 256 for time in TIMES}, None
 
 
 def main():
