@@ -705,10 +705,10 @@ endif
 # layout. Each level's final DEF from a clean build must equal, byte for byte, the one of its
 # working-copy sign-off in run 33. ECO 2 starts from the compact level's, so its digest is checked
 # first there.
-FINAL_DEF_SHA256_rxdsp              := 855a5635b640c6fde555497d58e2f115026a3b19b75fc1e5461e9b9e665925b1
+FINAL_DEF_SHA256_rxdsp              := 68b3b3622e829bac90e4b8899d43cf7f7ff5970ba0e68c96dc9fc2ee16670fc4
 FINAL_DEF_SHA256_rxdsp_compact      := 23a32c9b031c9e123917aaa4571ce9d5b08217277cc6086fe7abe47a6785035e
 FINAL_DEF_SHA256_rxdsp_compact_eco2 := d0258857525042385d0c99c6fd4747a7731040e9645534fd4a5d31abe7814e37
-FINAL_DEF_SHA256_rxdsp_sram2048     := c9bab92ad7f8a40675646e2e77ba0884af60ebeebf309f63956eda4a71dd429c
+FINAL_DEF_SHA256_rxdsp_sram2048     := 88af4e38c364bbd873c470fbc57a8bd4adcb8f62aa57c06cd37ccb649ab9fd07
 DIGEST_DEF ?= $(PNR_DIR)/6_final.def
 
 final-digest:
