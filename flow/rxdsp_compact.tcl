@@ -18,7 +18,12 @@ set tm1_offset 8.16
 set tm1_spacing 2.80
 
 # PLACEMENT
-set place_density 0.62
+# The compact core is 70% full, and at the shared density of 0.62 global placement spread the units
+# over it: on release 1.9's netlist the workload took 39.00 mW against the goal of 38.7 mW, 0.75 mW
+# above rxdsp's layout of the same netlist, most of it in the switching of longer nets. Packed at
+# 0.68 the same netlist took 38.58 mW, setup +0.47 ns and hold +0.08 ns by sign-off's checks; 0.66
+# gave 38.85 and 0.70 gave 38.48 with 7 ps of hold (run record "Release 1.9").
+set place_density 0.68
 
 # CLOCK TREE
 # Sign-off holds register clock pins to 150 ps at the typical corner. From the layout constraints'
