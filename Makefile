@@ -706,8 +706,8 @@ endif
 # working-copy sign-off in run 33. ECO 2 starts from the compact level's, so its digest is checked
 # first there.
 FINAL_DEF_SHA256_rxdsp              := 68b3b3622e829bac90e4b8899d43cf7f7ff5970ba0e68c96dc9fc2ee16670fc4
-FINAL_DEF_SHA256_rxdsp_compact      := 23a32c9b031c9e123917aaa4571ce9d5b08217277cc6086fe7abe47a6785035e
-FINAL_DEF_SHA256_rxdsp_compact_eco2 := d0258857525042385d0c99c6fd4747a7731040e9645534fd4a5d31abe7814e37
+FINAL_DEF_SHA256_rxdsp_compact      := 242348f89ebad23d322a502d79c0f6cfa4593731b657b328aac74eba8005dc1e
+FINAL_DEF_SHA256_rxdsp_compact_eco2 := caa8849aff62d1bb64698d7de2c603e121c27b05b12a5ec2fe0378d722222fb0
 FINAL_DEF_SHA256_rxdsp_sram2048     := 88af4e38c364bbd873c470fbc57a8bd4adcb8f62aa57c06cd37ccb649ab9fd07
 DIGEST_DEF ?= $(PNR_DIR)/6_final.def
 
