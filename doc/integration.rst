@@ -265,18 +265,18 @@ After ``presetn`` alone the freeze bits return to 1 and every loop stops with
 its coefficients kept. The frozen timing loop ramps at the frequency
 ``FREQ`` that it measured while it ran (specification, section Frozen loop),
 so the symbol alignment holds for a far end up to 200 ppm off for as long as
-``FREQ``'s error allows. The measurement starts again at every cycle in
-which the timing loop does not run and at every timing load, and gives its
-first result 5,648 running cycles later; before that a freeze ramps at the
-previous result, or at 16 times the seed of ``I`` after a timing load. The
-results sharpen as the loop runs on: in the model the 2 ms after ``presetn``
-kept the alignment once the loop had run 19,984 cycles since its last
-restart, and about 0.35, 0.75 and 1.7 ms after its first three results
-(5,648, 7,696 and 11,792 running cycles). After a start-up as in Start-up
-with no wait between the steps, 43 of 48 random runs of ``presetn`` 700 to
-4,800 cycles after step 8 and a rewrite 1 to 2 ms after the walker kept it;
-the five others, with holds of 1.4 to 2 ms, slipped a symbol (run record
-Release 1.8). Firmware therefore writes ``CTRL`` and ``FRAME``
+``FREQ``'s error allows. The measurement fits a line to ``P`` while the loop
+runs, and ``FREQ`` follows the line's slope from 5,632 running cycles after
+the last timing load on; before that a freeze ramps at 16 times the seed of
+``I``. A freeze keeps the fit, which goes on 1,536 running cycles after the
+loop runs again. The slope sharpens as the loop runs on: after a start-up as
+in Start-up with no wait between the steps, the 2 ms after ``presetn`` kept
+the alignment in the model from 8,200 cycles after step 5 at detector gains
+of 3 and 6, and from 20,000 cycles at every gain. 94 of 96 random runs of
+``presetn`` 700 to 4,800 cycles after step 8 and a rewrite 1 to 2 ms after
+the walker, each with a far end of its own, passed, and none slipped a
+symbol; the two misses had an invalid pair in the 500 cycles after step 8
+(run record Release 1.9). Firmware therefore writes ``CTRL`` and ``FRAME``
 as soon as it has restarted. ``presetn`` also returns
 ``FRAME_OFFSET``, ``ECHO_DELAY``, ``PAIR_PHASE`` and ``CURSOR`` to their
 defaults and the walker carries them, so the frames restart at pair 0 until
@@ -1111,6 +1111,41 @@ port groups' slacks against the hand-off SDC and the views were checked by
 each level's hand-off checks (2 of 2 each) and not compared group by group
 with release 1.7's.
 
+Release 1.9
+-----------
+
+Release 1.9 takes the frozen timing loop's frequency from a line fitted to
+``P`` while the loop runs. For the chip top:
+
+* ``FREQ`` follows the fit's slope from 5,632 running cycles after a timing
+  load; before that a freeze ramps at 16 times the seed of ``I``. A freeze or
+  a cycle in which the loop does not run keeps the fit, which goes on 1,536
+  running cycles after the loop runs again (specification, Frozen loop).
+  Firmware still writes ``CTRL`` and ``FRAME`` again as soon as it has
+  restarted after ``presetn`` alone (section Refresh).
+* Ports, pins, pin order and outline are unchanged, and ECO 2 takes spare
+  groups 10 and 11 as before. Every level was laid out again, so each needs
+  its new GDS, netlist, LEF and Liberty views from its ``build/views*``
+  folder.
+
+Figures of run 33:
+
+================================ ============== ============== ============== ==============
+figure                           ``rxdsp``      compact        ECO 2          one-SRAM
+================================ ============== ============== ============== ==============
+power on the workload (mW)       38.25          38.58          38.60          38.28
+setup, slow corner (ns)          +0.224         +0.471         +0.471         +0.433
+hold, fast corner (ns)           +0.074         +0.084         +0.084         +0.084
+clk_dsp insertion, skew (ns)     1.773, 0.155   1.726, 0.234   1.725, 0.234   1.474, 0.161
+static IR drop, VDD (%)          0.072          0.121          0.121          0.066
+================================ ============== ============== ============== ==============
+
+Every level meets the power goal of 38.7 mW (run record Release 1.9). The
+compact level now places at a higher density than the others (specification,
+Compact derivative, Clock tree), which changes nothing at its boundary. The
+port groups were judged by each level's hand-off checks (2 of 2 each) and not
+compared group by group with release 1.8's.
+
 Not checked
 -----------
 
@@ -1134,7 +1169,8 @@ Not checked
   release 1.6's layouts they ran to an end on ``rxdsp`` only (no error, run
   28), on release 1.7's layouts on every level (no error; ``rxdsp`` and
   the one-SRAM level in run 29, the compact level and ECO 2 in run 30), and
-  on release 1.8's layouts on every level (no error, run 32). The
+  on release 1.8's layouts on every level (no error, run 32), and on release
+  1.9's on every level (no error, run 33). The
   release runs leave them out of sign-off's drc, as sign-off does above
   10,000 cells. The density rules were not run on the block.
 * The AFE was modelled with a delay of 2 cycles from a phase code to its

@@ -49,11 +49,10 @@ Port behaviour:
   holds its value while ``RUN`` is 0. While the timing loop is frozen with
   ``RUN`` = 1 it moves at the frequency ``FREQ`` that the loop has measured
   (specification, section Frozen loop), so it holds for a far end on
-  frequency. ``FREQ`` takes its first result 5,648 running cycles after the
-  loop's last restart (a cycle in which it did not run, or a timing load)
-  and renews it at 7,696, 11,792 and 19,984, then every 16,384. Before the
-  first result it keeps the value from before the restart, or 16 times the
-  seed of ``I`` after a timing load.
+  frequency. ``FREQ`` follows a line fitted to ``P`` while the loop runs,
+  from 5,632 running cycles after the last timing load on, and is 16 times
+  the seed of ``I`` before that. A cycle in which the loop does not run
+  pauses the fit for 1,536 running cycles and keeps what it has learned.
 * ``rs_valid`` is high in the cycles that carry an RS symbol, about 9 in 10.
   There is no backpressure. ``rs_frame_start`` is high with the first symbol of
   each frame. ``rs_symbol`` and ``rs_frame_start`` are 0 when ``rs_valid`` is

@@ -277,65 +277,99 @@ therefore measures ``P``'s mean advance while the loop runs and keeps it as
   a timing load. The first cycle after it in which the loop runs is running
   cycle 0. Running cycles 0 to 1,535 are left to the loop's settling.
 * Running cycle 1,536 takes the first mark of ``P[19:6]``, and every 16th
-  running cycle after it the next. The marks are unwrapped into positions
-  modulo 2^32, counted from the first mark.
-* The blocks hold the positions of the marks after the first, 128 to a
-  block (2,048 cycles), and sum them. The first block is the reference.
-* At the mark that follows the last mark of the block 1, 2, 4 and 8 blocks
-  after the reference, ``FREQ`` becomes the difference of that block's sum
-  and the reference's, shifted right by 4, 5, 6 and 7, floor. The difference is 2^7 times the
-  span between the blocks' centres (2,048, 4,096, 8,192 or 16,384 cycles)
-  times ``P``'s advance a cycle in units of 64 LSB, so each result is the
-  slope between the two blocks' centres. Those marks are running cycles
-  5,648, 7,696, 11,792 and 19,984, and ``FREQ`` holds the new value from the
-  next running cycle on.
-* The block 8 after a reference is the next reference, so from running cycle
-  19,984 on ``FREQ`` takes a result over a span of 16,384 cycles every
-  16,384 running cycles.
-* ``FREQ`` changes only at those marks and at a timing load, which sets it to
-  16 times the seed of ``I``. A restart keeps it, so a freeze before the
-  first result after a restart ramps at the ``FREQ`` from before the
-  restart, or at 16 times the seed after a timing load. Reset sets it to 0.
+  running cycle after it the next.
+* A line is fitted to the marks. Its position ``L`` (24 bits, modulo 2^24) is
+  in units of 2^-10 of ``P[19:6]`` and its slope ``S`` (32 bits, two's
+  complement), the advance a mark, in units of 2^-18. Every mark adds one to
+  the count ``n`` of marks since the last timing load, which stops at 1,023.
+  The first mark after a restart sets ``L`` to 2^10 times the mark. At each
+  later mark, with the innovation ``r = 2^10 mark - (L + (S >>> 8))`` (24
+  bits, modulo 2^24), ``L`` becomes ``L + (S >>> 8) + A`` and ``S`` becomes
+  ``S + B``, where ``A`` and ``B`` are floor shifts of ``r`` and of
+  ``w = 2^8 r`` set by ``n`` after the mark (table below).
+* A restart keeps ``S`` and ``n``, so after a freeze the fit goes on with the
+  gains that it had reached. A timing load sets ``S`` to 2^12 times the seed
+  of ``I`` and ``n`` to 0. Reset clears ``L``, ``S`` and ``n``.
+* At every mark with ``n`` at 256 or more before the mark, ``FREQ`` takes
+  ``S >>> 8``, the slope from before the mark's update. With the loop running
+  from a timing load on, that is first the mark at running cycle 5,632. A
+  timing load sets ``FREQ`` to 16 times the seed of ``I``, and ``FREQ``
+  changes at no other time. Reset sets it to 0.
 * While the loop is frozen with ``RUN`` = 1, ``P`` advances each cycle by
   ``FREQ >>> 8`` plus the carry of an 8-bit fraction register that adds
   ``FREQ[7:0]``. The fraction register is cleared by reset and by a timing
   load.
 
-A result's error comes from the jitter of ``P`` left in the block sums, and
-from the settling of the loop and of the other loops while the reference
-block is summed. It falls as the span grows. In the model, after a start-up
-with no wait between its steps and a far end 200 ppm fast or slow, the
-errors were as below (``scripts/freq_error.py``, 24 runs for each detector
-gain; run record Release 1.8). A frozen loop drifts by the error times the
-hold, ``250,000 x error / 8,192`` codes in 2 ms. In the model loops that
-locked again from up to 37 codes off kept their alignment, and loops from
-about 41 codes off or more slipped a symbol while they locked again (run
-record Release 1.8); a half UI (64 codes) slips one whatever the loop does.
+For ``2^j <= n < 2^(j+1)`` (``j`` from 2 to 9) the shares depend on the two
+bits ``q`` of ``n`` below its leading one:
 
-====== ============= ======== ============= ============= ============= ==========
-result running cycle span     K = 1.5       K = 3         K = 6         2 ms drift
-                     (cycles) rms, largest  rms, largest  rms, largest  at largest
-====== ============= ======== ============= ============= ============= ==========
-1      5,648         2,048    1.85, 5.49    1.31, 3.30    1.00, 1.91    168 codes
-2      7,696         4,096    1.02, 2.61    0.91, 1.70    0.80, 1.30    80 codes
-3      11,792        8,192    0.58, 1.10    0.64, 1.05    0.76, 1.14    35 codes
-4      19,984        16,384   0.24, 0.68    0.12, 0.25    0.11, 0.25    21 codes
-5      36,368        16,384   0.14, 0.27    0.16, 0.29    0.16, 0.27    9 codes
-====== ============= ======== ============= ============= ============= ==========
+================= ============================================ ============================================== ========================
+``n``             ``A``                                        ``B``                                          gains, times 2^j and 4^j
+================= ============================================ ============================================== ========================
+2                 ``r``                                        ``w``                                          1 and 1 (exact)
+3                 ``r - (r >>> 2)``                            ``w >>> 1``                                    0.75 and 0.5
+``q`` = 0         ``(r >>> (j-2)) - (r >>> (j+1))``            ``(w >>> (2j-2)) + (w >>> (2j+1))``            3.5 and 4.5
+``q`` = 1         ``(r >>> j) + (r >>> (j-1))``                ``(w >>> 2j) + (w >>> (2j-1))``                3 and 3
+``q`` = 2         ``(r >>> (j+1)) + (r >>> (j-1))``            ``(w >>> (2j+2)) + (w >>> (2j-1))``            2.5 and 2.25
+``q`` = 3         ``(r >>> (j+3)) + (r >>> (j-1))``            ``(w >>> (2j-1)) - (w >>> (2j+2))``            2.125 and 1.75
+================= ============================================ ============================================== ========================
+
+The gains of a least-squares line through the first ``n`` marks, taken
+recursively, are ``2(2n-1) / (n(n+1))`` for the position and ``6 / (n(n+1))``
+for the slope. The shares come within 6% of them at the middle of each
+quarter octave, and within 25% across it, so ``S`` is close to the
+least-squares slope through every mark since the last timing load. Above
+``n`` = 1,023 the gains stay where they are, and the fit forgets old marks
+over about a thousand marks. A shift of the innovation times 2^8 serves
+both: ``r >>> k`` is bits 31 to 8 of ``w >>> (k+8)``. The RTL takes a mark's
+update through one adder in the six cycles after the mark (the innovation,
+the prediction, two position shares, two slope shares), and each register
+group has its own clock gate, opened only in the cycles that write it.
+``FREQ`` reads ``S``
+only at the next mark, 16 cycles on, and a timing load drops an update in
+progress, which changes nothing that the load does not set again.
+
+``FREQ``'s error comes from the jitter of ``P`` and, at the start of the fit,
+from the loop's pull-in. In the model, after a start-up with no wait between
+its steps and a far end 200 ppm fast or slow, the errors were as below
+(``scripts/freq_error.py``, 40 runs for each detector gain, each with a far
+end and noise of its own; run record Release 1.9). A frozen loop drifts by
+the error times the hold, ``250,000 x error / 8,192`` codes in 2 ms. In the
+model's presetn sweeps loops that locked again from up to 47.6 codes off kept
+their alignment, and the runs that slipped had drifted past half a UI (64
+codes), which slips one whatever the loop does (verification notes, Frozen
+timing loop).
+
+============ ============= ============= ============= ===================
+after step 5 K = 1.5       K = 3         K = 6         runs past 48 codes
+(cycles)     rms, largest  rms, largest  rms, largest  in 2 ms, of 40 each
+============ ============= ============= ============= ===================
+5,700        4.46, 25.95   1.09, 2.83    0.86, 1.79    17, 6, 4
+6,920        2.76, 16.01   0.70, 2.39    0.72, 1.67    9, 1, 1
+8,200        1.90, 11.05   0.48, 1.19    0.50, 1.09    1, 0, 0
+10,000       1.19, 6.98    0.38, 0.87    0.31, 1.05    1, 0, 0
+12,300       0.81, 4.70    0.26, 0.64    0.23, 0.71    1, 0, 0
+16,000       0.46, 2.61    0.18, 0.42    0.16, 0.38    1, 0, 0
+20,000       0.26, 1.48    0.12, 0.26    0.13, 0.30    0, 0, 0
+36,400       0.07, 0.14    0.08, 0.20    0.07, 0.16    0, 0, 0
+============ ============= ============= ============= ===================
 
 The errors are in LSB of ``P`` a cycle; the far end at 200 ppm moves ``P`` by
 1,258 LSB a cycle. The gains of 1.5 and 6 come from FFE seeds scaled to a
-cursor of 64 and 255 in the model's channel, whose own gain is about 3.
+cursor of 64 and 255 in the model's channel, whose own gain is about 3. At
+the gain of 1.5 the loop's pull-in from ``I`` = 0 at -200 ppm can still run
+past running cycle 1,536, with the phase 10 to 15 codes off at 2,000, and
+the fit's first marks carry it.
 
-So a hold of 2 ms keeps the alignment once the span of 16,384 cycles stands,
-from running cycle 19,984 after the last restart. Before that a hold keeps it
-for about 30 codes' worth of drift: at the largest errors above, about
-0.36 ms after the first result, 0.75 ms after the second and 1.7 ms after the
-third.
+So in the model a hold of 2 ms keeps the alignment from 8,200 cycles after
+step 5 at the gains of 3 and 6, and from 20,000 cycles at every gain. An
+earlier hold keeps it for about 48 codes of drift at the largest errors
+above: at the gain of 3 about 1.1 ms at 5,700 cycles and 1.3 ms at 6,920, at
+the gain of 1.5 about 0.3 ms at 8,200 and 1.2 ms at 16,000.
 
-The advance between two marks is taken as a 14-bit signed value, which holds
-16 cycles at any rate within the range of ``I >>> 4``, and the difference over
-16,384 cycles fits its 32 bits over the same range.
+The innovation is a 24-bit difference, which holds a step of up to half a
+UI a mark, 4 codes a cycle, the range of ``I >>> 4``. ``S`` holds 2^12 times
+that range in 32 bits.
 
 Adaptation
 ----------
@@ -738,9 +772,10 @@ One-domain resets
     loop ramps at its measured frequency ``FREQ`` (section Frozen loop), so
     the code follows a far end up to 200 ppm off and the block keeps its
     symbol alignment while firmware writes ``CTRL`` and ``FRAME`` again, for
-    as long as ``FREQ``'s error allows: 2 ms once the loop has run 19,984
-    cycles since its last restart, less before (section Frozen loop;
-    integration notes, section Refresh).
+    as long as ``FREQ``'s error allows. In the model that is 2 ms from
+    20,000 cycles after Start-up's step 5 at every detector gain and from
+    8,200 cycles at the gains of 3 and 6, and less before (section Frozen
+    loop; integration notes, section Refresh).
 
 ``RUN`` is what makes the first power-up behave like ``rst_dsp_n`` alone: the
 seeds load once the whole configuration has arrived.
@@ -1154,6 +1189,14 @@ the release 1.8 placement (707 buffers, 39.05 mW on the workload). At 450 um
 they hold 6.9 (533 leaves, 637 buffers), and the level takes 38.55 mW
 against the goal of at most 38.7 mW (run record Release 1.8). The other
 levels keep release 1.2's settings, since they meet the goal with them.
+
+Release 1.9's netlist at the same settings took 39.00 mW, and spans of 350
+to 550 um 38.87 to 39.36, so the tree was not what moved. The compact core is
+70% full, and at the shared global-placement density of 0.62 the placer
+spread the units over it; the same netlist on ``rxdsp`` took 38.25 mW, and
+most of the difference was switching on longer nets. The compact level
+therefore places at a density of 0.68, which took the workload to 38.58 mW
+with setup and hold met (run record Release 1.9).
 
 Repair on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1640,5 +1683,9 @@ Timing recovery and Frozen loop), and every level is laid out and signed off
 again (run records Release 1.7: the frozen timing loop, every level laid out
 again, and Release 1.7: the compact clock tree for power). Release 1.8 leaves the
 loop's settling out of the frequency measurement and gives its first result
-5,648 running cycles after a restart (section Frozen loop), and every level
-is laid out and signed off again (run record Release 1.8).
+5,648 running cycles after a restart, and every level is laid out and signed
+off again (run record Release 1.8). Release 1.9 replaces that measurement's
+block sums with a recursive line fit through every mark since the last
+timing load, whose slope ``FREQ`` follows from 5,632 running cycles after the
+load (section Frozen loop), and every level is laid out and signed off again
+(run record Release 1.9).

@@ -248,10 +248,12 @@ bit 5 of the scaled FFE sum inverted in the  The 14-bit compare with 511 depends
 positive saturation compare                  and 9 to 12 only.
 ============================================ ===============================================
 
-The frequency measurement's control mutants that the draw on release 1.8's
-``rxdsp`` landed on (the block counter's wrap stuck at 1, the settling count
-taken every cycle, the first mark inverted and the 16-cycle tick inverted)
-were caught by the ``cases`` run (run 32).
+The draw on release 1.9's ``rxdsp`` landed on seven mutants of the frequency
+measurement, all caught: the mark's operand select, a share's step decode,
+the step counter's clock-gate enable, the first mark, the 16-cycle tick and
+the settling count by the ``cases`` run, ``mse_window`` or the workload, and
+the 256-mark threshold stuck at 1 by ``preset`` (run 33). On release 1.8 the
+draw's four measurement mutants were caught by the ``cases`` run (run 32).
 
 Two earlier survivors are now settled by sign-off itself. The SRAM read enable
 held high during writes is set aside by its rule for RAM pins. It could only
@@ -1660,32 +1662,32 @@ Frozen timing loop
 A frozen timing loop ramps at ``FREQ``, the frequency that it measured while
 it ran (specification, section Frozen loop). The cases below judge it in the
 model's closed loop, as ``preset_drift`` does, and the replay holds the RTL
-to the model pin for pin. The figures are the generator's on the release 1.8
-model (run record Release 1.8).
+to the model pin for pin. The figures are the generator's on the release 1.9
+model (run record Release 1.9).
 
 ====================== ============================================= ==========================
 case                   stimulus                                      result
 ====================== ============================================= ==========================
-``freeze_hold``        0 ppm, ``I`` seeded 1,600 off, 16,000 cycles  code 63 to 64, F2 mean
-                       running, then ``CTRL[4:0]`` = 0x1B with the   -77.2, written and stored
+``freeze_hold``        0 ppm, ``I`` seeded 1,600 off, 16,000 cycles  code 64 to 64, F2 mean
+                       running, then ``CTRL[4:0]`` = 0x1B with the   -76.7, written and stored
                        DFE taps and F2, F3 cleared, 20,000 cycles
 ``refreeze``           +200 ppm, ``ECHO_DELAY`` 9, ``I`` seeded      phase -1.3 to -0.3 and
-                       1,600 off, 9,000 cycles running, frozen for   -1.8 to -0.8 codes in
+                       1,600 off, 9,000 cycles running, frozen for   -2.1 to -0.8 codes in
                        300, running for 5,000, frozen for 3,000      the freezes, stored
-``preset_hold_fast``   ``presetn`` alone at +200 ppm after 36,000    phase -3.5 to +3.3 codes
+``preset_hold_fast``   ``presetn`` alone at +200 ppm after 36,000    phase -2.7 to +1.1 codes
                        cycles of a link trained from seeds,          in the hold, long run
                        ``ECHO_DELAY`` 5, ``FRAME`` and ``CTRL``
                        written 250,000 cycles (2 ms) after the
                        walker
-``preset_hold_slow``   the same at -200 ppm, ``ECHO_DELAY`` 17,      phase -3.2 to +2.2 codes,
+``preset_hold_slow``   the same at -200 ppm, ``ECHO_DELAY`` 17,      phase -2.7 to +1.5 codes,
                        written 200,000 cycles (1.6 ms) after         long run
-``quick_preset_fast``  Start-up steps 1 to 8 with no wait between    ``FREQ`` 1.02 LSB a cycle
-                       them (step 8 6,220 cycles after step 5),      off, phase -33.8 to +3.6
+``quick_preset_fast``  Start-up steps 1 to 8 with no wait between    ``FREQ`` 0.34 LSB a cycle
+                       them (step 8 6,220 cycles after step 5),      off, phase -13.5 to +1.2
                        +200 ppm, ``ECHO_DELAY`` 9, ``presetn`` 3,800 codes, long run
                        cycles after step 8, rewrite 2 ms after the
                        walker
-``quick_preset_slow``  the same at -200 ppm, ``ECHO_DELAY`` 23,      ``FREQ`` 0.64 off, phase
-                       ``presetn`` 1,200 cycles after step 8,        -13.6 to +1.8 codes, long
+``quick_preset_slow``  the same at -200 ppm, ``ECHO_DELAY`` 23,      ``FREQ`` 0.10 off, phase
+                       ``presetn`` 1,200 cycles after step 8,        -6.3 to +1.1 codes, long
                        rewrite 1 ms after the walker                 run
 ====================== ============================================= ==========================
 
@@ -1698,36 +1700,54 @@ need not fit between step 8 and ``presetn``. In the quick cases step 6 reads
 ``STAT_ECHO`` and ``STAT_OFFSET`` once a status round, a dozen rounds a tap,
 and step 7 tries both pair phases with ``STAT_DEMAP_INVALID`` read 150 and
 650 cycles after each write. ``refreeze`` lets the loop run between its
-freezes for longer than the measurement settles and for less than its first
-result takes, and the generator checks that bound (1,536 to 5,648 running
-cycles), so its second freeze must ramp at the result from before the first.
-``freeze_hold`` and ``refreeze`` are replayed in the sign-off bench's
-``cases`` run, and the four long cases, written under ``build/``, in the long
-runs on the RTL and both netlists of every level.
+freezes for longer than the measurement settles, and the generator checks
+that bound (more than 1,536 running cycles), so its second freeze ramps at
+the fit that went on through the restart. ``freeze_hold`` and ``refreeze``
+are replayed in the sign-off bench's ``cases`` run, and the four long cases,
+written under ``build/``, in the long runs on the RTL and both netlists of
+every level. A copy of the RTL with one position share shifted by one bit
+more failed ``refreeze`` with 94 mismatches (run record Release 1.9).
 
 ``scripts/quick_preset_sweep.py`` runs the quick case in the model with
 random parameters (+200 or -200 ppm, ``ECHO_DELAY`` 0 to 31, ``presetn`` 700
 to 4,800 cycles after step 8, rewrite 125,000 to 250,000 cycles after the
-walker) and applies its checks. Of 48 runs (seeds 1000 to 1047, run
-record Release 1.8) 43 passed. In the five misses ``FREQ`` at the freeze was
-1.41 to 2.36 LSB a cycle off (the first or second result after step 5,
-``presetn`` 1,139 to 3,961 cycles after step 8) and the hold 171,463 to
-246,745 cycles, so the phase drifted by about 41 to 55 codes (the error
-times the hold), and each slipped a symbol while it locked again after the
-rewrite. The passing runs drifted by up to 37 codes. Every miss was off to the
-same side: the second and third results after step 5 also hold the shift
-of the lock point when step 8 loads the averaged offset and echo taps. On
-the release 1.7 model 3 of the first 24 runs passed.
+walker) and applies its checks. The channel's generator (a SplitMix64
+counter) gives seeds that lie close together streams that are shifted
+copies of each other, and the channel's draws fall into step after a few
+symbols: the channels of seeds 1000 to 1010 carry the same far-end symbols
+from symbol 86 on. The sweep at seeds 1000 to 1047 therefore ran 48 sets of
+parameters on nearly one far end and one noise sequence, and its errors were
+not independent. With ``--spread`` each run's channel takes its seed times
+2^32, so that no two runs share a draw. On the release 1.9 model (run record
+Release 1.9):
+
+* Seeds 1000 to 1047 as given: 48 of 48 passed, ``FREQ`` at most 1.21 LSB a
+  cycle off and the phase at most 31.2 codes off in the holds. Release 1.8
+  passed 43 of them. Its five misses froze on a result 1.41 to 2.36 LSB a
+  cycle off and slipped a symbol when they locked again, after a drift past
+  half a UI, while runs that drifted by up to 47.6 codes kept their
+  alignment. Their errors were all of one sign because the runs shared a far
+  end. Three of the five froze on the first result, which ends before step
+  8, so step 8's load, which the release 1.8 notes named, cannot have set
+  their errors.
+* Seeds 1000 to 1095 spread: 94 of 96 passed. No run slipped a symbol;
+  ``FREQ`` was at most 1.59 LSB a cycle off and the phase at most 41.8 codes
+  off in the holds. Both misses failed a check before ``presetn``, in the
+  500 cycles after step 8's load of the averaged offset and echo taps:
+  ``STAT_DEMAP_INVALID`` grew by one in seed 1041, whose sampling phase
+  stayed outside the case's window for 81 cycles after the load, and by one
+  in seed 1067, with three wrong decisions on unclipped samples. Step 6 takes
+  a dozen status rounds a tap, and no run with more was made.
 
 ``scripts/freq_error.py`` measures ``FREQ``'s error after the same start-up
-for detector gains of about 1.5, 3 and 6; its figures are in the
-specification (section Frozen loop).
+for detector gains of about 1.5, 3 and 6, with spread channels; its figures
+are in the specification (section Frozen loop).
 
 Not checked
 ~~~~~~~~~~~
 
 * Holds longer than 2 ms are not run.
-* A ``presetn`` in the first 5,648 running cycles after step 5 ramps at the
+* A ``presetn`` in the first 5,632 running cycles after step 5 ramps at the
   seed of ``I`` (0 in Start-up) and loses the alignment within a few hundred
   cycles; no case runs it. Start-up's rules let firmware take steps 5 to 8
   in about 5,000 cycles (a dozen status rounds for each of 16 taps and one
