@@ -112,6 +112,12 @@ run commit     stage reached          setup WNS TNS    hold      GR        DRC  
                and signed off whole:  +0.331,          +0.063,                      69.1%
                PASS (``--record``,    +0.552           +0.106
                working copy)
+33  3b154cc,   release 1.9 RTL (line  +0.224,   0      +0.074,   0         0        58.6%, 70.7%,  ``33_release_1_9.rst``
+    b04dcfd    fit), four levels laid +0.471,          +0.084,                      70.7% and
+               out again and signed   +0.471,          +0.084,                      68.7%
+               off whole: PASS        +0.433           +0.084
+               (``--record``,
+               working copy)
 === ========== ====================== ========= ====== ========= ========= ======== ============== ============================
 
 ``signoff.csv`` holds the figures of run 18 for ``rxdsp``, written by ``make
@@ -182,3 +188,12 @@ written again from run 32's logs, ``eco2_stage.txt`` from
 ``build/pnr-eco2/reports/eco2.rpt`` and ``pin_compare.txt`` is new. Its
 global routes left no gcell over its real capacity, and 521 (``rxdsp``), 991
 (compact) and 3 (one-SRAM) gcell edges above the router's adjusted capacity.
+
+Run 33 wrote every level's rows of ``signoff.csv`` again, since the release
+1.9 RTL moved every level's figures. The excerpts without a prefix, and those
+whose names start with ``compact_``, ``eco2_`` and ``sram2048_``, were
+written again from run 33's logs, ``eco2_stage.txt`` from
+``build/pnr-eco2/reports/eco2.rpt`` and the two ADC input tables from
+``build/checks-eco2``. ``extra_rules.txt`` adds run 33's extra rules on every
+level. The congestion maps and the first layout pictures are those of the
+runs named above.
